@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, once before any design work and once more on the plan as it then
+stood. Every finding below was worked as a concrete case. The table keeps the failing case, its severity, what
+the design does about it and the test or run that covers it. Test names are the runs of the top-level testbench.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A DMA that waits for ``rec_valid`` before it raises ``rec_ready`` never gets a word when reads are issued
+       only while ``rec_ready`` is high. All 64 slots fill after 8,064 cycles and every later record is dropped.
+     - serious
+     - The head word is always fetched and offered, and reads are issued whenever a committed word waits and one
+       of 8 credits is free.
+     - ``pull_dma``, ``read_latency``; message model
+   * - DR2
+     - With four 4-bit bands a bank is written every 2 cycles. An in-order reader meets the write on bank *b* + 1
+       every time and reads at the write rate, so a 1,260-cycle pause leaves 10 records that never drain.
+     - serious
+     - When the next word's bank is taken by the announced write, the following word is issued first and the
+       queue restores the order.
+     - ``pause``; pipeline model
+   * - DR3
+     - Three 4-bit bands give 24-bit instants. Bands 0 and 1 of instant 2 land in word *k* and band 2 in word
+       *k* + 1, written 3 cycles later, so band latencies differ.
+     - serious
+     - No instant straddles a word. Each word holds floor(64/B) whole instants, zero-padded.
+     - ``band_latency`` with three and four bands
+   * - DR4
+     - A band's gate followed its own register while the packer switched at boundaries. Disabling band 3
+       mid-record froze it under a header saying enabled, and enabling it just before a boundary recorded stale
+       filter and mixer state.
+     - serious
+     - The packer drives ``band_enable``. A band is admitted only at a boundary at which its instant is valid,
+       at least *D* cycles after ``band_enable`` rises, and the gate closes only after the last record that holds
+       it. The gate is open during reset.
+     - ``band_enable`` at offsets around a boundary, every code checked
+   * - DR5
+     - With no band enabled, instants of 0 bits never fill a word, the record never closes and the modes, latched
+       only at boundaries, never change again.
+     - serious
+     - With no band eligible no record is open and the modes are sampled every cycle.
+     - ``no_band``, both write orders
+   * - DR6
+     - Band modes and record enable had a copy in each clock domain. After ``cfg_rst_n`` alone reads returned 0
+       while headers still carried the old modes, and a read-modify-write stopped recording.
+     - serious
+     - Every register is in the ``clk`` domain behind the bridge. ``cfg_rst_n`` resets only the AXI slave and
+       the bridge. Accesses during ``rst_n`` answer SLVERR.
+     - ``resets``: each reset alone, then read back against the headers
+   * - DR7
+     - ``cfg_rst_n`` falling just before a ``cfg_clk`` edge clears request and data flops inside the core's
+       capture window, so the core takes a half-cleared write. The mirror case loses an acknowledge and hangs a
+       read.
+     - serious
+     - Both resets are synchronized on assertion and release in their own domain, so a transfer is applied
+       whole or not at all. A waiting access ends with SLVERR when the core reset asserts.
+     - ``resets``: each reset in every cycle of a transfer between the clocks
+   * - DR8
+     - Clearing record enable with 40 records committed opened the memory window, so a march test overwrote
+       records still being served and met the packer's last writes on the one write port.
+     - serious
+     - The window opens only in the idle state. A write of ``REC_EN`` waits for earlier window accesses.
+     - ``axi``: window while recording, draining and after flush; message model
+   * - DR9
+     - Every net to a DIN, A_BM or DOUT pin must run inside its strip's pin channel. At 70 um the spine end
+       needed about 220 nets against 220 to 235 usable tracks.
+     - serious
+     - Pin channels of about 110 um, one set of input and capture registers per facing pair, and the write bus
+       and the read return entering each channel half from opposite ends.
+     - global route of the top with no overflow in the memory channels
+   * - DR10
+     - The SRAM needs 1.03 to 1.11 ns of hold on DIN and A_BM at the slow corner, so an SRAM clock offset of
+       about 1.0 ns left 0.1 ns.
+     - serious
+     - The SRAM clock branch is early by at least 0.9 ns at slow and 0.35 ns at fast, and no more than the read
+       path allows. The project's skew script checks both bounds at every corner.
+     - skew script on the routed top
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 36 20
+
+   * - No.
+     - Case
+     - Resolution
+     - Covered by
+   * - DM1
+     - The header position was not stated.
+     - The header is word 0, written when the record opens.
+     - every run decodes headers
+   * - DM2
+     - Five clocked read stages give 5 or 6 cycles from the pin, and the exact count was open.
+     - Exactly 5 cycles from issue to offer, and reads do not wait for ``rec_ready``.
+     - ``read_latency``
+   * - DM3
+     - Ready pulses that meet a write issue nothing, so a latency test during recording measures conflicts.
+     - The latency run stops recording first.
+     - ``read_latency``
+   * - DM4
+     - The arbiter must know a write one cycle before it is sent.
+     - The write side announces each write one cycle ahead.
+     - pipeline model
+   * - DM5
+     - A record open when recording is disabled, or cut by ``rst_n``, needed a rule.
+     - It is dropped and still takes its sequence number.
+     - ``overflow``, ``resets``
+   * - DM6
+     - The 8-bit sequence number hides a loss of 256 records.
+     - A saturating 16-bit ``DROP_COUNT`` is readable.
+     - ``overflow``
+   * - DM7
+     - The timestamp's zero was not defined.
+     - Instant *n* has timestamp *n*, counted from the first cycle out of reset.
+     - every run checks header bits [47:0]
+   * - DM8
+     - The ``clk`` side of the bridge needs the ``cfg_clk`` phase.
+     - A ``cfg_clk`` toggle register sampled in ``clk`` gives it.
+     - ``axi``, ``resets``
+   * - DM9
+     - AXI write and read meeting on one register, bank word or the single channel port, and ``WSTRB``, had no
+       stated outcome.
+     - One transaction at a time, the write first. The strobe rules are in the interface description.
+     - ``axi``
+   * - DM10
+     - Reset minimum lengths were not given in cycles.
+     - 48 ``clk`` cycles for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``.
+     - ``resets`` at the minimum lengths
+   * - DM11
+     - The ``cfg_clk`` domain holds only a few hundred flops, so the chain count was open.
+     - Chain counts are set at the trial synthesis, with the ``cfg_clk`` domain in a chain of its own.
+     - scan shift simulation
+   * - DM12
+     - Partition budgets must come from the nearest copy for minimum delays and from the farthest for maximum.
+     - The partition budgets are derived that way in the partition notes.
+     - partition timing
+   * - DM13
+     - VDD stripes of the SRAM lie only in the band next to its pins and VDDARRAY in the rest.
+     - Metal5 straps in both bands, mirrored for MX strips.
+     - grid and IR drop at the top
+   * - DM14
+     - The MEN hold was misstated (0.38 ns at slow), and ADDR hold at fast is 0.34 ns.
+     - The SRAM clock offset bounds use the Liberty values.
+     - skew script
+   * - DM15
+     - Tie cells for about 140 BIST pins per SRAM add about 300 cells at a fanout of 8.
+     - Accepted as part of the top's cell count.
+     - trial synthesis
+   * - DM16
+     - Cluster, corridor and field need about 3.38 mm of a core near 3.5 mm.
+     - Halos and the east region are fixed at the first floorplan.
+     - top floorplan check
+   * - DM17
+     - The parent's divider alignment of ``cfg_clk`` to ``clk`` must be stated.
+     - It is in the integration notes.
+     - integration notes
+   * - DM18
+     - The partition's via stacks leave Metal5 pads over about 23% of the tracks above it.
+     - Accepted; the capacity is still ample.
+     - global route of the top
+
+Not taken
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - No.
+     - Case
+     - Reason
+   * - DN1
+     - The snapshot output budget, computed from the clock pin with the top registers late behind a 1.0 ns SRAM
+       offset, failed by up to 0.24 ns.
+     - Port budgets count from the mean clock arrival of the top's registers, so the tree's latency cancels. One
+       balanced group of top registers with the SRAM branch early is kept, with port registers within 300 ps of
+       the mean.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DS1
+     - A DMA that raises ``rec_ready`` only while ``rec_valid`` is high stalls when the word after the accepted
+       one is blocked by a write and the next one is in flight. Even when not hung, one fetch per accepted word
+       gives at most 1.8 Gb/s against 4.55 Gb/s written.
+     - serious
+     - Reads are issued whenever a committed word waits and a credit is free, whatever ``rec_ready`` is.
+     - ``pull_dma`` at the full rate with ``rec_ready`` following ``rec_valid``
+   * - DS2
+     - Flush was undefined for the record being read. Clearing the read engine drops ``rec_valid`` mid-record
+       and misaligns every later DMA burst.
+     - serious
+     - Flush discards only records of which no word has been issued. A started record is delivered through
+       ``rec_last`` and ``STATUS.FLUSH_PENDING`` shows it.
+     - ``axi``: flush during delivery
+   * - DS3
+     - One ``A_BM`` register per 32-bit half writes all four bytes of a window write, so a byte write
+       overwrites its neighbours and ``WSTRB`` = 0000 still changes the word.
+     - serious
+     - Eight byte-mask registers per bank pair, set from ``WSTRB`` in the addressed half and all ones for
+       record writes.
+     - ``axi``: byte writes to the window
+   * - DS4
+     - A band re-enabled after a pause starts with about 17 outputs that still mix old filter taps, while a
+       reference model that freezes with the gate reproduces them.
+     - serious
+     - The channel marks an instant valid only once all its taps are new, so the channel depth is
+       *D* = 2\ *K* + 12 cycles, and the NCO runs on the free clock so the model does not depend on the gate.
+       ``rst_n`` lasts at least 48 cycles, more than *D* at every allowed *K*.
+     - ``band_enable`` and ``modes``: first record after a re-enable
