@@ -26,7 +26,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 7.1428, "target_ns": 7.1428},
-    {"port": "cfg_clk", "period_ns": 14.2857, "target_ns": 14.2857}
+    {"port": "cfg_clk", "period_ns": 14.2856, "target_ns": 14.2856}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],

@@ -275,7 +275,9 @@ Top registers
      - 0
      - [15:0] dropped records, saturating at 0xFFFF; any write clears it
 
-Writes to read-only registers have no effect and answer OKAY.
+Writes to read-only registers have no effect and answer OKAY. Offsets 0x8018 and 0x801C are reserved: they read
+0, and writes have no effect and answer OKAY. ``STATUS`` returns the state of the cycle in which the read was
+accepted.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -335,10 +337,11 @@ Reads of ``AGC_GAIN`` and ``K2`` return the values in use.
 Write strobes
 ~~~~~~~~~~~~~
 
-A register write takes all 32 bits when ``WSTRB`` is ``1111``. Any other strobe pattern on a register completes
-with SLVERR and no effect, since no register has byte fields. A memory-window write changes exactly the bytes
+A register write takes all 32 bits when ``WSTRB`` is ``1111``. Any other strobe pattern on a register address,
+read-only and reserved ones included, completes with SLVERR and no effect, since no register has byte fields. A memory-window write changes exactly the bytes
 whose strobe is 1 in the addressed half of the 64-bit word and leaves the other seven or more bytes as they were.
-``WSTRB`` = ``0000`` on the window changes nothing and answers OKAY.
+``WSTRB`` = ``0000`` on the window changes nothing and answers OKAY in the idle state, and SLVERR outside it
+like any other window access.
 
 Requests that meet
 ------------------
@@ -376,6 +379,10 @@ Requests that meet
    * - ``AGC_GAIN`` or ``K2`` written while the band is enabled
      - No effect; the AGC keeps its own values.
    * - Any access while ``rst_n`` is asserted
-     - SLVERR and no effect. An access waiting on the core when the reset asserts also ends with SLVERR.
+     - SLVERR and no effect. An access waiting on the core when the reset asserts also ends with SLVERR; a
+       window write that ends so may or may not have reached the bank.
+   * - Access with an address decode or strobe error, or during ``rst_n``
+     - Answered at edge *a* + 2, with read data 0.
    * - Any access while ``cfg_rst_n`` is asserted
-     - Not accepted: the ready outputs are low.
+     - Not accepted: the ready outputs are low from the second ``cfg_clk`` edge after ``cfg_rst_n`` falls, through
+       the synchronizer, and rise again at the second edge after the synchronized release.

@@ -277,8 +277,13 @@ Drops
 
 A record is dropped whole, never in part:
 
-* when no slot of the record buffer is free as it opens, and
+* when the next slot of the record buffer is not free as it opens, and
 * when ``REC_EN`` is cleared while it is open, or when ``rst_n`` cuts it.
+
+A record is open from the cycle in which the packer evaluates its first instant until the cycle in which it
+evaluates its last. A record whose last instant was evaluated with ``REC_EN`` at 1 is complete and commits even
+if ``REC_EN`` is 0 in the next cycle. A record is dropped when the packer evaluates any other of its instants
+with ``REC_EN`` at 0.
 
 A dropped record still takes its sequence number and its instants, so the next record follows it as if it had
 been written. The saturating 16-bit ``DROP_COUNT`` counts dropped records of the first two kinds.
@@ -294,9 +299,15 @@ The buffer has 64 slots of 64 words. Word *w* of slot *s* is buffer word ``64 s 
   *n* is the newest instant in the word. The header is written at edge *n*\ :sub:`0` + 16. This is the ADC-to-bank
   write latency, 16 cycles, the same for every band.
 * A record commits when its word 63 is written. Only committed records are read, in the order in which they
-  committed.
-* A slot is free again once the read of its word 63 has been issued. A dropped record's slot is released when it
-  is dropped.
+  committed, and the read engine sees a commit from the cycle after the write.
+* A slot is free again in the cycle after the last of its 64 reads has been issued. That is usually word 63, but
+  it is word 62 when word 63 went first round a blocked bank. The first write of a new owner reaches the SRAM
+  three cycles after the slot is granted, which is never before the old owner's last read, since that also takes
+  three cycles from issue to the SRAM.
+* A record takes the next slot in order. If that slot is still in use, the record is dropped, even when a slot
+  further on is free after a flush.
+* A dropped record's slot is released when it is dropped, and the next record takes the same slot. Writes of a
+  dropped record that have not reached the bank are cancelled.
 
 Bank crossbar
 ~~~~~~~~~~~~~
@@ -322,7 +333,9 @@ Read engine
   offered in cycle *c* + 5 if no older word is waiting. Every bank has this latency.
 * When the bank of the next word is taken by the announced write, the following word is issued first and the
   blocked one in the next cycle, which is never blocked again because consecutive writes use consecutive banks.
-  The queue restores the order.
+  This skip takes two credits and two places in the queue at once, so it is made only when at least two credits
+  are free. With one credit free and the next bank taken, no read is issued in that cycle. The queue restores the
+  order.
 * The word at the head of the queue is always offered, so ``rec_valid`` never waits for ``rec_ready``. A word is
   accepted in a cycle with ``rec_valid`` and ``rec_ready`` both high. ``rec_data`` and ``rec_last`` hold while
   ``rec_valid`` is high and the word has not been accepted. ``rec_last`` marks word 63 of a record.
@@ -333,10 +346,13 @@ bank is taken, so a backlog drains at close to the full rate while the packer wr
 Flush and the memory window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writing 1 to ``CMD.FLUSH`` discards, in the cycle the write takes effect, every committed record none of whose
-words has been issued for reading, and frees its slot. A record of which some word has been issued is delivered
-whole, through ``rec_last``. ``STATUS.FLUSH_PENDING`` is 1 from the flush until that delivery ends, and is 0 at
-once if no such record exists. The open record is not touched by a flush.
+Writing 1 to ``CMD.FLUSH`` discards, in the cycle the write takes effect, exactly the records counted in
+``STATUS.COMMITTED`` at the start of that cycle, that is every committed record none of whose words has been
+issued, and frees their slots. In that cycle the read engine starts no new record. A record of which some word
+has been issued is delivered whole, through ``rec_last``. There can be two such records, when the next record's
+header was issued ahead of the current record's last word. ``STATUS.FLUSH_PENDING`` is 1 from the flush until
+the last of them has been delivered, and 0 at once if there is none. The open record is not touched by a flush,
+and a record whose word 63 is written in the flush cycle commits after the flush and is kept.
 
 The memory window, the lower 32 KiB of the AXI space, reaches the banks only in the idle state: ``REC_EN`` is 0,
 no record is open, no record is committed and the read engine holds no word and no part of a record.
