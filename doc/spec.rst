@@ -176,8 +176,8 @@ The AGC counts valid instants of its band in windows of 4,096 and keeps a 16-bin
 bin ``|g| >> 5`` (0 to 15) of every *gI* and *gQ*, 8,192 values per window. At the end of each window:
 
 * ``above`` is the number of values in bins ``AGC_LEVEL`` to 15.
-* If the loop is enabled, *G* steps by ``s = max(1, G >> 4)``: ``G - s`` if ``above > AGC_HIGH``, ``G + s`` if
-  ``above < AGC_LOW``, clamped to [1, 1023].
+* If the loop is enabled, *G* steps by ``s = max(1, G >> 4)``: ``G - s`` if ``above > AGC_HIGH``, else ``G + s``
+  if ``above < AGC_LOW``, clamped to [1, 1023].
 * *k2* becomes the smallest *k* in 1 to 15 for which the count of bins *k* to 15 is at most ``AGC_T2_COUNT``,
   or 15 when there is none. *k2* is updated whether or not the gain loop is enabled.
 
@@ -299,7 +299,8 @@ The buffer has 64 slots of 64 words. Word *w* of slot *s* is buffer word ``64 s 
   *n* is the newest instant in the word. The header is written at edge *n*\ :sub:`0` + 16. This is the ADC-to-bank
   write latency, 16 cycles, the same for every band.
 * A record commits when its word 63 is written. Only committed records are read, in the order in which they
-  committed, and the read engine sees a commit from the cycle after the write.
+  committed. The read engine may issue the first read of a record in the cycle that begins at the edge that
+  writes its word 63.
 * A slot is free again in the cycle after the last of its 64 reads has been issued. That is usually word 63, but
   it is word 62 when word 63 went first round a blocked bank. The first write of a new owner reaches the SRAM
   three cycles after the slot is granted, which is never before the old owner's last read, since that also takes
