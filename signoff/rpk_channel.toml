@@ -9,3 +9,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL has the ports with outputs tied low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpk_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpk_channel.sdc"]
+
+# Partition budgets, derived from the top floorplan in the partition notes: maximum delays from the farthest
+# copy, minimum delays from the nearest.
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [0.05, 4.6]
+
+[[timing.port]]
+name = ["band_i4*", "band_q4*", "band_i2*", "band_q2*", "band_valid"]
+modes = ["func"]
+output_ns = [-0.15, 1.3]
+
+[[timing.port]]
+name = ["band_enable"]
+modes = ["func"]
+input_ns = [0.2, 2.5]
+
+[[timing.port]]
+name = ["reg_addr*", "reg_wdata*", "reg_write", "reg_read"]
+modes = ["func"]
+input_ns = [0.25, 2.5]
+
+[[timing.port]]
+name = ["reg_rdata*"]
+modes = ["func"]
+output_ns = [0.1, 2.2]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/3_5_place_dp.odb
+read_constraints
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# The test controls are constant in both modes, and the resizer leaves constant nets alone. Their case
+# analysis is lifted while nets are repaired, because the scan enable reaches every flop and needs its tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max
+
+# SETUP REPAIR
+# Hold is left for the stage after the clock tree, since the clocks are ideal until then.
+repair_timing -setup -repair_tns 100
+report_worst_slack -max
+
+# LEGALIZATION
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies 1
+check_macros
+check_constraints 0
+
+write_db $build/3_6_place_repair.odb
