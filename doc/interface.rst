@@ -324,8 +324,8 @@ Channel registers
    * - 6
      - ``INFO``
      - RO
-     - 0x00000C09
-     - [3:0] ``HB_COEFFS``, [15:8] pipeline latency (12)
+     - 0x00000C07
+     - [3:0] ``HB_COEFFS`` (7), [15:8] pipeline latency (12)
    * - 7 to 15
      -
      - RO

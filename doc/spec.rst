@@ -156,8 +156,9 @@ pair. The coefficients, from a Kaiser-windowed ideal half-band (beta 5) scaled b
    * - 11
      - 5191, -1667, 928, -591, 393, -262, 171, -108, 63, -34, 15
 
-``HB_COEFFS`` is set to 9 for the first synthesis and may be changed within 7 to 11 to meet the planned size.
-It changes the area and the channel depth *D*, never the throughput or the pipeline latency.
+``HB_COEFFS`` is 7. The first synthesis used 9 and gave 18,293 cells per channel against the planned 16,000;
+7 gave 16,074, the nearest of the allowed values 7 to 11 (partition notes, trial synthesis). The parameter
+changes the area and the channel depth *D*, never the throughput or the pipeline latency.
 
 Gain and requantizer
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +204,7 @@ instant *n* are on the partition outputs in cycle *n* + 12. The top's band-align
 packer sees instant *n* in cycle *n* + 13.
 
 The channel depth *D* is the number of cycles from the rise of ``band_enable`` at the partition pin to the first
-valid instant at the packer: *D* = 2\ *K* + 12, which is 30 at *K* = 9 and 34 at *K* = 11. A band is admitted
+valid instant at the packer: *D* = 2\ *K* + 12, which is 26 at *K* = 7 and 34 at the largest allowed *K* = 11. A band is admitted
 at the first record boundary at which it is valid, so at least *D* cycles after its ``band_enable`` rises.
 
 Channel registers

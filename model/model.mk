@@ -60,7 +60,7 @@ model-channel-check: $(MODEL_CHANNEL_HARNESSES)
 # TOP
 # rpk_top builds its channels with the default HB_COEFFS, which the model must be given here.
 
-MODEL_TOP_HB_COEFFS ?= 9
+MODEL_TOP_HB_COEFFS ?= 7
 MODEL_TOP_FILES = $(call model_design_files,design.json)
 
 $(MODEL_BUILD)/top/Vrpk_top: $(MODEL_HARNESS)/top_harness.cpp $(MODEL_HARNESS)/sim_cells.sv design.json \
