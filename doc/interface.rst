@@ -276,8 +276,8 @@ Top registers
      - [15:0] dropped records, saturating at 0xFFFF; any write clears it
 
 Writes to read-only registers have no effect and answer OKAY. Offsets 0x8018 and 0x801C are reserved: they read
-0, and writes have no effect and answer OKAY. ``STATUS`` returns the state of the cycle in which the read was
-accepted.
+0, and writes have no effect and answer OKAY. ``STATUS`` and ``DROP_COUNT`` return the state as it was at the end of the cycle before the one in which the
+read was accepted.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -1,3 +1,5 @@
+from top import TOP_DROP_COUNT, TOP_STATUS
+
 OKAY = 0
 SLVERR = 2
 
@@ -60,6 +62,8 @@ def read_expectation(model, read):
             return SLVERR, None
         return OKAY, None if value is None else {value}
     if target[0] == "top":
+        if target[1] in (TOP_STATUS, TOP_DROP_COUNT):
+            return OKAY, model.top_read(edge, target[1], -1, 0)
         return OKAY, model.top_read(edge, target[1], 0, 1)
     if target[0] == "channel":
         return OKAY, model.channels[target[1]].read(edge + CHANNEL_READ_STROBE, target[2])
