@@ -13,9 +13,11 @@ all: channel-place top-place
 -include flow/rpk_channel.mk
 -include flow/rpk_top.mk
 
-# MODELS
+# MODELS AND OWN CHECKS
 -include models/models.mk
 -include model/model.mk
+-include tests/xstate/xstate.mk
+-include tests/scan/scan.mk
 
 # SIGN-OFF
 bench:
