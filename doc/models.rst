@@ -26,18 +26,22 @@ any time, which stands in for a bank conflict.
 
 The cycle model (``models/pipeline.m``) is the same protocol clocked cycle by cycle with the tables
 the RTL holds: the slot table with its grant pointer, the read head and commit count, the read
-engine's cursor, skipped word, credits and reorder queue, the announced write and the write and read
-at the bank. It has only the stalls and bypasses that the specification states: one write and one
-read per cycle, writes winning, the write announced one cycle ahead, the skip of one word on a taken
-bank, credits, a fixed read latency, the slot freed at the issue of its last read, the flush, the
-drop on a ``REC_EN`` clear and the memory window in the idle state. Each cycle the environment
-chooses ``rec_ready``, whether the packer writes or opens a record, and one register event. Two
-start-state choices select a DMA that raises ``rec_ready`` only while ``rec_valid`` is high, and
-whether flushes happen at all, so that a flush cannot hide a stuck record.
+engine's cursor, skipped word, credits and reorder queue, the write register and the issue register,
+and the write and read at the bank. It has only the stalls and bypasses that the specification
+states: one write and one read per cycle, writes winning, the write announced in the cycle in which
+the packer evaluates it, the skip of one word on a taken bank, credits, a fixed read latency, the
+slot freed at the issue of its last read, the flush, the end and drop of the open record by
+``REC_EN`` and the memory window in the idle state. Each cycle the packer evaluates one instant of
+the open record, and the environment chooses ``rec_ready``, whether that instant completes a word
+or opens a record, and one register event. Two start-state choices select a DMA that raises
+``rec_ready`` only while ``rec_valid`` is high, and whether flushes happen at all, so that a flush
+cannot hide a stuck record.
 
 Both models carry a checker beside the design state. It tags every record with a value unique among
 live records and every stored word with its record and word number, keeps the owner of each slot,
-and keeps the records due at the port in commit order.
+and keeps the records due at the port in commit order. The cycle model's checker also keeps, for
+each slot, the committed record whose reads have not all reached the bank, since the next owner can
+be granted the slot while the last of those reads is still on its way.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +50,13 @@ and keeps the records due at the port in commit order.
      - Checked as
    * - Ownership
      - A write reaches only a slot owned by its record. A read reaches only a committed slot of its
-       record. A slot is granted only after every read of its previous record has reached the bank.
+       record. A slot stays in use until every read of its record has been issued, and a new owner
+       writes it only after the last of those reads has reached the bank (cycle model). In the
+       message model a slot is granted only after every read of its previous record is done.
+   * - End and drop
+     - A record whose last instant was evaluated with ``REC_EN`` at 1 is never dropped, and its
+       word 63 stays on its way to the bank until it commits. A record dropped by ``REC_EN`` never
+       commits (cycle model).
    * - Data
      - Every word read holds the record and word number that were written, and a word never
        written is never read.
@@ -60,7 +70,7 @@ and keeps the records due at the port in commit order.
      - A read and a write never meet in one bank in one cycle, and a skipped word is never blocked
        again (cycle model).
    * - Window
-     - In the idle state every slot is free and no access is in flight (cycle model).
+     - In the idle state every slot is free and no read or write is in flight (cycle model).
    * - Counts
      - ``STATUS.COMMITTED`` equals the records committed and not started (cycle model).
    * - Deadlock
@@ -76,31 +86,45 @@ Sizes
 
    * - Item
      - Design
-     - Models
+     - Cycle model
+     - Message model
    * - Record slots
      - 64
+     - 3
      - 3
    * - Words per record
      - 64
      - 4
+     - 4
    * - Banks
      - 16
-     - 4 (word *w* in bank *w*), cycle model only
+     - 4 (word *w* in bank *w*)
+     - none
    * - Read credits
      - 8
+     - 4
      - 3
-   * - Issue to bank, bank to output queue
-     - 3 and 2 cycles
-     - 1 and 1 cycles
-   * - Grant to header write at the bank
+   * - Read issue or write announcement to the SRAM edge
      - 3 cycles
-     - 1 cycle
+     - 3 cycles
+     - no timing
+   * - SRAM edge to the word offered at the port
+     - 2 cycles
+     - 0 cycles
+     - no timing
+   * - Credit loop, issue to reuse
+     - 6 cycles
+     - 4 cycles
+     - no timing
 
 Three slots let a record be read, another wait and a third be written, so a grant can meet a slot
 that is still being read. Four words in four banks make every record visit every bank, as in the
-design, and the header always sits in bank 0. Three credits over a three-cycle loop keep the design's
-property that reads can run at one word per cycle. The read and grant latencies are scaled together
-because the slot-free rule depends on their difference.
+design, and the header always sits in bank 0. The cycle model keeps the design's depth from the
+issue of a read, and from the packer's evaluation of a write, to the SRAM edge, because the
+slot-free rule and the drop rule both depend on it. A read therefore passes the issue register and
+a write the write register before the bank, and a drop can cancel the write in the write register
+while the write at the bank completes. Only the return path from the SRAM is shortened. Four credits
+over the four-cycle loop keep the design's property that reads can run at one word per cycle.
 
 Left out
 --------
@@ -112,13 +136,16 @@ Left out
   one per cycle.
 * The drain rate. The models show that a backlog drains, not how fast. The ``pause`` and
   ``pull_dma`` testbench runs measure the rate.
+* In the cycle model, the two cycles from the SRAM edge to the output queue.
 * In the message model, bank conflicts, cycle timing and the memory window.
 
 Results
 -------
 
 The figures are from ``make model`` and ``make model-mutants`` on the 15-core project machine with
-rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and run on 2 threads.
+rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and run on 2 threads, after the cycle
+model took the end and drop rule described below. The message model did not change and was run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -129,15 +156,20 @@ rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and run on 2 threads
      - Time
      - Result
    * - Cycle model
-     - 729,300
-     - 8,252,676
-     - 71 s
-     - no error, 16 cover points hit
+     - 689,538
+     - 7,472,226
+     - 81 s
+     - no error, 18 cover points hit
    * - Message model
      - 1,022,721
      - 5,489,148
-     - 96 s
+     - 94 s
      - no error, 8 cover points hit
+
+A copy of the cycle model with three credits, as in the message model, run the same way through
+``models/run.sh``, found no error either and had 1,308,378 states in 148 s. The cycle model before
+this change, with the write announced one cycle after the packer's evaluation and a one-cycle read
+pipeline, had 729,300 states in 71 s in its own ``make model`` run.
 
 The message model declares the record tag as a scalarset so that rumur merges states that differ
 only in tag values, and its links hold one message each. A first version with neither had 20.4
@@ -146,7 +178,7 @@ to 1.04 million states in 3 minutes 14 s, and one-place links to the time above.
 
 Each model was also seen to fail. ``models/mutate.py`` makes each mutant by replacing one exact
 piece of the model's text, and ``make model-mutants`` expects the error named below. In our run all
-eight were caught, in 78 s including the builds. The state count at which a safety error is found
+eleven were caught, in 91 s including the builds. The state count at which a safety error is found
 changes from run to run with two threads, so it is not listed.
 
 .. list-table::
@@ -160,7 +192,7 @@ changes from run to run with two threads, so it is not listed.
      - read meets write in a bank
    * - ``pipeline_free_word63``
      - slot freed at the issue of word 3
-     - slot granted before its reads are done
+     - invariant "slot in use until its reads are issued" failed
    * - ``pipeline_skip_one_credit``
      - skip taken with one credit free
      - queue entry reserved twice
@@ -171,8 +203,17 @@ changes from run to run with two threads, so it is not listed.
      - reads only while ``rec_ready`` is high
      - liveness "buffer drains" violated
    * - ``pipeline_drop_keeps_write``
-     - a drop keeps the announced write
+     - a drop keeps the write in the write register
      - slot written by a record that does not own it
+   * - ``pipeline_drop_complete``
+     - a ``REC_EN`` clear also drops a complete record whose word 3 is in the write register
+     - complete record dropped
+   * - ``pipeline_end_late_rec_en``
+     - the packer ends a record on ``REC_EN`` of the cycle before
+     - dropped record commits
+   * - ``pipeline_idle_committed``
+     - the idle state counts committed records instead of slots in use
+     - window opened over a live slot
    * - ``messages_free_word63``
      - slot freed after the read of word 3
      - slot granted before its reads are done
@@ -197,12 +238,28 @@ version given here, and the RTL follows it.
   freed in the cycle in which the last of its 64 reads is issued.
 * **Freeing at issue rests on timing.** A slot freed in cycle *c* can be granted from *c* + 1, and
   the new header reaches the SRAM at edge *c* + 4, one edge after the old record's last read. The
-  message model, which has no timing, frees the slot only after the last bank read. The grant-to-
-  write latency must stay at least as long as the issue-to-read latency.
-* **A drop cancels the record's pending writes.** A ``REC_EN`` clear drops the open record and
-  cancels its writes that have not reached the bank. A write at the bank in the drop cycle completes.
-  A record whose word 63 has been written has committed and is kept. Without the cancel the writes
-  land in a released slot, and a word 63 among them commits a dropped record.
+  cycle model has this timing and checks that no write of the new owner reaches the bank before
+  that read. The message model, which has no timing, frees the slot only after the last bank read.
+  The grant-to-write latency must stay at least as long as the issue-to-read latency.
+* **An early free is not seen by a grant.** Word 62 is blocked only by a write announced to bank 14,
+  and the packer announces a write in the cycle in which it evaluates it. After such a write the
+  open record still has to evaluate the last instant of word 63, so no record can open in the next
+  cycle, and a slot freed one cycle early at the issue of word 63 is never granted early. We keep
+  the rule, because the slot table then says what it holds, and the cycle model checks the table
+  directly. The mutant ``pipeline_free_word63`` is caught by that check, and with the earlier
+  timing it was also caught by a grant.
+* **REC_EN ends or drops the open record.** A record is open from the cycle in which the packer
+  evaluates its first instant until the cycle in which it evaluates its last. A record whose last
+  instant was evaluated with ``REC_EN`` at 1 is complete, and its word 63, already announced, goes
+  on to the bank and commits even if ``REC_EN`` is 0 in the next cycle. A record is dropped when
+  the packer evaluates any other of its instants with ``REC_EN`` at 0. Its write in the write
+  register is cancelled, and a write already at the bank completes into the released slot, which no
+  record can own before ``REC_EN`` is set again. Without the cancel that write would land in the
+  released slot after the drop. An earlier form of the rule also dropped a record whose word 63 was
+  still in the write register, and the mutant ``pipeline_drop_complete`` keeps that form.
+* **A record that has ended keeps the window closed.** Between the evaluation of its last instant
+  and the write of its word 63 a record is neither open nor committed. The idle state therefore
+  follows the slot table, which holds that record, and not the commit count.
 * **The next record reuses a dropped slot.** The drop steps the grant pointer back. The release
   happens in the drop cycle, before any new record can open.
 * **Slots are granted strictly in order.** A flush frees the discarded slots between the record
@@ -219,9 +276,9 @@ version given here, and the RTL follows it.
   from the next cycle.
 
 The rules that the plan had already adopted hold. The head word is fetched whatever ``rec_ready``
-is, reads follow the credits and not ``rec_ready``, and the write is announced one cycle ahead. The
-mutants ``pipeline_ready_only``, ``pipeline_ready_gated`` and ``pipeline_bank`` show what each of
-these rules prevents.
+is, reads follow the credits and not ``rec_ready``, and the write is announced as early before the
+SRAM edge as a read is issued. The mutants ``pipeline_ready_only``, ``pipeline_ready_gated`` and
+``pipeline_bank`` show what each of these rules prevents.
 
 Testbench cases
 ---------------
@@ -242,9 +299,16 @@ Each counterexample gives a directed case for the top-level testbench:
      - buffer full, DMA draining, a conflict on word 62 of the oldest record while the packer waits
        for a slot
      - that record and the next arrive whole and in order
-   * - Drop at the last word
-     - ``REC_EN`` cleared at each offset from three cycles before to three after the word-63 write
-     - the record arrives whole or not at all, and ``DROP_COUNT`` counts it exactly when it does not
+   * - Drop at the last instant
+     - ``REC_EN`` cleared so that it is first 0 in each cycle from three before to three after the
+       packer's evaluation of a record's last instant
+     - the record arrives whole exactly when its last instant was evaluated with ``REC_EN`` at 1,
+       and otherwise ``DROP_COUNT`` counts it, never a part of a record
+   * - Window after a record end
+     - ``REC_EN`` cleared in the cycle after a record's last instant, then ``STATUS`` read and a
+       window access at once
+     - ``STATUS.IDLE`` is 0 and the access answers SLVERR until the record has been delivered or
+       flushed
    * - Flush with a stalled record
      - DMA stopped mid-record, flush, recording until the grant pointer reaches that record's slot
      - a drop while ``SLOTS_USED`` is below 64, then the stalled record and the later ones in order

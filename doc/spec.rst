@@ -308,8 +308,9 @@ The buffer has 64 slots of 64 words. Word *w* of slot *s* is buffer word ``64 s 
   three cycles from issue to the SRAM.
 * A record takes the next slot in order. If that slot is still in use, the record is dropped, even when a slot
   further on is free after a flush.
-* A dropped record's slot is released when it is dropped, and the next record takes the same slot. Writes of a
-  dropped record that have not reached the bank are cancelled.
+* A dropped record's slot is released when it is dropped, and the next record takes the same slot. The write
+  that the record announced in the cycle before the drop is cancelled. A write already in the bank input register
+  lands in the released slot, which is harmless because no record owns the slot until ``REC_EN`` is set again.
 
 Bank crossbar
 ~~~~~~~~~~~~~
@@ -357,7 +358,8 @@ the last of them has been delivered, and 0 at once if there is none. The open re
 and a record whose word 63 is written in the flush cycle commits after the flush and is kept.
 
 The memory window, the lower 32 KiB of the AXI space, reaches the banks only in the idle state: ``REC_EN`` is 0,
-no record is open, no record is committed and the read engine holds no word and no part of a record.
+no slot is in use (so no record is open, being written, committed or being read) and the read engine holds no
+word.
 ``STATUS.IDLE`` shows that state. Outside it every window access completes with SLVERR and no effect. Window
 accesses use the crossbar's write and read sides, which nothing else uses in the idle state.
 

@@ -12,7 +12,7 @@ MUTANTS = {
         "pipeline.m",
         "    remaining := (cursor_active & cursor_slot = issue.slot) | (blocked.valid & blocked.slot = issue.slot);\n",
         "    remaining := issue.word != WORDS-1;\n",
-        "slot granted before its reads are done",
+        "invariant \"slot in use until its reads are issued\" failed",
     ),
     "pipeline_skip_one_credit": (
         "pipeline.m",
@@ -34,9 +34,27 @@ MUTANTS = {
     ),
     "pipeline_drop_keeps_write": (
         "pipeline.m",
-        "      release_ghost(s);\n      clear_write(announced);\n",
-        "      release_ghost(s);\n",
+        "      release_slot(s);\n      clear_write(write_register);\n",
+        "      release_slot(s);\n",
         "slot written by a record that does not own it",
+    ),
+    "pipeline_drop_complete": (
+        "pipeline.m",
+        "    if packer_open & packer_has_slot then\n",
+        "    if write_register.valid | (packer_open & packer_has_slot) then\n",
+        "complete record dropped",
+    ),
+    "pipeline_end_late_rec_en": (
+        "pipeline.m",
+        "  if !rec_en_now then\n",
+        "  if !rec_en_now & !(rec_en & packer_open & packer_has_slot & go & packer_word = WORDS-1) then\n",
+        "dropped record commits",
+    ),
+    "pipeline_idle_committed": (
+        "pipeline.m",
+        "  return !rec_en & !packer_open & (forall s: Slot do !used[s] endforall) & queue_count = 0\n",
+        "  return !rec_en & !packer_open & committed = 0 & queue_count = 0\n",
+        "window opened over a live slot",
     ),
     "messages_free_word63": (
         "messages.m",

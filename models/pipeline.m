@@ -1,15 +1,7 @@
--- Cycle model of the record buffer, bank crossbar and read engine at reduced size:
--- 3 slots for 64, records of 4 words for 64, 4 banks for 16 (word w in bank w),
--- 3 credits for 8, and 1 cycle from read issue to the bank and 1 more to the queue
--- for 3 and 2 (loop of 3 cycles for 6). A new record's header reaches the bank one
--- cycle after its slot is granted, as a read reaches it one cycle after issue.
--- Left out: the packer's word timing (any word may be written in any cycle), band
--- sets and sequence numbers, DROP_COUNT, rst_n and the AXI timing of register writes.
-
 const
   SLOTS: 3;
   WORDS: 4;
-  CREDITS: 3;
+  CREDITS: 4;
   TAGS: 5;
   EXPECT_MAX: 5;
 
@@ -25,7 +17,7 @@ type
   ExpectCount: 0..EXPECT_MAX;
   Pending: 0..2;
   Event: enum { E_NONE, E_REC_EN, E_FLUSH };
-  Ghost: enum { G_FREE, G_WRITE, G_COMMIT };
+  Ghost: enum { G_FREE, G_WRITE, G_ENDED, G_COMMIT };
 
   Data: record
     tag: Tag;
@@ -70,7 +62,7 @@ var
   packer_open: boolean;
   packer_has_slot: boolean;
   packer_word: Word;
-  announced: Write;                           -- at the bank in the next cycle
+  write_register: Write;                      -- announced in the cycle before
   bank_write: Write;                          -- at the bank in this cycle
 
   -- RECORD BUFFER
@@ -85,7 +77,8 @@ var
   cursor_slot: Slot;
   cursor_word: Word;
   blocked: Read;
-  bank_read: Read;
+  issue_register: Read;                       -- issued in the cycle before
+  bank_read: Read;                            -- at the bank in this cycle
   queue: array[Place] of Entry;
   queue_head: Place;
   queue_count: Credit;
@@ -94,6 +87,7 @@ var
   -- CHECKER
   owner: array[Slot] of Tag;
   ghost: array[Slot] of Ghost;
+  reader: array[Slot] of Tag;                 -- committed record with reads not yet at the bank
   reads_left: array[Slot] of Left;
   expect: array[ExpectIndex] of Expect;
   expect_count: ExpectCount;
@@ -136,9 +130,11 @@ begin
   return queue_count > 0 & queue[queue_head].full;
 end;
 
+-- The idle state follows the slot table, so a record whose last word is still on its way to the bank keeps the
+-- memory window closed although it is neither open nor committed.
 function design_idle(): boolean;
 begin
-  return !rec_en & !packer_open & !announced.valid & committed = 0 & queue_count = 0
+  return !rec_en & !packer_open & (forall s: Slot do !used[s] endforall) & queue_count = 0
          & !cursor_active & !blocked.valid;
 end;
 
@@ -146,6 +142,7 @@ function tag_live(t: Tag): boolean;
 begin
   for s: Slot do
     if ghost[s] != G_FREE & owner[s] = t then return true; end;
+    if reads_left[s] > 0 & reader[s] = t then return true; end;
   end;
   for i: ExpectIndex do
     if i < expect_count & expect[i].tag = t then return true; end;
@@ -160,6 +157,20 @@ begin
   end;
   error "tag space too small";
   return 0;
+end;
+
+function reads_in_flight(s: Slot): Left;
+begin
+  if issue_register.valid & issue_register.slot = s then return 1; end;
+  return 0;
+end;
+
+function reads_unissued(s: Slot): boolean;
+var n: Left;
+begin
+  n := reads_in_flight(s);
+  if bank_read.valid & bank_read.slot = s then n := n + 1; end;
+  return reads_left[s] > n;
 end;
 
 procedure clear_read(var r: Read);
@@ -187,11 +198,12 @@ begin
   undefine e.data;
 end;
 
-procedure release_ghost(s: Slot);
+procedure release_slot(s: Slot);
 begin
   ghost[s] := G_FREE;
   undefine owner[s];
-  undefine reads_left[s];
+  reads_left[s] := 0;
+  undefine reader[s];
   for w: Word do undefine memory[s][w]; end;
 end;
 
@@ -260,10 +272,12 @@ var
   used_start: array[Slot] of boolean;
   flush_now: boolean;
   rec_en_now: boolean;
+  ending: boolean;
+  ending_slot: Slot;
   commit_slot: Slot;
   commit_now: boolean;
+  announced: Write;
   issue: Read;
-  new_announced: Write;
   have: boolean;
   candidate_slot: Slot;
   candidate_word: Word;
@@ -288,7 +302,15 @@ begin
   commit_now := false;
   undefine commit_slot;
   clear_read(issue);
-  clear_write(new_announced);
+  clear_write(announced);
+
+  -- Checker view of the record end
+  ending := rec_en_now & packer_open & packer_has_slot & go & packer_word = WORDS-1;
+  if ending then
+    ending_slot := prev_slot(grant);
+  else
+    undefine ending_slot;
+  end;
 
   -- Port
   cover "all credits in use" queue_count = CREDITS;
@@ -297,31 +319,111 @@ begin
     deliver();
   end;
 
-  -- Bank access
-  if bank_write.valid then
-    assert ghost[bank_write.slot] = G_WRITE & owner[bank_write.slot] = bank_write.tag
-      "slot written by a record that does not own it";
-    memory[bank_write.slot][bank_write.word].tag := bank_write.tag;
-    memory[bank_write.slot][bank_write.word].word := bank_write.word;
-    if bank_write.word = WORDS-1 then
-      commit_now := true;
-      commit_slot := bank_write.slot;
-    end;
-  end;
+  -- Bank read
   if bank_read.valid then
+    s := bank_read.slot;
     assert !(bank_write.valid & bank_write.word = bank_read.word) "read meets write in a bank";
-    assert ghost[bank_read.slot] = G_COMMIT & owner[bank_read.slot] = bank_read.tag
-      "read of a slot not committed to the record";
-    assert !isundefined(memory[bank_read.slot][bank_read.word].tag) "read of an unwritten word";
-    assert memory[bank_read.slot][bank_read.word].tag = bank_read.tag
-           & memory[bank_read.slot][bank_read.word].word = bank_read.word "bank returns the wrong data";
+    assert reads_left[s] > 0 & reader[s] = bank_read.tag "read of a slot not committed to the record";
+    assert !isundefined(memory[s][bank_read.word].tag) "read of an unwritten word";
+    assert memory[s][bank_read.word].tag = bank_read.tag
+           & memory[s][bank_read.word].word = bank_read.word "bank returns the wrong data";
     assert queue[bank_read.place].reserved & !queue[bank_read.place].full "return to an entry not waiting";
     queue[bank_read.place].full := true;
-    queue[bank_read.place].data := memory[bank_read.slot][bank_read.word];
-    reads_left[bank_read.slot] := reads_left[bank_read.slot] - 1;
-    if reads_left[bank_read.slot] = 0 then
-      release_ghost(bank_read.slot);
+    queue[bank_read.place].data := memory[s][bank_read.word];
+    reads_left[s] := reads_left[s] - 1;
+    if reads_left[s] = 0 then
+      if ghost[s] = G_COMMIT then
+        release_slot(s);
+      else
+        cover "last read reaches the bank after the slot is granted again" true;
+        undefine reader[s];
+        for w: Word do undefine memory[s][w]; end;
+      end;
     end;
+  end;
+
+  -- Bank write
+  if bank_write.valid then
+    s := bank_write.slot;
+    assert (ghost[s] = G_WRITE | ghost[s] = G_ENDED) & owner[s] = bank_write.tag
+      "slot written by a record that does not own it";
+    assert reads_left[s] = 0 "slot written before its last read";
+    memory[s][bank_write.word].tag := bank_write.tag;
+    memory[s][bank_write.word].word := bank_write.word;
+    if bank_write.word = WORDS-1 then
+      assert ghost[s] = G_ENDED "dropped record commits";
+      commit_now := true;
+      commit_slot := s;
+    end;
+  end;
+
+  -- Packer
+  -- It evaluates one instant of the open record per cycle, with REC_EN of this cycle. A word written in this
+  -- cycle is announced now and passes the write register before it reaches the bank.
+  if !rec_en_now then
+    if packer_open & packer_has_slot then
+      s := prev_slot(grant);
+      assert ghost[s] != G_ENDED "complete record dropped";
+      assert ghost[s] = G_WRITE "dropped record does not own the last slot";
+      cover "drop cancels a write" write_register.valid;
+      cover "drop as a write of the record reaches the bank" bank_write.valid & bank_write.slot = s;
+      used[s] := false;
+      grant := s;
+      release_slot(s);
+      clear_write(write_register);
+    end;
+    cover "record ends as REC_EN clears" write_register.valid & write_register.word = WORDS-1;
+    packer_open := false;
+    undefine packer_has_slot;
+    undefine packer_word;
+  elsif packer_open then
+    if go & packer_has_slot then
+      s := prev_slot(grant);
+      announced.valid := true;
+      announced.slot := s;
+      announced.word := packer_word;
+      announced.tag := owner[s];
+      if packer_word = WORDS-1 then
+        packer_open := false;
+        undefine packer_has_slot;
+        undefine packer_word;
+      else
+        packer_word := packer_word + 1;
+      end;
+    elsif go then
+      packer_open := false;
+      undefine packer_has_slot;
+    end;
+  elsif go then
+    packer_open := true;
+    if !used_start[grant] then
+      s := grant;
+      assert ghost[s] = G_FREE | (ghost[s] = G_COMMIT & reads_left[s] = reads_in_flight(s))
+        "slot granted before its reads are issued";
+      cover "slot granted while its last read is on the way" reads_left[s] > 0;
+      t := free_tag();
+      used[s] := true;
+      grant := next_slot(grant);
+      ghost[s] := G_WRITE;
+      owner[s] := t;
+      announced.valid := true;
+      announced.slot := s;
+      announced.word := 0;
+      announced.tag := t;
+      packer_has_slot := true;
+      packer_word := 1;
+    else
+      cover "record opens with no free slot" true;
+      cover "record dropped while a later slot is free"
+        exists i: Slot do !used_start[i] endexists;
+      packer_has_slot := false;
+    end;
+  end;
+
+  -- Record end
+  if ending then
+    assert ghost[ending_slot] = G_WRITE "record ends in a slot it does not own";
+    ghost[ending_slot] := G_ENDED;
   end;
 
   -- Read engine
@@ -422,7 +524,7 @@ begin
       if i < committed then
         assert ghost[s] = G_COMMIT & reads_left[s] = WORDS "flush discards a record already read";
         used[s] := false;
-        release_ghost(s);
+        release_slot(s);
         s := next_slot(s);
       end;
     end;
@@ -454,6 +556,7 @@ begin
     assert slot_add(head, committed) = commit_slot "commit out of slot order";
     committed := committed + 1;
     ghost[commit_slot] := G_COMMIT;
+    reader[commit_slot] := owner[commit_slot];
     reads_left[commit_slot] := WORDS;
     assert expect_count < EXPECT_MAX "scoreboard too small";
     expect[expect_count].tag := owner[commit_slot];
@@ -462,71 +565,12 @@ begin
     expect_count := expect_count + 1;
   end;
 
-  -- Packer
-  if !rec_en_now then
-    if announced.valid | (packer_open & packer_has_slot) then
-      s := prev_slot(grant);
-      assert ghost[s] = G_WRITE "dropped record does not own the last slot";
-      cover "drop cancels an announced last word" announced.valid & announced.word = WORDS-1;
-      cover "drop while the record writes" bank_write.valid & bank_write.slot = s;
-      used[s] := false;
-      grant := s;
-      release_ghost(s);
-      clear_write(announced);
-    end;
-    packer_open := false;
-    undefine packer_has_slot;
-    undefine packer_word;
-  elsif packer_open then
-    if go & packer_has_slot then
-      s := prev_slot(grant);
-      new_announced.valid := true;
-      new_announced.slot := s;
-      new_announced.word := packer_word;
-      new_announced.tag := owner[s];
-      if packer_word = WORDS-1 then
-        packer_open := false;
-        undefine packer_has_slot;
-        undefine packer_word;
-      else
-        packer_word := packer_word + 1;
-      end;
-    elsif go then
-      packer_open := false;
-      undefine packer_has_slot;
-    end;
-  elsif go then
-    packer_open := true;
-    if !used_start[grant] then
-      s := grant;
-      assert ghost[s] = G_FREE "slot granted before its reads are done";
-      cover "slot granted in the cycle its last read reaches the bank"
-        bank_read.valid & bank_read.slot = s;
-      t := free_tag();
-      used[s] := true;
-      grant := next_slot(grant);
-      ghost[s] := G_WRITE;
-      owner[s] := t;
-      for w: Word do undefine memory[s][w]; end;
-      new_announced.valid := true;
-      new_announced.slot := s;
-      new_announced.word := 0;
-      new_announced.tag := t;
-      packer_has_slot := true;
-      packer_word := 1;
-    else
-      cover "record opens with no free slot" true;
-      cover "record dropped while a later slot is free"
-        exists i: Slot do !used_start[i] endexists;
-      packer_has_slot := false;
-    end;
-  end;
-
   -- Registers move on
   rec_en := rec_en_now;
-  bank_write := announced;
-  announced := new_announced;
-  bank_read := issue;
+  bank_write := write_register;
+  write_register := announced;
+  bank_read := issue_register;
+  issue_register := issue;
 end;
 
 -- START
@@ -540,11 +584,11 @@ ruleset pull: boolean; flushes: boolean do
     packer_open := false;
     undefine packer_has_slot;
     undefine packer_word;
-    clear_write(announced);
+    clear_write(write_register);
     clear_write(bank_write);
     for s: Slot do
       used[s] := false;
-      release_ghost(s);
+      release_slot(s);
     end;
     grant := 0;
     head := 0;
@@ -553,6 +597,7 @@ ruleset pull: boolean; flushes: boolean do
     undefine cursor_slot;
     undefine cursor_word;
     clear_read(blocked);
+    clear_read(issue_register);
     clear_read(bank_read);
     for i: Place do clear_entry(queue[i]); end;
     queue_head := 0;
@@ -581,9 +626,10 @@ ruleset s: Slot; w: Word do
   ==>
   begin
     for i: Slot do
-      assert ghost[i] = G_FREE & !used[i] "window opened over a live slot";
+      assert ghost[i] = G_FREE & !used[i] & reads_left[i] = 0 "window opened over a live slot";
     end;
-    assert !bank_write.valid & !bank_read.valid & !announced.valid "window meets a record access";
+    assert !write_register.valid & !bank_write.valid & !issue_register.valid & !bank_read.valid
+      "window meets a record access";
     assert expect_count = 0 "window opened with records undelivered";
     assert isundefined(memory[s][w].tag) "window reaches live data";
     cover "window access" true;
@@ -598,6 +644,16 @@ invariant "commit count matches records not started"
 
 invariant "flush pending while a record from before the flush is undelivered"
   (flush_pending > 0) = (exists i: ExpectIndex do i < expect_count & expect[i].before_flush endexists);
+
+invariant "slot in use until its reads are issued"
+  forall s: Slot do reads_unissued(s) -> used[s] endforall;
+
+invariant "complete record has its last word on the way"
+  forall s: Slot do
+    ghost[s] = G_ENDED ->
+      (write_register.valid & write_register.slot = s & write_register.word = WORDS-1)
+      | (bank_write.valid & bank_write.slot = s & bank_write.word = WORDS-1)
+  endforall;
 
 liveness "buffer drains"
   committed = 0 & queue_count = 0 & !cursor_active & !blocked.valid & expect_count = 0;
