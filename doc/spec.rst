@@ -86,8 +86,8 @@ is bypassed and the pin drives the reset directly.
 
 The 48 cycles of ``rst_n`` cover the synchronizer (2 cycles), the core reset reaching the ``cfg_clk`` side of the
 bridge (2 cycles) and the channel depth *D* at the largest allowed ``HB_COEFFS`` (34 cycles), with margin. A record
-cut by ``rst_n`` is never completed. After ``rst_n`` alone the registers hold their reset values, and the AXI slave
-answers normally from the first ``cfg_clk`` edge after the core leaves reset. After ``cfg_rst_n`` alone every
+cut by ``rst_n`` is never completed. After ``rst_n`` alone the registers hold their reset values. An access offered in the first
+cycle after either reset ends is accepted within two ``cfg_clk`` periods and answered normally. After ``cfg_rst_n`` alone every
 register keeps its value and the next access sees it.
 
 Channel datapath

@@ -101,9 +101,10 @@ module rpk_agc (
   assign k2_active = apply_k2 ? k2_next : k2;
 
   // HISTOGRAM
+  // The gate is open during reset, so the counters behind it are cleared even while no instant is valid.
   rpk_clock_gate u_gate_histogram (
     .clk_in      (clk),
-    .enable      (instant_valid | output_valid),
+    .enable      (instant_valid | output_valid | !rst_n),
     .test_enable (scan_en),
     .clk_out     (histogram_clk)
   );
