@@ -54,7 +54,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rpk_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "rpk_channel"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/rpk_top/config.mk", "sdc": ["constraints/rpk_top.sdc"]},
   "goal": {"figure": "bench_sample_gbps", "claimed": 4.48},

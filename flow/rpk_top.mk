@@ -1,0 +1,62 @@
+# TOP LEVEL rpk_top
+TOP_BUILD := build/rpk_top
+TOP_ORFS := $(TOP_BUILD)/orfs
+# The partition is a black box at the top, known from its Liberty view, so its own RTL stays out.
+TOP_PARTITION_RTL = $(addprefix rtl/,rpk_channel.sv rpk_nco.sv rpk_mixer.sv rpk_halfband.sv rpk_agc.sv rpk_requant.sv \
+  rpk_channel_regs.sv)
+TOP_RTL ?= $(filter-out $(TOP_PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
+CHANNEL_VIEWS ?= build/rpk_channel/views
+CHANNEL_VIEW_FILES = $(addprefix $(CHANNEL_VIEWS)/,rpk_channel.lef rpk_channel_slow_1p08V_125C.lib rpk_channel_typ_1p20V_25C.lib rpk_channel_fast_1p32V_m40C.lib)
+TOP_SDC = constraints/rpk_top.sdc constraints/rpk_top_func.sdc constraints/rpk_top_shift.sdc constraints/rpk_top_interface.sdc
+THREADS ?= 4
+
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(THREADS) \
+  openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image
+
+# SYNTHESIS
+# In the full build the partition's views come from its own flow first.
+ifdef CHANNEL_BUILD
+top-synth: channel-views
+endif
+
+top-synth:
+	scripts/stage $(TOP_BUILD)/1_synth.stamp $(TOP_RTL) $(TOP_SDC) flow/rpk_top/config.mk $(CHANNEL_VIEW_FILES) -- \
+	  $(MAKE) --no-print-directory top-synth-run
+
+top-synth-run:
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_BUILD)/logs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rpk_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL))" \
+	  CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) NUM_CORES=$(THREADS) \
+	  $(CURDIR)/$(TOP_ORFS)/results/ihp-sg13g2/rpk_top/base/1_2_yosys.v
+	cp $(TOP_ORFS)/results/ihp-sg13g2/rpk_top/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	cp $(TOP_ORFS)/reports/ihp-sg13g2/rpk_top/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
+
+# FLOORPLAN AND POWER GRID
+top-floorplan: top-synth
+	scripts/stage $(TOP_BUILD)/2_1_floorplan.stamp $(TOP_BUILD)/1_synth.v flow/rpk_top/load.tcl \
+	  flow/rpk_top/floorplan.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log flow/rpk_top/floorplan.tcl
+	scripts/stage $(TOP_BUILD)/2_2_pdn.stamp $(TOP_BUILD)/2_1_floorplan.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/pdn.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_pdn.log flow/rpk_top/pdn.tcl
+
+# PLACEMENT AND REPORTS
+top-place: top-floorplan
+	scripts/stage $(TOP_BUILD)/3_place.stamp $(TOP_BUILD)/2_2_pdn.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/place.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/rpk_top/place.tcl
+	scripts/stage $(TOP_BUILD)/4_report.stamp $(TOP_BUILD)/3_place.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/report.tcl flow/rpk_top/layout_image.py $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_report.log flow/rpk_top/report.tcl
+
+# CHECKS AND PICTURE
+top-check: top-place
+	env TOP_DB=$(TOP_BUILD)/3_place.odb TOP_GUIDES=$(TOP_BUILD)/reports/route.guide \
+	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
+top-image: top-place
+	cp $(TOP_BUILD)/reports/rpk_top_placed.png doc/images/rpk_top_placed.png
