@@ -174,7 +174,7 @@ AGC
 ~~~
 
 The AGC counts valid instants of its band in windows of 4,096 and keeps a 16-bin histogram of both rails:
-bin ``|g| >> 5`` (0 to 15) of every *gI* and *gQ*, 8,192 values per window. At the end of each window:
+bin ``|g| >> 5`` (0 to 15) of every *gI* and *gQ*, 8,192 values per window. At the end of each window, with the register values in force in that cycle:
 
 * ``above`` is the number of values in bins ``AGC_LEVEL`` to 15.
 * If the loop is enabled, *G* steps by ``s = max(1, G >> 4)``: ``G - s`` if ``above > AGC_HIGH``, else ``G + s``
@@ -427,7 +427,9 @@ the bench drove. Its runs, each under a few seconds, are:
    * - Run
      - Checks
    * - ``workload``
-     - four bands in 4-bit mode, sustained, DMA always ready; prints ``FIGURE sample_gbps``
+     - four bands in 4-bit mode, sustained, DMA always ready; 15 AGC windows per band at every ``AGC_LEVEL``,
+       with ``AGC_STATUS``, ``AGC_GAIN`` and ``K2`` of all channels read after each; prints
+       ``FIGURE sample_gbps``
    * - ``modes``
      - mixed 2/4-bit bands and mode changes at record boundaries
    * - ``band_enable``
@@ -451,7 +453,8 @@ the bench drove. Its runs, each under a few seconds, are:
      - registers, ordering of accesses that meet, flush and memory window while recording, draining and idle
    * - ``resets``
      - each reset alone and both together, in mid-traffic, at the minimum lengths, in every cycle of a transfer
-       between the clocks, with an access in the first cycle after each reset ends
+       between the clocks, with an access in the first cycle after each reset ends, and the core reset landing
+       at each of 17 offsets around an AGC window end
 
 The band latency is the cycle of the bank write that holds a band's instant, known from the record that carries
 it and the 16-cycle write latency, less the cycle of the ADC pair. The spread is the largest difference between

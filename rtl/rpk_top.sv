@@ -59,9 +59,7 @@ module rpk_top (
   logic [3:0][1:0] band_i2;
   logic [3:0][1:0] band_q2;
   logic [3:0]      band_valid;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [7:0]      channel_scan_out;   // tied low in the partition
-  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]      channel_scan_out;
 
   logic [3:0]      reg_addr;
   logic [31:0]     reg_wdata;
@@ -576,7 +574,9 @@ module rpk_top (
   );
 
   // SCAN
-  // The flow stitches the chains after placement, so the chain outputs are tied low here.
-  assign scan_out = 12'd0;
+  // Chains 0 to 7 are the partitions' own. The flow stitches the top chains 8 to 11 after placement, so their
+  // outputs are tied low here.
+  assign scan_out[7:0] = channel_scan_out;
+  assign scan_out[11:8] = 4'd0;
 
 endmodule

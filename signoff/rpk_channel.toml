@@ -1,6 +1,11 @@
 include = "signoff/rpk_channel.limits.toml"
 design = "designs/rpk_channel.json"
 
+[files]
+synth = "build/rpk_channel/1_synth.v"
+odb = "build/rpk_channel/6_final.odb"
+gds = "build/rpk_channel/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -22,28 +27,36 @@ sdc = ["constraints/rpk_channel.sdc"]
 # copy, minimum delays from the nearest.
 [[timing.port]]
 name = ["adc_data*"]
-modes = ["func"]
 input_ns = [0.05, 4.6]
 
 [[timing.port]]
 name = ["band_i4*", "band_q4*", "band_i2*", "band_q2*", "band_valid"]
-modes = ["func"]
 output_ns = [-0.15, 1.3]
 
 [[timing.port]]
 name = ["band_enable"]
-modes = ["func"]
 input_ns = [0.2, 2.5]
 
 [[timing.port]]
 name = ["reg_addr*", "reg_wdata*", "reg_write", "reg_read"]
-modes = ["func"]
 input_ns = [0.25, 2.5]
 
 [[timing.port]]
 name = ["reg_rdata*"]
-modes = ["func"]
 output_ns = [0.1, 2.2]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.2, 3.5]
+
+# Test ports are budgeted in both modes as wire from the test pins in the south of the top.
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+input_ns = [0.2, 3.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "*"

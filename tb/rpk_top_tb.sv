@@ -1764,6 +1764,20 @@ module rpk_top_tb;
     core_release_cycle = NEVER;
   endtask
 
+  // rst_n falls after edge reset_edge - 2, so that the core is in reset from edge reset_edge
+  task automatic core_reset_assert_at(input longint reset_edge);
+    if (edge_count > reset_edge - 2) begin
+      fail($sformatf("rst_n cannot reach the core by edge %0d any more", reset_edge));
+      return;
+    end
+    while (edge_count < reset_edge - 2) @(drive_event);
+    rst_n = 1'b0;
+    core_fall_edge = edge_count;
+    core_assert_cycle = edge_count + 2;
+    core_assert_pending = 1'b1;
+    core_release_cycle = NEVER;
+  endtask
+
   task automatic core_reset_release();
     @(drive_event);
     rst_n = 1'b1;
@@ -1844,6 +1858,35 @@ module rpk_top_tb;
     channel_write(b, 4, 32'(2731) | (32'(band_k2) << 16));
   endtask
 
+  // AGC WINDOWS
+  task automatic read_agc_results();
+    for (int b = 0; b < 4; b++) begin
+      channel_read(b, 5);
+      channel_read(b, 2);
+      channel_read(b, 4);
+    end
+  endtask
+
+  task automatic read_agc_status();
+    for (int b = 0; b < 4; b++) channel_read(b, 5);
+  endtask
+
+  task automatic set_agc_window(input int b, input int level, input int t2_count, input int band_k2);
+    channel_write(b, 1, {24'd0, 4'(level), 3'd0, 1'b1});
+    channel_write(b, 4, 32'(t2_count) | (32'(band_k2) << 16));
+  endtask
+
+  // band b has counted the given number of valid instants since its band_enable rose
+  task automatic wait_agc_count(input int b, input int count);
+    while (agc_count[b] < count) @(drive_event);
+  endtask
+
+  // clk edge at which the model ends the current window of band b, for a band that stays valid
+  function automatic longint window_end_edge(int b);
+    longint evaluated = in_drive_phase ? edge_count - 1 : edge_count;
+    return evaluated + 4096 - (agc_count[b] % 4096);
+  endfunction
+
   task automatic wait_records(input int count);
     int target = records_delivered + count;
     while (records_delivered < target) @(drive_event);
@@ -1918,27 +1961,38 @@ module rpk_top_tb;
   endtask
 
   // RUNS
+  function automatic int workload_level(int b, int w);
+    return 1 + (w + 4 * b) % 15;
+  endfunction
+
+  function automatic int workload_t2_count(int b, int w);
+    return 300 + 500 * ((3 * w + 5 * b) % 15);
+  endfunction
+
   task automatic run_workload();
     logic [31:0] fcw [4] = '{32'h0A3D_70A4, 32'h1C71_C71C, 32'h2E8B_A2E9, 32'h3F35_1B57};
     int gains [4] = '{40, 24, 32, 16};
-    watchdog_cycles = 14000;
-    adc_amplitude = '{60, 240, 120, 511};
-    for (int b = 0; b < 4; b++) configure_band(b, fcw[b], gains[b], 3, 1'b1);
+    logic [31:0] limits [4] = '{32'h00F6_0052, 32'h0900_0300, 32'h0C00_0100, 32'h1800_0800};
+    watchdog_cycles = 68000;
+    adc_amplitude = '{400, 320, 300, 511};
+    for (int b = 0; b < 4; b++) begin
+      configure_band(b, fcw[b], gains[b], 3, 1'b1);
+      channel_write(b, 3, limits[b]);
+      set_agc_window(b, workload_level(b, 0), workload_t2_count(b, 0), 3);
+    end
     axi_write(A_MODES, 32'hFF);
     axi_write(A_CTRL, 32'h1);
     dma_mode = DMA_READY;
     backlog_check_from = edge_count + 400;
     backlog_limit = 2;
-    wait_cycles(2 * hb_coeffs + 4400);
-    for (int b = 0; b < 4; b++) begin
-      channel_read(b, 5);
-      channel_read(b, 2);
-      channel_read(b, 4);
-    end
-    wait_cycles(4096);
-    for (int b = 0; b < 4; b++) begin
-      channel_read(b, 5);
-      channel_read(b, 2);
+
+    // Each channel spends one window at every AGC_LEVEL from 1 to 15, so that every tail count of its histogram
+    // is read back exactly once through AGC_STATUS.
+    for (int w = 0; w < 15; w++) begin
+      wait_agc_count(0, 4096 * (w + 1) + 48);
+      read_agc_results();
+      if (w < 14)
+        for (int b = 0; b < 4; b++) set_agc_window(b, workload_level(b, w + 1), workload_t2_count(b, w + 1), 3);
     end
     axi_read(A_STATUS);
     axi_read(A_DROP);
@@ -1956,7 +2010,7 @@ module rpk_top_tb;
     end
     backlog_limit = 0;
     for (int b = 0; b < 4; b++) channel_read(b, 2);
-    note($sformatf("gains after two windows: %0d %0d %0d %0d, k2: %0d %0d %0d %0d", gain[0], gain[1], gain[2], gain[3],
+    note($sformatf("gains after 15 windows: %0d %0d %0d %0d, k2: %0d %0d %0d %0d", gain[0], gain[1], gain[2], gain[3],
                    k2[0], k2[1], k2[2], k2[3]));
     finish_run();
   endtask
@@ -2582,6 +2636,40 @@ module rpk_top_tb;
     dma_percent = 60;
   endtask
 
+  // one write enables all four bands, so that their windows end together; AGC settings differ by band and step
+  task automatic record_agc_traffic(input int step);
+    for (int b = 0; b < 4; b++) begin
+      int band_k2 = 2 + (b + step) % 6;
+      configure_band(b, 32'h0B00_0000 + 32'h0321_0000 * unsigned'(b) + 32'h0004_5000 * unsigned'(step), 24 + 8 * b + step,
+                     band_k2, 1'b1);
+      set_agc_window(b, 1 + (3 * b + step) % 15, 1000 + 900 * ((b + step) % 7), band_k2);
+    end
+    axi_write(A_MODES, step[0] ? 32'hDD : 32'h57);
+    axi_write(A_CTRL, 32'h1);
+    dma_mode = DMA_RANDOM;
+    dma_percent = 70;
+  endtask
+
+  // offset counts from the edge at which the model evaluates the window's last instant
+  task automatic reset_at_window_end(input int offset);
+    longint window_end;
+    record_agc_traffic(offset);
+    wait_agc_count(3, 64);
+    read_agc_status();
+    wait_agc_count(3, 4096 - 300);
+    read_agc_results();
+    window_end = window_end_edge(3);
+    for (int b = 0; b < 3; b++)
+      if (window_end_edge(b) != window_end) fail("model: the windows of the four bands do not end together");
+    core_reset_assert_at(window_end + offset);
+    note($sformatf("rst_n reaches the core at edge %0d, %0d cycles after the window's last instant", core_assert_cycle,
+                   offset));
+    while (edge_count < core_assert_cycle + RESET_CYCLES - 3) @(drive_event);
+    core_reset_release();
+    wait_until_core_running();
+    read_agc_results();
+  endtask
+
   // an access presented in cycle 0, so accepted at the first cfg_clk edge after the core leaves reset
   task automatic first_access_after_core_reset(input logic [15:0] address);
     while (edge_count < core_release_cycle) @(drive_event);
@@ -2592,7 +2680,7 @@ module rpk_top_tb;
   endtask
 
   task automatic run_resets();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 125000;
     record_mixed_traffic();
     wait_records(2);
 
@@ -2702,8 +2790,21 @@ module rpk_top_tb;
       end
     end
     print_snapshot_figure();
-    record_mixed_traffic();
-    wait_records(1);
+
+    // rst_n entering in each cycle in which the last instant of a window can be in the channels
+    for (int offset = 0; offset <= 16; offset++) begin
+      reset_at_window_end(offset);
+      if (failed) return;
+    end
+
+    // two whole windows from a clean start
+    record_agc_traffic(17);
+    wait_agc_count(3, 64);
+    read_agc_status();
+    wait_agc_count(3, 4096 + 48);
+    read_agc_results();
+    wait_agc_count(3, 2 * 4096 + 48);
+    read_agc_results();
     finish_run();
   endtask
 
