@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow corner (1.08 V, 125 C) with 5% OCV and
+the locked uncertainties, hold at the fast corner; before the clock tree the clocks are ideal. Areas are
+standard-cell areas as placed, without SRAMs and partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01, trial synthesis, HB_COEFFS 9
+     - RTL before 45624bd
+     - rpk_channel
+     - placed
+     - +0.484
+     - 0
+     - -0.058
+     - not run
+     - not run
+     - 18,293 cells synthesized
+   * - R01, trial synthesis, HB_COEFFS 7
+     - 45624bd
+     - rpk_channel
+     - placed
+     - +0.314
+     - 0
+     - -0.042
+     - not run
+     - not run
+     - 254,996
+   * - R02, first top placement
+     - 7f9c3a6
+     - rpk_top
+     - placed
+     - -0.14
+     - -0.37
+     - -0.50
+     - 6,494 (estimate)
+     - not run
+     - 313,352
