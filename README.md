@@ -40,7 +40,8 @@ Closed:
 - Bit-exact reference model (`model/`) agreeing with the RTL cycle by cycle (`make model-check`).
 - Full RTL at full size: four channels, sixteen SRAMs, every unit.
 - Self-checking testbench, 12 runs, passing `signoff run --only lock,design,bench` at both levels; mutants
-  29 of 30 and 19 of 20 in control logic at commit 920ad49.
+  30 of 30 and 19 of 20 in control logic, line coverage 100% and branch coverage 99.0% of the RTL (bench of commit 3155dd0;
+  both run in CI).
 - Four-state reset simulation (`make xstate`) and scan shift simulation of the partition (`make scan-sim`).
 - Constraints for both modes and levels, partition budgets, floorplans, power grids, scan replacement and
   placement at both levels; partition scan stitching (two chains).
@@ -65,7 +66,7 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels (the test command that CI runs) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels (the test command that CI runs) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
