@@ -283,41 +283,86 @@ SRAM edge as a read is issued. The mutants ``pipeline_ready_only``, ``pipeline_r
 Testbench cases
 ---------------
 
-Each counterexample gives a directed case for the top-level testbench:
+Every broken copy and every finding above is covered by a case of the top-level testbench at the design's
+size, except the three in the last row, which no port can show. The cases that set a cycle (a ``rec_ready``
+pulse, the acceptance edge of a register write) work it out from the packer's write schedule and the read
+timing in the specification, and the testbench fails when an AXI write is not accepted at the edge that the
+case needs. Where the specification fixes the outcome to the cycle, the case checks it exactly.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - Stimulus
-     - Check
-   * - Skip at the credit limit
-     - full-rate recording, ``rec_ready`` held low until seven, then six, credits are held, with the
-       next word's bank announced
-     - order and completeness at the port
-   * - Conflict on word 62
-     - buffer full, DMA draining, a conflict on word 62 of the oldest record while the packer waits
-       for a slot
-     - that record and the next arrive whole and in order
-   * - Drop at the last instant
-     - ``REC_EN`` cleared so that it is first 0 in each cycle from three before to three after the
-       packer's evaluation of a record's last instant
-     - the record arrives whole exactly when its last instant was evaluated with ``REC_EN`` at 1,
-       and otherwise ``DROP_COUNT`` counts it, never a part of a record
-   * - Window after a record end
-     - ``REC_EN`` cleared in the cycle after a record's last instant, then ``STATUS`` read and a
-       window access at once
-     - ``STATUS.IDLE`` is 0 and the access answers SLVERR until the record has been delivered or
-       flushed
-   * - Flush with a stalled record
-     - DMA stopped mid-record, flush, recording until the grant pointer reaches that record's slot
-     - a drop while ``SLOTS_USED`` is below 64, then the stalled record and the later ones in order
-   * - Flush at a record start
-     - flush in the cycle the read engine would fetch a header, and in the cycle of a word-63 write
-     - discarded and kept records as stated above
-   * - Flush after a skip
-     - flush just after a skip at word 63 fetched the next header
-     - both records arrive whole and ``FLUSH_PENDING`` stays 1 until the second ``rec_last``
-   * - Pull DMA
-     - a DMA that raises ``rec_ready`` only while ``rec_valid`` is high, at the full write rate
-     - no stall, the buffer drains
+   * - Counterexample or broken copy
+     - Run
+     - Case and check
+   * - ``pipeline_skip_one_credit``, skip needs two credits
+     - ``pause``
+     - With the backlog at full rate, ``rec_ready`` stays low until the engine holds 8 credits and rises in the
+       cycle before the write to the next word's bank is announced. That word waits with 7 credits held, and the
+       word after it goes round the next write with 6 held. 24 trials cover all 16 banks. Order and data at the
+       port.
+   * - ``pipeline_ready_gated``
+     - ``pause``
+     - The same case, with ``rec_ready`` low again in the cycle that issues the word that waited, in every other
+       trial.
+   * - ``pipeline_ready_only``
+     - ``pull_dma``
+     - A DMA that raises ``rec_ready`` only while ``rec_valid`` is high, at the full write rate. No record is
+       dropped.
+   * - ``pipeline_bank``
+     - ``workload``, ``pause``
+     - Reads at up to one word per cycle while the packer writes every second cycle, so reads meet the write
+       stream every 32 cycles. A read that met a write would deliver a wrong word.
+   * - ``pipeline_end_late_rec_en``, ``pipeline_drop_complete``, ``pipeline_drop_keeps_write``
+     - ``overflow``
+     - ``REC_EN`` is first 0 at each offset from 3 cycles before to 3 after the packer evaluates a record's last
+       instant, on records of 189 instants so that both cycle parities occur. The record arrives whole exactly
+       from offset 1 on, and ``DROP_COUNT`` counts it otherwise. From offset 2 on, the next record has opened
+       and is dropped, so ``DROP_COUNT`` rises by one again.
+   * - ``messages_reopen_before_drop``, the next record reuses a dropped slot
+     - ``overflow``
+     - ``REC_EN`` set again right after each drop. Then ``REC_EN`` cleared and set again before the dropped
+       record's instants would have run out, so that the next record must open at the first instant evaluated
+       with ``REC_EN`` at 1 (below).
+   * - ``pipeline_idle_committed``, window after a record end
+     - ``overflow``
+     - ``REC_EN`` first 0 in the cycle after a record's last instant, then ``STATUS`` and a window write at
+       once. ``IDLE`` is 0 and the write answers SLVERR. The earliest read after the clear shows the state of the
+       seventh cycle after the last instant, later than the word 63 write, so the two cycles in which only the
+       slot table keeps the window shut cannot be reached from the ports.
+   * - Slots granted strictly in order
+     - ``axi``
+     - The port stops at word 10, a flush discards the three records behind it, and recording goes on until
+       the grant pointer reaches the stopped record's slot. That record is dropped with ``SLOTS_USED`` at 61,
+       then the stopped record and the later ones arrive in order.
+   * - The flush wins over a record start, ``FLUSH_PENDING`` counts records
+     - ``axi``
+     - The engine holds the last 8 words of a record, and one ``rec_ready`` pulse returns a credit one cycle
+       before, in, or one cycle after the flush cycle. The next record is kept only when its header was fetched
+       before the flush. ``FLUSH_PENDING`` is read between the two ``rec_last`` words and after the second.
+   * - Flush after a skip into the next record
+     - ``axi``
+     - Word 62 waits for the write to bank 14 and word 63 goes round the write to bank 15, so the next header
+       is fetched first. A flush in the cycle of that skip discards the next record, and a flush one or two
+       cycles later keeps both, with ``FLUSH_PENDING`` at 1 until the second ``rec_last``.
+   * - A record whose word 63 is written in the flush cycle is kept
+     - ``axi``
+     - The flush takes effect from 2 cycles before to 1 cycle after the edge that writes word 63 of the record
+       behind the one at the port. The record is kept exactly when the flush cycle comes before the cycle that
+       begins at that edge, and ``STATUS.COMMITTED`` shows it.
+   * - A slot is freed at the issue of its last read, a freed slot is granted from the next cycle
+     - ``overflow``
+     - With the buffer full and no write in flight, the DMA takes one word per cycle from a chosen cycle, so that
+       the last read of the record in the next slot is issued in the cycle of a record's opening, and in the
+       cycle before it. The record is dropped in the first trial and takes the slot in the second.
+   * - ``pipeline_free_word63``, ``messages_free_word63``, conflict on word 62
+     - none
+     - An early free is never granted early (see the findings), and the new owner's first write reaches the
+       SRAM after the old record's last read in every case, so no port can show these rules.
+
+When this case was first run, the RTL opened record 89 at instant 16,127, the first instant after
+``REC_EN`` was 1 again, while the specification's Drops section then said that every dropped record keeps its
+instants, which would have put record 89 at instant 16,286. The reference model had settled the same question
+the RTL's way. We settled it in the specification: a record dropped because ``REC_EN`` was cleared ends at once,
+and only a record dropped for lack of a slot keeps its instants. The case checks that rule exactly, and every run
+passes.

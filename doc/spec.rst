@@ -286,8 +286,10 @@ evaluates its last. A record whose last instant was evaluated with ``REC_EN`` at
 if ``REC_EN`` is 0 in the next cycle. A record is dropped when the packer evaluates any other of its instants
 with ``REC_EN`` at 0.
 
-A dropped record still takes its sequence number and its instants, so the next record follows it as if it had
-been written. The saturating 16-bit ``DROP_COUNT`` counts dropped records of the first two kinds.
+A dropped record still takes its sequence number. A record dropped for lack of a slot also takes its instants,
+so the next record follows it as if it had been written. A record dropped because ``REC_EN`` was cleared ends in
+the cycle of the drop, so the first instant evaluated with ``REC_EN`` at 1 again is a boundary. The saturating
+16-bit ``DROP_COUNT`` counts dropped records of the first two kinds.
 
 Record buffer and bank crossbar
 -------------------------------
@@ -355,7 +357,8 @@ issued, and frees their slots. In that cycle the read engine starts no new recor
 has been issued is delivered whole, through ``rec_last``. There can be two such records, when the next record's
 header was issued ahead of the current record's last word. ``STATUS.FLUSH_PENDING`` is 1 from the flush until
 the last of them has been delivered, and 0 at once if there is none. The open record is not touched by a flush,
-and a record whose word 63 is written in the flush cycle commits after the flush and is kept.
+and a record whose word 63 is written at the edge that ends the flush cycle commits after the flush and is
+kept. One written at the edge that begins the flush cycle is already committed and is discarded.
 
 The memory window, the lower 32 KiB of the AXI space, reaches the banks only in the idle state: ``REC_EN`` is 0,
 no slot is in use (so no record is open, being written, committed or being read) and the read engine holds no

@@ -105,6 +105,7 @@ module rpk_top_tb;
   localparam int DMA_PULL = 3;
   localparam int DMA_PULL_LATE = 4;
   localparam int DMA_PULSE = 5;
+  localparam int DMA_SCRIPT = 6;
 
   // RUN CONTROL
   string test_name = "workload";
@@ -274,6 +275,7 @@ module rpk_top_tb;
   int seq_count;
   int alloc_count;
   bit slots_uncertain;
+  bit slot_pointer_sure;                  // alloc_count follows the grant pointer
   record_t stream [$];
   longint front_base;
   longint accepted;
@@ -351,6 +353,7 @@ module rpk_top_tb;
     seq_count = 0;
     alloc_count = 0;
     slots_uncertain = 1'b0;
+    slot_pointer_sure = 1'b1;
     stream.delete();
     front_base = accepted;
     for (int i = 0; i < 64; i++) begin
@@ -460,6 +463,27 @@ module rpk_top_tb;
     s.low[S_SEQUENCE] = seq_count & 255;
     s.high[S_SEQUENCE] = seq_count & 255;
     return s;
+  endfunction
+
+  // 2 when a record surely holds the slot, 1 when one may, 0 when it is free
+  function automatic int slot_state(longint cycle, int slot);
+    longint high_issue = issued_high(cycle);
+    longint low_issue = issued_low(cycle);
+    longint before_low = front_base;
+    longint before_high = front_base;
+    int state = 0;
+    for (int i = 0; i < stream.size(); i++) begin
+      record_t r = stream[i];
+      bit last_sure = before_high + 63 < low_issue;
+      bit last_maybe = before_low + 63 < high_issue;
+      if (r.slot == slot) begin
+        if (!r.maybe && !last_maybe) state = 2;
+        else if (!last_sure && state == 0) state = 1;
+      end
+      if (!r.maybe) before_low += 64;
+      before_high += 64;
+    end
+    return state;
   endfunction
 
   // CHANNEL MODEL
@@ -587,6 +611,8 @@ module rpk_top_tb;
   function automatic void open_record(int n, bit [3:0] eligible);
     record_t r = new();
     status_bounds_t s = status_now(edge_count);
+    bit full_sure;
+    bit full_maybe;
     r.seq = seq_count;
     seq_count++;
     r.first_instant = n;
@@ -606,16 +632,27 @@ module rpk_top_tb;
       r.words[0][49 + 2 * b] = eligible[b] & r.wide[b];
     end
     r.words[0][63:56] = 8'(r.seq);
-    if (s.low[S_SLOTS] >= 64) begin
+
+    // Slots are granted in order, so after a flush the next slot can be in use while others are free.
+    if (slot_pointer_sure) begin
+      int state = slot_state(edge_count, alloc_count % 64);
+      full_sure = state == 2;
+      full_maybe = state >= 1;
+    end else begin
+      full_sure = s.low[S_SLOTS] >= 64;
+      full_maybe = s.high[S_SLOTS] >= 64;
+    end
+    if (full_sure) begin
       r.dropped = 1'b1;
       drop_low++;
       drop_high++;
     end else begin
-      if (s.high[S_SLOTS] >= 64) begin
+      if (full_maybe) begin
         r.maybe = 1'b1;
         r.maybe_counts = 1'b1;
         drop_high++;
         slots_uncertain = 1'b1;
+        slot_pointer_sure = 1'b0;
       end
       r.slot = alloc_count % 64;
       alloc_count++;
@@ -640,27 +677,21 @@ module rpk_top_tb;
     in_record = 1'b0;
   endfunction
 
-  function automatic void drop_open_record(record_t r, bit sure);
+  function automatic void drop_open_record(record_t r);
     if (r.dropped) return;
-    if (sure) begin
-      if (!(r.maybe && r.maybe_counts)) drop_high++;
-      drop_low++;
-      r.dropped = 1'b1;
-      r.maybe = 1'b0;
-      r.maybe_counts = 1'b0;
-      for (int i = 0; i < stream.size(); i++) begin
-        if (stream[i] == r) begin
-          stream.delete(i);
-          break;
-        end
+    if (!(r.maybe && r.maybe_counts)) drop_high++;
+    drop_low++;
+    if (r.slot >= 0) alloc_count--;
+    r.dropped = 1'b1;
+    r.maybe = 1'b0;
+    r.maybe_counts = 1'b0;
+    for (int i = 0; i < stream.size(); i++) begin
+      if (stream[i] == r) begin
+        stream.delete(i);
+        break;
       end
-      cap_committed_ring();
-    end else begin
-      if (r.maybe) return;
-      r.maybe = 1'b1;
-      r.maybe_counts = 1'b1;
-      drop_high++;
     end
+    cap_committed_ring();
     if (r.slot >= 0) mark_slot_unknown(r.slot);
     slots_uncertain = 1'b1;
   endfunction
@@ -683,7 +714,7 @@ module rpk_top_tb;
         end else if (started_maybe) begin
           r.flush_hold = 1'b1;
           r.maybe = 1'b1;
-        end else if (cycle >= r.commit_cycle + 1 && !r.maybe) begin
+        end else if (!r.maybe) begin
           keep = 1'b0;
         end else begin
           r.maybe = 1'b1;
@@ -770,10 +801,11 @@ module rpk_top_tb;
       channel_instant(b, n);
     end
 
-    // record enable cleared
-    if (!rec_en) begin
-      if (in_record && edge_count > current.open_cycle) drop_open_record(current, edge_count < current.end_cycle - 1);
-      else if (last_closed != null && edge_count <= last_closed.commit_cycle) drop_open_record(last_closed, 1'b0);
+    // record enable cleared; a record whose last instant is evaluated with REC_EN at 1 is complete, and a record
+    // dropped here ends at once, so the next instant is a boundary
+    if (!rec_en && in_record && edge_count > current.open_cycle) begin
+      drop_open_record(current);
+      in_record = 1'b0;
     end
 
     // packer
@@ -818,6 +850,8 @@ module rpk_top_tb;
   int dma_gap_counter = 0;
   int dma_stall_word = -1;
   bit dma_previous_valid = 1'b0;
+  longint script_from = NEVER;            // DMA_SCRIPT holds rec_ready high in these cycles
+  longint script_to = NEVER;
 
   function automatic void resolve_skipped(record_t r);
     if (r.maybe_counts) drop_low++;
@@ -840,8 +874,8 @@ module rpk_top_tb;
       fail($sformatf("header sequence %0d, expected record %0d (header 0x%016h, expected 0x%016h)",
                      got_seq, port_record.seq & 255, word, port_record.words[0]));
     if (port_offer_cycle < port_record.commit_cycle + 5)
-      fail($sformatf("record %0d offered at edge %0d, before its commit at edge %0d allows",
-                     port_record.seq, port_offer_cycle, port_record.commit_cycle));
+      fail($sformatf("record %0d (header 0x%016h, expected 0x%016h) offered at edge %0d, before its commit at edge %0d",
+                     port_record.seq, word, port_record.words[0], port_offer_cycle, port_record.commit_cycle));
     if (port_record.maybe) begin
       if (port_record.maybe_counts) drop_high--;
       port_record.maybe = 1'b0;
@@ -1106,6 +1140,7 @@ module rpk_top_tb;
           dma_gap = 1 + (dma_gap % 9);
         end
       end
+      DMA_SCRIPT: rec_ready = edge_count >= script_from && edge_count <= script_to;
       default: rec_ready = 1'b0;
     endcase
     if (dma_stall_word >= 0 && port_index == dma_stall_word) rec_ready = 1'b0;
@@ -1960,6 +1995,391 @@ module rpk_top_tb;
     axi_write(address, data);
   endtask
 
+  // DIRECTED PROTOCOL CASES
+  // bank of the write that the packer announces in a cycle of the open record, -1 for none, -2 outside the record
+  function automatic int announced_bank(longint cycle);
+    longint position;
+    if (!in_record || current.dropped || current.maybe || cycle < current.open_cycle || cycle > current.end_cycle)
+      return -2;
+    position = cycle - current.open_cycle;
+    if (position == 0) return 0;
+    if ((position + 1) % current.per_word != 0) return -1;
+    return int'(((position + 1) / current.per_word) % 16);
+  endfunction
+
+  function automatic bit in_stream(record_t r);
+    foreach (stream[i]) if (stream[i] == r) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The model leaves the fate of a flushed record undecided when its bounds on the reads issued allow both
+  // outcomes. A case that sets the engine's schedule itself decides it here.
+  function automatic void settle_flush(record_t r, bit kept);
+    int index = -1;
+    foreach (stream[i]) if (stream[i] == r) index = i;
+    if (kept) begin
+      if (index < 0) begin
+        fail($sformatf("bench: the model discarded record %0d, which the flush keeps", r.seq));
+        return;
+      end
+      r.maybe = 1'b0;
+      r.flush_hold = 1'b1;
+      r.flush_hold_sure = 1'b1;
+    end else if (index >= 0) begin
+      if (!r.maybe) begin
+        fail($sformatf("bench: the model keeps record %0d, which the flush discards", r.seq));
+        return;
+      end
+      stream.delete(index);
+      cap_committed_ring();
+    end
+  endfunction
+
+  // the same for a record that opened while the last read of its slot's holder may or may not have been issued
+  function automatic void settle_grant(record_t r, bit granted);
+    bit open_question = 1'b0;
+    if (!r.maybe || r.dropped) begin
+      if (r.dropped == granted)
+        fail($sformatf("bench: the model %s record %0d, against the case's read schedule",
+                       r.dropped ? "dropped" : "kept", r.seq));
+      return;
+    end
+    r.maybe = 1'b0;
+    r.maybe_counts = 1'b0;
+    if (granted) begin
+      drop_high--;
+    end else begin
+      drop_low++;
+      r.dropped = 1'b1;
+      alloc_count--;
+      for (int i = 0; i < stream.size(); i++) begin
+        if (stream[i] == r) begin
+          stream.delete(i);
+          break;
+        end
+      end
+      cap_committed_ring();
+    end
+    foreach (stream[i]) if (stream[i].maybe) open_question = 1'b1;
+    if (!open_question) slot_pointer_sure = 1'b1;
+  endfunction
+
+  task automatic place_write(input logic [15:0] address, input logic [31:0] data, input longint accept_edge);
+    if (accept_edge[0] != 1'b1 || edge_count > accept_edge - 3) begin
+      fail($sformatf("bench: a write cannot be accepted at edge %0d when started at edge %0d", accept_edge,
+                     edge_count));
+      return;
+    end
+    write_at(address, data, accept_edge);
+    if (axi_last_accept != accept_edge)
+      fail($sformatf("write to 0x%04h accepted at edge %0d, the case needs edge %0d", address, axi_last_accept,
+                     accept_edge));
+  endtask
+
+  // The port stops at a word of the record being delivered once enough records have committed. rec_ready is then
+  // held low by the script, so that later pulses fall in exact cycles, and the engine has time to take all credits.
+  task automatic stall_port_at(input int word, input int records);
+    script_from = NEVER;
+    script_to = NEVER;
+    dma_mode = DMA_READY;
+    dma_stall_word = word;
+    while (!(port_index == word && rec_valid && backlog_now() >= records)) @(drive_event);
+    dma_mode = DMA_SCRIPT;
+    dma_stall_word = -1;
+    wait_cycles(16);
+  endtask
+
+  // one record of 189 instants moves the following records of 126 to the other cycle parity
+  task automatic shift_record_parity();
+    axi_write(A_MODES, 32'h1F);
+    while (!(in_record && current.per_word == 3)) @(drive_event);
+    axi_write(A_MODES, 32'hFF);
+    while (!(in_record && current.per_word == 2)) @(drive_event);
+  endtask
+
+  // After the first record's rec_last the port stops in the next record, where FLUSH_PENDING shows whether the
+  // flush counted the second record too. It must fall after the second record's rec_last.
+  task automatic check_flush_pending(input record_t first, input record_t second, input bit kept);
+    dma_stall_word = 5;
+    dma_mode = DMA_READY;
+    while (!(port_index == 5 && port_record != first && rec_valid)) @(drive_event);
+    wait_cycles(4);
+    axi_read(A_STATUS);
+    if (axi_last_data[1] !== kept)
+      fail($sformatf("FLUSH_PENDING is %0d after the first rec_last, with the second record %s by the flush",
+                     axi_last_data[1], kept ? "kept" : "discarded"));
+    dma_stall_word = -1;
+    if (kept) begin
+      while (in_stream(second)) @(drive_event);
+      wait_cycles(4);
+      axi_read(A_STATUS);
+      if (axi_last_data[1] !== 1'b0) fail("FLUSH_PENDING is still 1 after the second record's rec_last");
+    end
+  endtask
+
+  // Ready is held low until the engine holds all 8 credits, then raised in the cycle before the packer announces
+  // the bank of the next word. That word meets the write with 7 credits held and waits a cycle, and the word after
+  // it meets the next write with 6 held and is gone round. In every other trial ready is low again in the cycle
+  // that issues the word left behind, which must not hold that read back.
+  task automatic credit_limit_case();
+    bit [15:0] banks = '0;
+    script_from = NEVER;
+    script_to = NEVER;
+    dma_stall_word = -1;
+    dma_mode = DMA_SCRIPT;
+    while (backlog_now() < 2) @(drive_event);
+    for (int trial = 0; trial < 24; trial++) begin
+      int head;
+      int length = 4 + trial % 2;
+      wait_cycles(16);
+      forever begin
+        @(drive_event);
+        head = port_index;
+        if (rec_valid && backlog_now() >= 2 && announced_bank(edge_count + 1) == ((head + 8) & 15) &&
+            announced_bank(edge_count + 3) == ((head + 9) & 15)) break;
+      end
+      script_from = edge_count;
+      script_to = edge_count + length - 1;
+      rec_ready = 1'b1;
+      banks[(head + 8) & 15] = 1'b1;
+      wait_cycles(length + 1);
+    end
+    note($sformatf("credit limit: 24 waits with 7 credits held and skips with 6 held, banks %016b", banks));
+    if (banks != 16'hFFFF) fail("bench: the credit limit case did not reach every bank");
+    dma_mode = DMA_READY;
+  endtask
+
+  // With the buffer full and no write in flight, the DMA takes one word per cycle from a chosen cycle, so that
+  // the last read of the record in the next slot is issued in the cycle before a record opens, or in the cycle of
+  // the opening. The slot is free, and can be granted, from the cycle after that read.
+  task automatic slot_free_case();
+    for (int late = 1; late >= 0; late--) begin
+      record_t opening;
+      record_t held;
+      longint boundary;
+      longint start;
+      longint words_before;
+      int holder = -1;
+      script_from = NEVER;
+      script_to = NEVER;
+      dma_stall_word = -1;
+      dma_mode = DMA_SCRIPT;
+      // wait for a dropped record, so that no write is in flight, while the next slot's holder waits for reads
+      forever begin
+        @(drive_event);
+        holder = -1;
+        foreach (stream[i]) if (stream[i].slot == alloc_count % 64) holder = i;
+        if (in_record && current.dropped && edge_count > current.open_cycle + 16 && holder >= 0 &&
+            front_base + 64 * holder + 63 > accepted + 16) break;
+      end
+      if (!slot_pointer_sure) begin
+        fail("bench: the grant pointer is not known for the slot free case");
+        return;
+      end
+
+      // reads are issued from start + 1 on, one per cycle, up to the holder's last
+      held = stream[holder];
+      words_before = front_base + 64 * holder + 63 - (accepted + 8);
+      boundary = current.end_cycle + 1;
+      start = boundary - 2 + late - words_before;
+      while (start <= edge_count + 1) begin
+        boundary += 63 * current.per_word;
+        start += 63 * current.per_word;
+      end
+      script_from = start;
+      script_to = start + words_before;
+      while (edge_count <= boundary) @(drive_event);
+      opening = current;
+      if (opening.open_cycle != boundary) begin
+        fail("bench: no record opened at the boundary of the slot free case");
+        return;
+      end
+      settle_grant(opening, late == 0);
+      note($sformatf("last read of record %0d issued %0d cycles before record %0d opened: %s", held.seq,
+                     1 - late, opening.seq, (late == 0) ? "slot granted" : "dropped"));
+      axi_read(A_DROP);
+    end
+  endtask
+
+  // REC_EN is first 0 from three cycles before to three cycles after the packer evaluates a record's last instant.
+  // Records of 189 instants end on either parity of the cfg_clk edges. The record is delivered whole exactly when
+  // its last instant saw REC_EN at 1. From an offset of 2 on, the next record has opened and is dropped instead.
+  task automatic rec_en_end_case();
+    record_t target;
+    longint clear_cycle;
+    int expected_drops = 0;
+    dma_mode = DMA_READY;
+    axi_write(A_DROP, 32'h0);
+    axi_write(A_MODES, 32'h1F);
+    if (!rec_en) axi_write(A_CTRL, 32'h1);
+    for (int offset = -3; offset <= 3; offset++) begin
+      forever begin
+        @(drive_event);
+        if (in_record && !current.dropped && !current.maybe && current.per_word == 3 &&
+            (current.end_cycle + offset) % 2 == 0 && current.end_cycle + offset - 1 >= edge_count + 6) break;
+      end
+      target = current;
+      clear_cycle = target.end_cycle + offset;
+      place_write(A_CTRL, 32'h0, clear_cycle - 1);
+
+      // word 63 is written three cycles after the last instant, too early for any access after the clear, so the
+      // earliest STATUS read sees the record committed and the window must stay shut
+      if (offset == 1) begin
+        axi_read(A_STATUS);
+        note($sformatf("STATUS %s, state of cycle %0d after the last instant", status_text(axi_last_data),
+                       axi_last_accept - 1 - target.end_cycle));
+        if (axi_last_data[0] !== 1'b0) fail("STATUS.IDLE is 1 while a complete record is still to be delivered");
+        axi_write(16'h0020, 32'h1234_5678);
+        expect_response(SLVERR, "window write after a record ended with REC_EN cleared");
+      end
+      if (offset <= 0) axi_write(A_CTRL, 32'h1);
+      while (edge_count <= target.end_cycle + 4) @(drive_event);
+      if (target.dropped != (offset <= 0))
+        fail($sformatf("model: record %0d %s with REC_EN first 0 at %0d cycles from its last instant", target.seq,
+                       target.dropped ? "dropped" : "kept", offset));
+      if (offset != 1) expected_drops++;
+      note($sformatf("REC_EN first 0 at %0d cycles from the last instant of record %0d: %s", offset, target.seq,
+                     target.dropped ? "dropped" : "kept"));
+      wait_cycles(4);
+      axi_read(A_DROP);
+      expect_data(32'(expected_drops), $sformatf("DROP_COUNT with REC_EN first 0 at offset %0d", offset));
+      if (offset > 0) begin
+        wait_record_closed();
+        axi_write(A_CTRL, 32'h1);
+      end
+    end
+
+    // REC_EN set again before a dropped record's instants would have run out: the dropped record has ended, so the
+    // next record opens at the first instant evaluated with REC_EN at 1
+    forever begin
+      @(drive_event);
+      if (in_record && !current.dropped && !current.maybe && current.end_cycle - edge_count >= 100 &&
+          edge_count - current.open_cycle >= 20) break;
+    end
+    target = current;
+    axi_write(A_CTRL, 32'h0);
+    clear_cycle = axi_last_accept + 1;
+    axi_write(A_CTRL, 32'h1);
+    if (!target.dropped) fail("model: the record open when REC_EN was cleared was not dropped");
+    note($sformatf("record %0d of instants %0d to %0d dropped at instant %0d, REC_EN 1 again from instant %0d",
+                   target.seq, target.first_instant, target.last_instant, clear_cycle - 13 - g0,
+                   axi_last_accept + 1 - 13 - g0));
+    while (edge_count <= axi_last_accept + 2) @(drive_event);
+    if (!in_record || current == target || current.first_instant != axi_last_accept + 1 - 13 - g0)
+      fail("model: the record after the dropped one did not open at the first instant evaluated with REC_EN at 1");
+    wait_records(2);
+  endtask
+
+  // The port stops in a record, the flush discards the three records behind it, and recording goes on until the
+  // grant pointer comes round to the stopped record's slot. The record that wants it is dropped although slots
+  // freed by the flush lie further on. The DMA resumes at once, so that the slot is free by the next boundary.
+  task automatic flush_wrap_case();
+    record_t stopped;
+    int drops = drop_low;
+    stall_port_at(10, 4);
+    stopped = stream[0];
+    axi_write(A_CMD, 32'h1);
+    axi_read(A_STATUS);
+    if (axi_last_data[1] !== 1'b1) fail("FLUSH_PENDING is 0 with a started record stopped at the port");
+    while (drop_low == drops) @(drive_event);
+    dma_mode = DMA_READY;
+    note($sformatf("record %0d dropped at the slot of record %0d", seq_count - 1, stopped.seq));
+    axi_read(A_STATUS);
+    note($sformatf("STATUS after the drop: %s", status_text(axi_last_data)));
+    if (axi_last_data[22:16] >= 64) fail("SLOTS_USED is 64 although the flush freed slots");
+    axi_read(A_DROP);
+    while (in_stream(stopped)) @(drive_event);
+  endtask
+
+  // The flush takes effect from two cycles before to one cycle after the edge that writes word 63 of a record
+  // behind the one at the port. The record is kept exactly when it commits after the flush cycle.
+  task automatic flush_commit_case();
+    int offsets [4] = '{0, -1, 1, -2};
+    axi_write(A_MODES, 32'h1F);
+    foreach (offsets[i]) begin
+      record_t first;
+      record_t writing;
+      bit kept = offsets[i] < 0;
+      stall_port_at(20, 1);
+      first = stream[0];
+      forever begin
+        @(drive_event);
+        if (in_record && !current.dropped && !current.maybe && current.per_word == 3 &&
+            (current.end_cycle + 3 + offsets[i]) % 2 == 0 && current.end_cycle + 3 + offsets[i] - 1 >= edge_count + 4)
+          break;
+      end
+      writing = current;
+      place_write(A_CMD, 32'h1, writing.end_cycle + 3 + offsets[i] - 1);
+      wait_cycles(2);
+      if (in_stream(writing) != kept)
+        fail($sformatf("model: record %0d %s by a flush at %0d cycles from its word 63 write", writing.seq,
+                       kept ? "discarded" : "kept", offsets[i]));
+      axi_read(A_STATUS);
+      note($sformatf("flush at %0d cycles from the word 63 write of record %0d: %s", offsets[i], writing.seq,
+                     status_text(axi_last_data)));
+      if (axi_last_data[1] !== 1'b1 || axi_last_data[14:8] != 7'(kept))
+        fail($sformatf("STATUS after a flush at %0d cycles from a word 63 write: %s", offsets[i],
+                       status_text(axi_last_data)));
+      dma_mode = DMA_READY;
+      while (in_stream(first) || in_stream(writing)) @(drive_event);
+    end
+    axi_write(A_MODES, 32'hFF);
+  endtask
+
+  // The DMA takes one word while the engine holds the last 8 words of a record, so that the credit comes back one
+  // cycle before, in, or one cycle after the flush cycle. The engine fetches the next header with that credit
+  // unless the flush has taken effect by then.
+  task automatic flush_header_case();
+    for (int offset = -1; offset <= 1; offset++) begin
+      record_t first;
+      record_t second;
+      longint flush_cycle;
+      bit kept = offset < 0;
+      stall_port_at(56, 2);
+      first = stream[0];
+      second = stream[1];
+      forever begin
+        @(drive_event);
+        flush_cycle = edge_count + 8 + (edge_count & 1);
+        if (announced_bank(flush_cycle + offset) != 0 && announced_bank(flush_cycle + offset) >= -1) break;
+      end
+      script_from = flush_cycle + offset - 1;
+      script_to = script_from;
+      place_write(A_CMD, 32'h1, flush_cycle - 1);
+      settle_flush(second, kept);
+      note($sformatf("header fetch due %0d cycles from the flush: record %0d %s", offset, second.seq,
+                     kept ? "kept" : "discarded"));
+      check_flush_pending(first, second, kept);
+    end
+  endtask
+
+  // The engine holds words 54 to 61 of a record when ready rises for four cycles. Word 62 then waits for the write
+  // to bank 14 with 7 credits held, and word 63 meets the write to bank 15 with 6 held, so the next record's header
+  // goes first. The flush takes effect in the cycle of that skip, which it forbids, or one or two cycles later.
+  task automatic flush_skip_case(input int offset);
+    record_t first;
+    record_t second;
+    longint start;
+    bit kept = offset >= 4;
+    while (!(in_record && current.per_word == 2)) @(drive_event);
+    if ((current.open_cycle + offset) % 2 != 0) shift_record_parity();
+    stall_port_at(54, 2);
+    first = stream[0];
+    second = stream[1];
+    forever begin
+      @(drive_event);
+      start = edge_count + 4;
+      if (announced_bank(start + 1) == 14 && announced_bank(start + 3) == 15 && (start + offset) % 2 == 0) break;
+    end
+    script_from = start;
+    script_to = start + 3;
+    place_write(A_CMD, 32'h1, start + offset - 1);
+    settle_flush(second, kept);
+    note($sformatf("flush %0d cycles after ready rose for a skip at word 63: record %0d %s", offset, second.seq,
+                   kept ? "kept" : "discarded"));
+    check_flush_pending(first, second, kept);
+  endtask
+
   // RUNS
   function automatic int workload_level(int b, int w);
     return 1 + (w + 4 * b) % 15;
@@ -2170,7 +2590,7 @@ module rpk_top_tb;
   task automatic run_overflow();
     logic [31:0] fcw [4] = '{32'h0F0F_0F0F, 32'h1E1E_1E1E, 32'h2D2D_2D2D, 32'h3C3C_3C3C};
     int opened;
-    watchdog_cycles = 22000;
+    watchdog_cycles = 24000;
     for (int b = 0; b < 4; b++) configure_band(b, fcw[b], 20, 3, 1'b0);
     dma_mode = DMA_STOP;
     axi_write(A_MODES, 32'hFF);
@@ -2180,6 +2600,7 @@ module rpk_top_tb;
     axi_read(A_STATUS);
     axi_read(A_DROP);
     if (drop_low < 2) fail("model: no record was dropped with the buffer full");
+    slot_free_case();
 
     // record enable cleared in a record that has a slot
     dma_mode = DMA_READY;
@@ -2202,6 +2623,7 @@ module rpk_top_tb;
     axi_read(A_DROP);
     axi_write(A_DROP, 32'h0);
     axi_read(A_DROP);
+    rec_en_end_case();
     finish_run();
   endtask
 
@@ -2246,6 +2668,7 @@ module rpk_top_tb;
     if (drained < 0) fail("the buffer did not return to one record or less within 1500 cycles of the pause");
     wait_cycles(300);
     if (drop_high != 0) fail("records were dropped during the pause");
+    credit_limit_case();
     finish_run();
   endtask
 
@@ -2504,6 +2927,15 @@ module rpk_top_tb;
       wait_records(expected_records - records_delivered);
       axi_read(A_STATUS);
     end
+
+    // flush cases of the protocol model
+    flush_header_case();
+    flush_skip_case(4);
+    flush_skip_case(3);
+    flush_skip_case(5);
+    flush_commit_case();
+    flush_wrap_case();
+    dma_mode = DMA_READY;
 
     // record enable right after window accesses
     stop_recording();
@@ -2848,6 +3280,8 @@ module rpk_top_tb;
     dma_gap_counter = 0;
     dma_stall_word = -1;
     dma_previous_valid = 1'b0;
+    script_from = NEVER;
+    script_to = NEVER;
     snap_seed = 32'h0BAD_5EED;
     snap_pattern = 0;
     snap_latency_min = 99;
