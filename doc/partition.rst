@@ -252,22 +252,95 @@ stage only when the content of its inputs changes.
      - ``report.tcl``
      - ``reports/``
      - slack by corner, worst paths, outline, utilization, cells by module
+   * - ``channel-cts``
+     - ``cts.tcl``
+     - ``4_1_cts.odb``
+     - clock tree, SDC read again, setup and hold repair, legalization
+   * - ``channel-global-route``
+     - ``global_route.tcl``
+     - ``5_1_global_route.odb``
+     - global route, repair on routed parasitics, antenna diodes
+   * - ``channel-detail-route``
+     - ``detail_route.tcl``
+     - ``5_2_route.odb``
+     - detailed route, antenna rounds
+   * - ``channel-final``
+     - ``final.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
+     - fill, final database, extraction, slack and path reports
+   * - ``channel-gds``
+     - ``stream.py``
+     - ``6_final.gds``
+     - the GDS, streamed with KLayout
    * - ``channel-views``
      - ``views.tcl``
      - ``views/``
-     - LEF abstract and Liberty models at slow, typical and fast
+     - LEF abstract and Liberty models at slow, typical and fast, from the routed database
    * - ``channel-image``
      - ``image.py``
      - ``doc/images/rpk_channel_placed.png``
      - the placed layout, cells coloured by module
+   * - ``channel-routed-image``
+     - ``routed_image.py``
+     - ``doc/images/rpk_channel_routed.png``
+     - the routed layout, Metal2 to Metal4 and TopMetal1
+   * - ``channel-route``
+     -
+     -
+     - everything from synthesis to the GDS, the views and the routed picture
    * - ``channel-ci``
      - 
      - 
      - the flow through scan stitching, then ``scripts/check_floorplan.tcl``
 
-Setup is repaired at the slow corner. Hold is reported at both corners but not repaired, because the clocks
-are ideal until the tree is built. The resizer leaves constant nets alone, so the case analysis of the test
-controls is lifted while nets are repaired. Without that the scan enable would reach every flop unbuffered.
+The partition's stages run at 6 threads (``CHANNEL_THREADS``), whatever ``THREADS`` says, so that a rerun
+repeats the last one.
+
+At placement every port gets a buffer of its own (``buffer_ports``), except the clock, which the tree's root
+buffer takes, and ``test_mode``, which nothing in the partition reads. Setup is then repaired at the slow
+corner. Hold is reported at both corners but not repaired, because the clocks are ideal until the tree is
+built. The resizer leaves constant nets alone, so the case analysis of the test controls is lifted while
+ports are buffered and nets are repaired. Without that the scan enable would reach every flop unbuffered.
+
+Clock tree
+~~~~~~~~~~
+
+The kit's Liberty limits every net to a fanout of 8, and clock nets are held to it as well. The tree is
+built with clusters of at most 8 sinks within 60 um, buffers at most 100 um apart and ``sg13g2_buf_16`` at
+the root. Both clock gates (``u_gate_datapath``, ``u_agc/u_gate_histogram``, each an ``sg13g2_slgcp_1``
+behind ``rpk_clock_gate``) are sinks of the root's own small tree, and each drives a tree of its own below
+it. The datapath gate's tree is the deepest, at six to seven levels. The builder balances the other two
+against it with delay buffers (four in front of the histogram gate, six in front of the free branch, which
+clocks the register port and the NCO), so all registers form one group.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the
+mean clock arrival of the registers. The clock gates are clocked 0.8 to 1.2 ns ahead of that mean, which makes
+their enables (from ``rst_n`` and ``band_enable``) the worst setup paths. Setup is repaired to a margin of
+0.3 ns, because global routing was seen to take about 0.25 ns of it back. Hold is repaired at the slow and
+fast corners to a margin of 0.1 ns with the case analysis of the test controls lifted, so that the shift
+paths of the scan chains get their delay cells too. A hold check does not depend on the period, so this
+covers the shift mode.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to Metal4 and reach the cells' Metal1 pins by vias, so nothing crosses Metal5
+and the top is free to route Metal5 over the partition. Global routing reduces Metal2 by 65% and Metal3 and
+Metal4 by 15%, which keeps pin access on Metal2 uncrowded. After global routing, nets and timing are repaired
+once more on the routed parasitics, and ``sg13g2_antennanp`` diodes are added where the antenna ratio, with
+a margin of 30%, needs them. Detailed routing is followed by up to three rounds of antenna repair.
+
+Fill, GDS and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows are filled with ``sg13g2_fill_8`` down to ``sg13g2_fill_1`` only, because the kit's decap cells
+break its rule M1.b. The database, DEF and netlist are written before extraction, which would drop the
+router's patches. Extraction uses the flow's nominal rules, at every corner.
+
+The GDS is streamed from the DEF by KLayout with the kit's layer map, and the cell layouts come from the kit's
+GDS. The LEF files are named by absolute path, because the technology file finds them relative to the DEF
+and would otherwise lose the vias with only a warning. The map puts pin shapes on datatype 2 and their labels
+on datatype 25, which are the kit's pin and text purposes, so nothing is copied between datatypes.
 
 Checks in the flow
 ~~~~~~~~~~~~~~~~~~
@@ -290,17 +363,27 @@ Views for the top
 
 ``make channel-views`` writes ``build/rpk_channel/views/rpk_channel.lef`` and
 ``rpk_channel_slow_1p08V_125C.lib``, ``rpk_channel_typ_1p20V_25C.lib`` and ``rpk_channel_fast_1p32V_m40C.lib``
-from the placed database. Each Liberty view is written in a session with only its own corner loaded, from
-the SDC without its driving cells, since ``write_timing_model`` would count the driver into every arc. The
-test controls are left free while the views are written, so the scan arcs stay in and one view serves both
-modes of the top. The clocks are ideal in these views until the partition has its tree, so the top must add
-the partition's insertion delay once it is known.
+from the routed database, with parasitics extracted by the flow's nominal rules. Each Liberty view is written
+in a session with only its own corner loaded, from the SDC without its driving cells, since
+``write_timing_model`` would count the driver into every arc. The test controls are left free while the
+views are written, so the scan arcs stay in and one view serves both modes of the top. The clocks are
+propagated, so every arc holds the tree's insertion delay, and the top taps the partition's clock pin early
+by that delay. ``reports/views_clock_latency_CORNER.rpt`` gives the spread of the arrivals at each corner.
+
+The abstract blocks Metal1 to Metal4 and TopMetal1 whole. On Metal5 it shows only the pads of the via stacks
+between the Metal1 rails and the TopMetal1 straps (1.93 x 0.62 um, every 7.56 um along each strap), so the
+top can route Metal5 between them. ``write_abstract_lef`` either bloats these pads into walls along the straps
+or blocks the whole layer, so the stage takes the exact pads from a second, unbloated abstract and puts them
+in place of the Metal5 obstruction. The supply pins are the TopMetal1 straps over their whole length.
 
 Results
 -------
 
-The figures below come from ``make channel-place`` on the RTL of this checkout, with ``HB_COEFFS`` at the
-RTL's default of 9 and, in a second run, at 7 (``CHANNEL_HB_COEFFS=7``).
+Trial placement
+~~~~~~~~~~~~~~~
+
+The figures below come from ``make channel-place`` on the RTL before commit 30f68c7, with ``HB_COEFFS`` at 9
+and, in a second run, at 7 (``CHANNEL_HB_COEFFS=7``), and before the ports had buffers of their own.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +423,54 @@ partition's own cells light grey. TopMetal1 straps are red.
 
 .. image:: images/rpk_channel_placed.png
    :width: 60%
+
+First full pass
+~~~~~~~~~~~~~~~
+
+The partition was taken from synthesis to GDS by ``make channel-route`` at ``HB_COEFFS`` = 7 and signed off
+by ``signoff run signoff/rpk_channel.toml``, which passed (run R03). Setup and hold are sign-off's, from its
+own extraction, with maximum RC at the slow corner and minimum RC at the fast one. The flow's own final report
+uses nominal RC and reads the slow-corner setup slack as +0.556 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells as placed, with port buffers
+     - 17,251, 58.0% of the core
+   * - Cells after tree, repair and routing, without fill
+     - 17,815, 60.7% of the core
+   * - Clock tree
+     - 370 buffers, 10 of them delay buffers, fanout at most 8
+   * - Mean clock arrival at the registers, slow, typical, fast
+     - 1.475, 0.933, 0.629 ns
+   * - Spread of the arrivals, slow corner
+     - 0.215 ns
+   * - Setup WNS, ``func``, slow, typical, fast
+     - +0.389, +1.530, +1.811 ns (TNS 0)
+   * - Hold WNS, ``func``, slow, typical, fast
+     - +0.359, +0.200, +0.108 ns
+   * - Setup and hold WNS, ``shift``, slow
+     - +33.25 ns and +0.359 ns
+   * - Hold WNS, ``shift``, fast
+     - +0.108 ns
+   * - Global route overflow
+     - 0
+   * - Router violations, DRC markers, antenna violations, LVS faults
+     - 0, 0, 0, 0
+   * - Signal wire
+     - 553 mm (Metal2 212, Metal3 268, Metal4 73), 114,595 vias
+   * - Power on the testbench workload, typical corner
+     - 31.1 mW, 7.7 mW of it in the clock tree
+   * - Static IR drop, VDD and VSS
+     - 0.125% and 0.108%, against 1.5%
+
+The worst setup paths are the enables of the two clock gates, from ``band_enable`` and ``rst_n``: a gate's
+clock pin sits 0.8 to 1.2 ns ahead of the registers' mean arrival, while the port's budget counts from that
+mean. The worst hold paths are short register-to-register paths at the fast corner, at the repair margin.
+
+.. image:: images/rpk_channel_routed.png
+   :width: 60%
+
+The picture shows the routing: Metal2 blue, Metal3 green, Metal4 yellow and the TopMetal1 straps red.

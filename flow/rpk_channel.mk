@@ -1,6 +1,7 @@
 # PARTITION RPK_CHANNEL
 CHANNEL_BUILD ?= build/rpk_channel
-CHANNEL_THREADS ?= $(or $(THREADS),4)
+# The partition keeps a thread count of its own, whatever THREADS is, so that its runs repeat.
+CHANNEL_THREADS ?= 6
 CHANNEL_HB_COEFFS ?=
 CHANNEL_RTL ?= $(addprefix rtl/,rpk_tables_pkg.sv rpk_clock_gate.sv rpk_nco.sv rpk_mixer.sv rpk_halfband.sv \
 	rpk_agc.sv rpk_requant.sv rpk_channel_regs.sv rpk_channel.sv)
@@ -19,7 +20,8 @@ CHANNEL_COMMON = $(CHANNEL_FLOW)/common.tcl $(CHANNEL_SDC)
 
 .PHONY: channel-synth channel-floorplan channel-scan-replace channel-pdn channel-global-place channel-scan-stitch \
 	channel-detail-place channel-repair channel-place channel-views channel-image channel-check channel-ci \
-	channel-synth-run
+	channel-synth-run channel-cts channel-global-route channel-detail-route channel-final channel-gds channel-route \
+	channel-routed-image
 
 # SYNTHESIS
 channel-synth:
@@ -68,10 +70,36 @@ channel-place: channel-repair
 	scripts/stage $(CHANNEL_STAMPS)/report $(CHANNEL_BUILD)/3_6_place_repair.odb $(CHANNEL_FLOW)/report.tcl \
 		$(CHANNEL_COMMON) -- $(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/report.log $(CHANNEL_FLOW)/report.tcl
 
+# CLOCK TREE
+channel-cts: channel-place
+	scripts/stage $(CHANNEL_STAMPS)/cts $(CHANNEL_BUILD)/3_6_place_repair.odb $(CHANNEL_FLOW)/cts.tcl \
+		$(CHANNEL_COMMON) -- $(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/cts.log $(CHANNEL_FLOW)/cts.tcl
+
+# ROUTING
+channel-global-route: channel-cts
+	scripts/stage $(CHANNEL_STAMPS)/global_route $(CHANNEL_BUILD)/4_1_cts.odb $(CHANNEL_FLOW)/global_route.tcl \
+		$(CHANNEL_COMMON) -- $(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/global_route.log $(CHANNEL_FLOW)/global_route.tcl
+
+channel-detail-route: channel-global-route
+	scripts/stage $(CHANNEL_STAMPS)/detail_route $(CHANNEL_BUILD)/5_1_global_route.odb $(CHANNEL_FLOW)/detail_route.tcl \
+		$(CHANNEL_COMMON) -- $(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/detail_route.log $(CHANNEL_FLOW)/detail_route.tcl
+
+channel-final: channel-detail-route
+	scripts/stage $(CHANNEL_STAMPS)/final $(CHANNEL_BUILD)/5_2_route.odb $(CHANNEL_FLOW)/final.tcl \
+		$(CHANNEL_COMMON) -- $(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/final.log $(CHANNEL_FLOW)/final.tcl
+
+# GDS
+channel-gds: channel-final
+	scripts/stage $(CHANNEL_STAMPS)/gds $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/stream.py \
+		-- klayout -zz -rd def_file=$(CHANNEL_BUILD)/6_final.def -rd design_name=rpk_channel \
+		-rd gds_file=$(CHANNEL_BUILD)/6_final.gds -r $(CHANNEL_FLOW)/stream.py
+
+channel-route: channel-gds channel-views channel-routed-image
+
 # VIEWS AND CHECKS
-channel-views: channel-place
+channel-views: channel-final
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-		scripts/stage $(CHANNEL_STAMPS)/views_$$corner $(CHANNEL_BUILD)/3_6_place_repair.odb \
+		scripts/stage $(CHANNEL_STAMPS)/views_$$corner $(CHANNEL_BUILD)/6_final.odb \
 			$(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) -- env CHANNEL_CORNER=$$corner \
 			$(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/views_$$corner.log $(CHANNEL_FLOW)/views.tcl || exit 1; \
 	done
@@ -81,6 +109,11 @@ channel-image: channel-place
 		-- klayout -zz -rd def_file=$(CHANNEL_BUILD)/3_6_place_repair.def \
 		-rd cells_file=$(CHANNEL_BUILD)/reports/place_cells.txt -rd image_file=doc/images/rpk_channel_placed.png \
 		-r $(CHANNEL_FLOW)/image.py
+
+channel-routed-image: channel-gds
+	scripts/stage $(CHANNEL_STAMPS)/routed_image $(CHANNEL_BUILD)/6_final.gds $(CHANNEL_FLOW)/routed_image.py \
+		-- klayout -zz -rd gds_file=$(CHANNEL_BUILD)/6_final.gds -rd image_file=doc/images/rpk_channel_routed.png \
+		-r $(CHANNEL_FLOW)/routed_image.py
 
 channel-check: channel-place
 	env CHANNEL_DB=$(CHANNEL_BUILD)/3_6_place_repair.odb openroad -no_init -exit scripts/check_floorplan.tcl

@@ -9,6 +9,7 @@ standard-cell areas as placed, without SRAMs and partitions.
    :header-rows: 1
 
    * - Run
+     - Date
      - Commit
      - Level
      - Stage
@@ -19,6 +20,7 @@ standard-cell areas as placed, without SRAMs and partitions.
      - DRC
      - Area (um2)
    * - R01, trial synthesis, HB_COEFFS 9
+     - 2026-12-25
      - RTL before 45624bd
      - rpk_channel
      - placed
@@ -29,6 +31,7 @@ standard-cell areas as placed, without SRAMs and partitions.
      - not run
      - 18,293 cells synthesized
    * - R01, trial synthesis, HB_COEFFS 7
+     - 2026-12-25
      - 45624bd
      - rpk_channel
      - placed
@@ -39,6 +42,7 @@ standard-cell areas as placed, without SRAMs and partitions.
      - not run
      - 254,996
    * - R02, first top placement
+     - 2026-12-25
      - 7f9c3a6
      - rpk_top
      - placed
@@ -48,3 +52,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 6,494 (estimate)
      - not run
      - 313,352
+   * - R03, channel from placement to GDS, first full sign-off
+     - 2026-12-25
+     - 6c0fa39 with the routing flow of R03
+     - rpk_channel
+     - GDS, sign-off PASS
+     - +0.389
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 267,682 routed, without fill

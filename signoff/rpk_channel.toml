@@ -15,6 +15,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL has the ports with outputs tied low"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only bypasses the reset synchronizers, which are at the top; the partition has none but keeps the port so that its test ports are those of the specification"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpk_channel.sdc"]

@@ -153,3 +153,34 @@ proc place_channel_pins {} {
   set_io_pin_constraint -pin_names $north -region top:*
   place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.96
 }
+
+# SLACK AND ELECTRICAL SUMMARY
+# Each stage from the clock tree on writes its slack at every loaded corner, the electrical misses and the
+# clock nets' largest fanout to reports/STAGE_summary.txt.
+proc report_slack_summary {stage} {
+  set summary [open $::build/reports/${stage}_summary.txt w]
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      puts $summary [format "%-32s %8.3f ns" "${name}_wns_$corner" [expr {1e9 * [sta::worst_slack_scene $scene $side]}]]
+      puts $summary [format "%-32s %8.3f ns" "${name}_tns_$corner" [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+  foreach check {max_slew max_capacitance max_fanout} {
+    tee -variable report -quiet [list report_check_types -violators -$check]
+    set count [regexp -all -line {\(VIOLATED\)$} $report]
+    puts $summary [format "%-32s %8d" "${check}_violations" $count]
+  }
+  set clock_nets 0
+  set clock_fanout 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr clock_nets
+    set loads [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    set clock_fanout [expr {max($clock_fanout, $loads)}]
+  }
+  puts $summary [format "%-32s %8d" clock_nets $clock_nets]
+  puts $summary [format "%-32s %8d" clock_fanout_max $clock_fanout]
+  close $summary
+  puts [read [open $::build/reports/${stage}_summary.txt]]
+}

@@ -10,7 +10,8 @@ read_constraints 1
 # TIE CELLS
 # Tied-low pins, the scan outputs among them, each get a tie cell of their own. Every flop has a reset pin,
 # so each flop without a reset has it tied high; repair_tie_fanout would give each of those pins its own
-# tie cell too, so here one tie cell serves up to eight of them, the kit's fanout limit.
+# tie cell too, so here one tie cell serves up to eight of them, the kit's fanout limit. The new nets are
+# named apart from their cells, because a SPEF in which a net and an instance share a name is misread.
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
     set name "[$inst getName]_$first"
     set tie [odb::dbInst_create $block $master $name]
-    set tie_net [odb::dbNet_create $block $name]
+    set tie_net [odb::dbNet_create $block "${name}_high"]
     [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]] connect $tie_net
     foreach load [lrange $loads $first [expr {$first + 7}]] {
       $load disconnect

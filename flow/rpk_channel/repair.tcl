@@ -4,10 +4,13 @@ read_db $build/3_5_place_dp.odb
 read_constraints
 estimate_parasitics -placement
 
-# ELECTRICAL REPAIR
-# The test controls are constant in both modes, and the resizer leaves constant nets alone. Their case
-# analysis is lifted while nets are repaired, because the scan enable reaches every flop and needs its tree.
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# Every port gets a buffer of its own, so the partition's pins see one known cell at every copy. The test
+# controls are constant in both modes, and the resizer leaves constant nets alone. Their case analysis is
+# lifted while ports are buffered and nets are repaired, because the scan enable reaches every flop and needs
+# its tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max

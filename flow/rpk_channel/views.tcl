@@ -3,19 +3,69 @@
 set corners [list $::env(CHANNEL_CORNER)]
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/3_6_place_repair.odb
+read_db $build/6_final.odb
 set timing_view 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # TEST CONTROLS
 # The views serve both modes of the top, so the test controls are left free and the scan arcs stay in.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # VIEWS
+# The clock latency of the tree stays in every arc, and the top taps the clock pin early by that latency.
 file mkdir $build/views
 write_timing_model -library_name rpk_channel_$::env(CHANNEL_CORNER) -cell_name rpk_channel \
   $build/views/rpk_channel_$::env(CHANNEL_CORNER).lib
+report_clock_latency -clock clk > $build/reports/views_clock_latency_$::env(CHANNEL_CORNER).rpt
+
+# ABSTRACT
+# Metal1 to Metal4 and TopMetal1 are blocked whole. Metal5 is blocked only at the pads of the supply via
+# stacks, because the top routes Metal5 across the partition between them. write_abstract_lef either bloats
+# those pads into walls along the straps or blocks the whole layer, so the exact pads are taken from a second,
+# unbloated abstract and put in place of its Metal5 obstruction.
 if {$::env(CHANNEL_CORNER) eq "slow_1p08V_125C"} {
-  write_abstract_lef $build/views/rpk_channel.lef
+  set exact_file $build/views/rpk_channel_exact.lef
+  write_abstract_lef -bloat_factor 0 $exact_file
+  set pads {}
+  set layer ""
+  set in_obstruction 0
+  set exact [open $exact_file]
+  while {[gets $exact line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$in_obstruction && $layer eq "Metal5" && [regexp {^\s*RECT\s} $line]} { lappend pads $line }
+  }
+  close $exact
+  file delete $exact_file
+  if {![llength $pads]} {
+    error "abstract: no Metal5 pads found"
+  }
+
+  set whole_file $build/views/rpk_channel_whole.lef
+  write_abstract_lef -bloat_occupied_layers $whole_file
+  set whole [open $whole_file]
+  set abstract [open $build/views/rpk_channel.lef w]
+  set layer ""
+  set in_obstruction 0
+  set replaced 0
+  while {[gets $whole line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$in_obstruction && $layer eq "Metal5" && [regexp {^\s*RECT\s} $line]} {
+      if {!$replaced} { puts $abstract [join $pads \n] }
+      set replaced 1
+      continue
+    }
+    puts $abstract $line
+  }
+  close $whole
+  close $abstract
+  file delete $whole_file
+  if {!$replaced} {
+    error "abstract: no Metal5 obstruction to replace"
+  }
+  puts "abstract: [llength $pads] Metal5 pads"
 }
