@@ -102,5 +102,6 @@ Views
 -----
 
 The hand-off views are the GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and SDC
-of both levels. At the present state of the block only the partition's LEF and Liberty, written from its placed
-database, exist; they are estimates until the partition is routed and extracted.
+of both levels. The partition's views are built by ``make channel-route`` from its routed database: GDS, a LEF
+abstract that shows the Metal5 pads of its via stacks and blocks Metal1 to Metal4, and Liberty per corner from
+the flow's nominal extraction. The top's views wait for its routing.

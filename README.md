@@ -10,7 +10,8 @@ partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
 ![rpk_top as placed: partition cluster in the west, corridor, memory field, read engine in the east](doc/images/rpk_top_placed.png)
 
-The block is **not signed off**. It has been taken through placement at both levels. Each figure below names the commit or run record it comes from.
+The block is **not signed off**. The partition passes its own sign-off; the top has been taken through
+placement only. Each figure below names the commit or run record it comes from.
 
 ## Targets and results
 
@@ -26,8 +27,9 @@ The block is **not signed off**. It has been taken through placement at both lev
 | Top outline | 1.6:1, 52% | 3364.32 x 2101.68 um (1.601:1), 52.5% | runs/R02 |
 | Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | runs/R02 |
 | Setup, slow corner with OCV, placed | within 5% of the period (-0.36 ns) | channel +0.314 ns, top -0.14 ns (TNS -0.37 ns) | runs/R01, R02 |
-| Hold, slow and fast | met | not yet: clock trees not built at the top | |
-| Routing, DRC, LVS, IR drop (3% per rail) | clean, within limits | not yet run to sign-off | |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: setup +0.389 ns (slow), hold +0.108 ns (fast), DRC 0, LVS 0, antenna 0 | runs/R03, commit 4177a16 |
+| Static IR drop, partition share | at most 1.5% per rail | 0.125% VDD, 0.108% VSS | runs/R03, commit 4177a16 |
+| Top: hold, routing, DRC, LVS, IR drop, flat timing | met, clean, 1.5% share | not yet: the top is placed only | |
 
 ## Closed and open
 
@@ -44,13 +46,15 @@ Closed:
   both run in CI).
 - Four-state reset simulation (`make xstate`) and scan shift simulation of the partition (`make scan-sim`).
 - Constraints for both modes and levels, partition budgets, floorplans, power grids, scan replacement and
-  placement at both levels; partition scan stitching (two chains).
+  placement at both levels.
+- The partition from RTL to GDS: two scan chains, clock tree with its clock gates, routing on Metal1 to
+  Metal4, fill, GDS, per-corner views, and a full `signoff` run that passes.
 
 Open:
 
 - Top: scan stitching, clock tree with the early SRAM branch, a designed reset tree, routing, and the global
   route congestion (6,494 overflow in the estimate, over the partition cluster and the west SRAM column).
-- Hold at both levels, which waits for the clock trees.
+- Hold at the top, which waits for its clock tree.
 - Full sign-off runs, flat timing across both levels, coverage and RTL freeze.
 
 ## Tools
@@ -71,6 +75,7 @@ of their inputs changes (`scripts/stage`).
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
 | `make channel-place`, `make channel-views` | the partition through placement, and its timing views |
+| `make channel-route` | the partition through routing, GDS and views from the routed database |
 | `make top-place` | the top through placement |
 | `make xstate`, `make scan-sim` | the four-state and scan shift simulations |
 
@@ -81,4 +86,5 @@ of their inputs changes (`scripts/stage`).
 - `doc/design_review.rst`: review findings with fix and covering test.
 - `doc/models.rst`: what the protocol models check and leave out.
 - `doc/partition.rst`, `doc/floorplan.rst`: the two floorplans, budgets and power grids.
+- `doc/integration.rst`: what the parent must provide: clock alignment, resets, budgets, pin order, scan.
 - `runs/`: the table of runs and a record of each run that decided something.
