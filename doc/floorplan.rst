@@ -87,6 +87,23 @@ memory field). The cluster is centred on the core's height, with 349 um of open 
 Top signals cross a partition on Metal5 only. Metal1 to Metal4 are obstructed over each partition, 1 um inside
 its edges, so that the partition's pins stay reachable from outside.
 
+Macro obstructions
+------------------
+
+The global router of this release blocks the whole area of a macro on Metal5 as soon as the macro's abstract
+has obstructions, whatever their shapes. With the abstracts as written, no global route crossed a partition or
+an SRAM strip on Metal5, and with only the 32 ``reg_rdata0`` nets left in the design they still ran down the
+channel between the partition columns, along the channel between the rows and back up. The router reads the
+top's own obstructions shape by shape, and with the same shapes given that way the nets crossed the partition
+straight on Metal5.
+
+The floorplan stage therefore reads both macros from run-time copies of their abstracts without obstructions
+(under ``build/``), and puts every obstruction shape of the abstracts back as a top-level obstruction over each
+placed copy, mirrored for the MX copies. The shapes and the blocked area are those of the abstracts. The
+partitions' Metal1 to Metal4 shapes are left to the inset obstructions above. On the same placement the
+global-route overflow fell from 6,770 to 461 and the Metal5 capacity seen by the router from 964,600 to
+1,835,130 (run R04).
+
 Memory field
 ------------
 
@@ -214,11 +231,13 @@ cell that repair left outside its fence is moved a row inside it first. Setup re
 on some side paths of the read engine and then fails on them, so every rebuffer cell that drives exactly one
 other is removed again after it.
 
-Trial placement
----------------
+Placed figures
+--------------
 
-These figures are from the trial run of ``make top-place`` (slow corner for setup, fast for hold, ideal clocks,
-5% derates and the locked uncertainties, parasitics estimated from placement).
+These figures are from ``make top-place`` in run R04, with the scan chains stitched (slow corner for setup,
+fast for hold, ideal clocks, 5% derates and the locked uncertainties, parasitics estimated from placement). The
+partition views were those of the routed partition, whose Liberty carries its clock tree in every arc. With them
+and the scripts of R02, setup at placement was already -1.54 ns against -0.14 ns in R02.
 
 .. list-table::
    :header-rows: 1
@@ -227,27 +246,61 @@ These figures are from the trial run of ``make top-place`` (slow corner for setu
      - Value
    * - Top cells at synthesis, SRAMs and partitions aside
      - 11,382
-   * - Cells as placed
-     - 17,837 (313,352 um2)
+   * - Cells as placed and stitched
+     - 17,954 (317,152 um2)
    * - Utilization
      - 52.5%
    * - Setup WNS and TNS, slow corner
-     - -0.14 ns, -0.37 ns
+     - -1.59 ns, -64.04 ns
    * - Hold WNS before the clock tree
-     - -0.50 ns (SRAM ``A_DIN`` hold, which the early SRAM branch is for)
+     - -0.45 ns (SRAM ``A_DIN`` hold, which the early SRAM branch is for)
    * - Global route overflow after five rip-up passes
-     - 6,494
+     - 713 (Metal4 610, Metal2 97, Metal5 5, Metal3 1)
 
-The worst setup paths end on the read engine's output register ``rec_data``: the head-entry select fans out
-across the 8-entry output queue, and a weak AND-OR gate of the 8:1 select drives a long wire in the 59 um east
-region. The congestion estimate lies over the cluster (about half of it), where the top routes on Metal5 alone
-between the partitions' via pads, and over the west column (a third), where read-data nets still cross the
-strips vertically after five rip-up passes, on layers that the SRAMs block.
+The worst setup paths end on the read engine's output register ``rec_data`` (-1.59 ns), on the recovery checks
+of the read engine's queue flags behind the core reset (-1.01 ns) and on the AXI read data register behind the
+register bridge (-0.92 ns).
+
+Of the overflow, 507 lie over the west memory column, most of them on edges that the SRAMs block: write-data
+and bank-address nets whose repair buffers join the channels of two levels straight across the strips between
+them. The corridor holds 85, the spine 59, the east column 37, the cluster 14 and the east region 10. The
+memory channels themselves are not yet free of overflow.
 
 .. image:: images/rpk_top_placed.png
 
 The picture is drawn by the report stage (``flow/rpk_top/layout_image.py``) from the same run, with cell and
 macro outlines in grey and fences in orange.
+
+Scan chains
+-----------
+
+Chains 0 to 7 are the partitions' own and run from the top's ports straight through the partitions' scan pins,
+as the RTL connects them. The top's flops are stitched by location after placement
+(``flow/rpk_top/scan_stitch.tcl``). The flops are visited in horizontal bands from north to south, alternately
+west to east and east to west, with the band edges in the gaps between the SRAM pairs and at the field's north
+and south edges. A chain then moves from one bank channel to the next only beyond the ends of the memory
+columns, never across a strip. Inside a band the flops go in columns 20 um wide, up one and down the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 8, 9, 10
+     - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
+     - ``clk``
+     - 893 each (2,679 in all)
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``cfg_clk``
+     - 102
+
+The ``clk`` flops are cut into three chains of equal length in band order. A chain whose last flop would be a
+reset synchronizer's first stage swaps its last two flops, so that no chain carries that stage straight to a
+port. Every scan enable is connected to the output of the ``scan_en`` port buffer, and design repair then
+buffers the enable and the chain ends.
 
 SRAM clock plan
 ---------------
@@ -280,10 +333,93 @@ slow leaves only about 0.38 ns at fast. We aim for *t* between 1.0 and 1.3 ns at
 to 0.55 ns at fast, inside both bounds at both corners. The trunk is designed with the register tree, so that port registers
 stay within 300 ps of the register group's mean.
 
+Clock tree as built
+-------------------
+
+The clock tree stage (``flow/rpk_top/cts.tcl``) builds the ``clk`` tree from designed branches and lets the tree
+builder work only under taps. The SRAM and partition clock pins are taken off ``clk`` first.
+
+* SRAM branch: from the south clock pin a path of ``sg13g2_buf_8`` every 350 um runs east under the memory
+  field and up the middle of the spine. There it splits into a north and a south half, one buffer per level in
+  the spine and one leaf in the middle of each pin channel, which drives the two clock pins of its pair.
+* Register taps: a root buffer beside the pin feeds a second spine tree of the same shape, whose eight leaves
+  are the taps of the bank pairs' registers, and a path up the corridor to the centroid of the other top
+  registers, the ninth tap. The tree builder builds a tree under each tap alone, with clusters of at most 8
+  sinks, so that the trees of the bank pairs stay inside their channels.
+* Partition taps: each partition clock pin has its own path from the pin, along the open ground below the
+  cluster for the south row and up the corridor and across the top of the cluster for the north row.
+* ``cfg_clk``: the tree builder's tree, with delay in front of its root.
+
+Delay is then matched on latencies read with propagated clocks, as the mean of early and late arrival at the
+slow corner. The delay is made of chains of ``sg13g2_buf_2`` rather than delay cells, whose delay changed far
+less between the corners than that of the branches: in a first version with delay cells the partitions'
+registers led the mean by 0.37 to 0.52 ns at fast. The taps are padded to the latest one, the
+SRAM branch is padded until it leads the register group's mean by 1.15 ns, each partition tap until the pin's
+arrival plus the partition's insertion delay (the mean of its view's minimum and maximum clock tree paths, 1.126
+ns at slow and 0.494 ns at fast) meets the mean, and ``cfg_clk`` until its mean meets that of ``clk``. Padding
+that feeds a tap in a bank channel joins that channel's fence, so that legalization keeps it together.
+
+The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets count from the
+register group's mean, and setup and hold are repaired. The report stage (``flow/rpk_top/cts_report.tcl``)
+gives these figures, from run R04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` register group (2,679 registers), latency and mean
+     - 3.482 to 4.671 ns, mean 3.947 ns
+     - 1.764 to 2.679 ns, mean 1.965 ns
+   * - Register skew, and the register farthest from the mean
+     - 1.189 ns, 0.724 ns
+     - 0.914 ns, 0.714 ns
+   * - Registers on ``clk`` port paths (247), farthest from the mean
+     - 0.724 ns (``u_read_engine`` ``rec_data``)
+     - 0.714 ns
+   * - SRAM clock pins ahead of the register mean
+     - 1.064 to 1.083 ns (bounds 0.9 and about 4.7)
+     - 0.631 to 0.649 ns (bounds 0.35 and about 1.7)
+   * - Partition registers (clock pin plus the view's insertion delay) against the mean
+     - -0.009 to +0.151 ns
+     - -0.186 to -0.153 ns
+   * - ``cfg_clk`` mean (102 registers) against the ``clk`` mean
+     - 4.076 against 3.947 ns
+     - 1.923 against 1.965 ns
+   * - Setup WNS and TNS
+     - -0.457 ns, -2.440 ns
+     - +1.532 ns, 0
+   * - Hold WNS and TNS
+     - +0.055 ns, 0
+     - -0.139 ns, -10.000 ns
+   * - Global route overflow after five rip-up passes
+     - 1,010 (Metal4 874, Metal2 125, Metal5 7, Metal3 4)
+     -
+   * - Cells after the tree and repair
+     - 19,453 (357,283 um2)
+     -
+
+The SRAM offsets sit inside both bounds at both corners. The bank taps met within 0.04 ns of each other at
+slow before repair, but the tree under the tap of the other 1,399 registers spreads over the corridor, the
+ground north of the field, the spine and the east region, and the record port's ``rec_data`` registers at its
+far end come out 0.72 ns after the mean. The target of 300 ps for port registers is therefore not met. Taps by
+region for those registers balanced within 0.04 ns before repair too, but the trees under the corridor and north
+taps came out with a spread of 2.8 ns after repair, so that version was not kept (run R04). Delay is matched at the
+slow corner only, and at the fast corner the partitions' registers lead the mean by up to 0.19 ns.
+
+The worst setup paths still end on ``rec_data`` (-0.457 ns) and on recovery checks of ``u_packer`` behind the
+core reset (-0.079 ns). The hold misses at fast are the ``snap_in`` inputs into the south snapshot station
+(-0.139 ns), which hold repair left.
+
 Checks
 ------
 
 ``scripts/check_top_floorplan.tcl`` holds the placed top to these targets: utilization, outline, the cluster's
 orientation and plain channels, the memory field's orientation and channels, keep-outs and bank fences, pin
-sides, the snapshot pins' corridor and order, routing layers (ports, wires and the global route guides) and the
-power grid (supply pins, TopMetal2 spacing and the SRAM band straps).
+sides, the snapshot pins' corridor and order, routing layers (ports, wires and the global route guides), the
+power grid (supply pins, TopMetal2 spacing and the SRAM band straps) and the scan chains. Each chain is followed
+from its ``scan_in`` port through buffers, flops and partitions to its ``scan_out`` port. Chains 0 to 7 must pass
+through a partition alone, chains 8 to 10 hold ``clk`` flops and chain 11 ``cfg_clk`` flops, at most 1,250
+each, every top scan flop must be in exactly one chain, and no chain may end on a reset synchronizer's first
+stage. ``make top-check`` runs it on the stitched top.

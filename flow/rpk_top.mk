@@ -13,7 +13,7 @@ THREADS ?= 4
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(THREADS) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image
+.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts
 
 # SYNTHESIS
 # In the full build the partition's views come from its own flow first.
@@ -44,18 +44,30 @@ top-floorplan: top-synth
 	  flow/rpk_top/pdn.tcl -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_pdn.log flow/rpk_top/pdn.tcl
 
-# PLACEMENT AND REPORTS
+# PLACEMENT, SCAN CHAINS AND REPORTS
 top-place: top-floorplan
 	scripts/stage $(TOP_BUILD)/3_place.stamp $(TOP_BUILD)/2_2_pdn.odb flow/rpk_top/load.tcl \
 	  flow/rpk_top/place.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/rpk_top/place.tcl
-	scripts/stage $(TOP_BUILD)/4_report.stamp $(TOP_BUILD)/3_place.odb flow/rpk_top/load.tcl \
+	scripts/stage $(TOP_BUILD)/3_scan.stamp $(TOP_BUILD)/3_place.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/scan_stitch.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_scan.log flow/rpk_top/scan_stitch.tcl
+	scripts/stage $(TOP_BUILD)/4_report.stamp $(TOP_BUILD)/3_scan.odb flow/rpk_top/load.tcl \
 	  flow/rpk_top/report.tcl flow/rpk_top/layout_image.py $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_report.log flow/rpk_top/report.tcl
 
+# CLOCK TREE AND ITS REPORTS
+top-cts: top-place
+	scripts/stage $(TOP_BUILD)/5_cts.stamp $(TOP_BUILD)/3_scan.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/cts.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log flow/rpk_top/cts.tcl
+	scripts/stage $(TOP_BUILD)/6_cts_report.stamp $(TOP_BUILD)/5_cts.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/cts_report.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_cts_report.log flow/rpk_top/cts_report.tcl
+
 # CHECKS AND PICTURE
 top-check: top-place
-	env TOP_DB=$(TOP_BUILD)/3_place.odb TOP_GUIDES=$(TOP_BUILD)/reports/route.guide \
+	env TOP_DB=$(TOP_BUILD)/3_scan.odb TOP_GUIDES=$(TOP_BUILD)/reports/route.guide \
 	  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
 
 top-image: top-place

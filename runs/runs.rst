@@ -63,3 +63,25 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0
      - 267,682 routed, without fill
+   * - R04, top placed, macro obstructions at the top, scan chains stitched
+     - 2026-12-25
+     - 4177a16 with the top flow of R04
+     - rpk_top
+     - placed
+     - -1.59
+     - -64.04
+     - -0.45
+     - 713 (estimate)
+     - not run
+     - 317,152
+   * - R04, top with the designed clock tree
+     - 2026-12-25
+     - 4177a16 with the top flow of R04
+     - rpk_top
+     - clock tree, global route
+     - -0.457
+     - -2.440
+     - -0.139
+     - 1,010 (estimate)
+     - not run
+     - 357,283

@@ -346,5 +346,117 @@ verdict power_grid [expr {![llength $supply_faults]}] \
   [expr {[llength $supply_faults] ? [join [lrange $supply_faults 0 2] ", "] : \
     "supply pins on [lsort [dict keys $supply_pins]], [llength $tm2] TopMetal2 lines spaced, 16 SRAMs strapped in both bands"}]
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in port through buffers and flops to its scan_out port. Chains 0 to 7 pass
+# through the partitions. Chains 8 to 10 hold clk flops and chain 11 the cfg_clk flops, at most 1,250 each, every
+# top scan flop is in exactly one chain, and no chain ends on a reset synchronizer's first stage.
+set chain_limit 1250
+set top_chains {8 clk 9 clk 10 clk 11 cfg_clk}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The next element after a net: a flop's scan input, a partition's scan input or the scan_out port, found
+# through buffers and inverters.
+proc chain_next {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} { lappend found [list port $index] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] getName] eq "rpk_channel" && [regexp {^scan_in\[(\d)\]$} $pin -> bit]} {
+        lappend found [list partition $inst $bit]
+      } elseif {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops $inst 0 }
+}
+set chain_faults {}
+set chain_lengths {}
+for {set index 0} {$index < 12} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  for {set step 0} {$step < 5000 && !$ended} {incr step} {
+    if {$net eq "NULL"} { lappend chain_faults "chain $index is open after $length flops"; break }
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $index has [llength $next] next elements after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind what bit
+    switch $kind {
+      port {
+        if {$what != $index} { lappend chain_faults "chain $index ends on scan_out\[$what\]" }
+        set ended 1
+      }
+      partition {
+        set net ""
+        foreach iterm [$what getITerms] {
+          if {[[$iterm getMTerm] getName] eq "scan_out\[$bit\]"} { set net [$iterm getNet] }
+        }
+        set last [$what getName]
+        dict set clocks partition 1
+      }
+      flop {
+        if {![dict exists $scan_flops $what] || [dict get $scan_flops $what]} {
+          lappend chain_faults "chain $index meets [$what getName] a second time"
+          break
+        }
+        dict set scan_flops $what 1
+        incr length
+        dict set clocks [clock_port $what] 1
+        set last [$what getName]
+        set net [[$what findITerm Q] getNet]
+      }
+    }
+  }
+  if {!$ended} continue
+  lappend chain_lengths "$index:$length"
+  if {[dict exists $top_chains $index]} {
+    set wanted [dict get $top_chains $index]
+    if {[dict keys $clocks] ne [list $wanted]} { lappend chain_faults "chain $index holds [dict keys $clocks], not $wanted alone" }
+    if {$length > $chain_limit} { lappend chain_faults "chain $index has $length flops, over $chain_limit" }
+  } elseif {[dict keys $clocks] ne {partition} || $length} {
+    lappend chain_faults "chain $index holds [dict keys $clocks] and $length top flops, not its partition's chain alone"
+  }
+  if {[regexp {reset_sync\W+first_stage} $last]} { lappend chain_faults "chain $index ends on $last" }
+}
+set unchained 0
+dict for {inst seen} $scan_flops { if {!$seen} { incr unchained } }
+if {$unchained} { lappend chain_faults "$unchained scan flops in no chain" }
+verdict scan_chains [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, first [lindex $chain_faults 0]" : \
+    "12 chains, top flops per chain [join $chain_lengths {, }], every scan flop chained once"}]
+
 puts "check_top_floorplan: $passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -1,10 +1,53 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# MACRO ABSTRACTS
+# The global router of this release blocks a macro's whole area on Metal5 once the macro's abstract has
+# obstructions, whatever their shapes: no global route crossed a partition or an SRAM on Metal5, and nets left
+# alone in the design still went around a partition. The top's own obstructions are read shape by shape. The
+# macros are therefore read from run-time copies of their abstracts without obstructions, and every obstruction
+# shape is put back as a top-level obstruction over each placed copy (see MACRO OBSTRUCTIONS).
+proc abstract_obstructions {lef_file} {
+  set shapes {}
+  set layer ""
+  set in_obstruction 0
+  set file [open $lef_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$in_obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend shapes [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  close $file
+  if {![llength $shapes]} { error "floorplan: $lef_file has no obstructions" }
+  return $shapes
+}
+
+proc copy_without_obstructions {lef_file copy_file} {
+  set source [open $lef_file]
+  set copy [open $copy_file w]
+  set in_obstruction 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {!$in_obstruction} { puts $copy $line }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+  }
+  close $source
+  close $copy
+}
+
+file mkdir $build/views
+set sram_lef $sram_views/lef/$sram_master.lef
+set channel_lef $channel_views/rpk_channel.lef
+copy_without_obstructions $sram_lef $build/views/$sram_master.lef
+copy_without_obstructions $channel_lef $build/views/rpk_channel.lef
+
 # NETLIST
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram_master.lef
-read_lef $channel_views/rpk_channel.lef
+read_lef $build/views/$sram_master.lef
+read_lef $build/views/rpk_channel.lef
 read_verilog $build/1_synth.v
 link_design rpk_top
 read_sdc constraints/rpk_top.sdc
@@ -189,6 +232,41 @@ dict for {band inst} $partitions {
   }
 }
 
+# MACRO OBSTRUCTIONS
+# Each shape of the abstract is placed over every copy of its macro, mirrored for MX. The partitions' Metal1 to
+# Metal4 shapes are left to the obstructions above, which keep the pins reachable. A mirrored copy's shapes are
+# counted down from its top edge.
+proc obstruct_copies {master_name shapes skip_layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MX}} { error "floorplan: [$inst getName] is placed $orientation" }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set height [$box getDY]
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer in $skip_layers} continue
+      set x1 [expr {$x0 + [ord::microns_to_dbu $x1]}]
+      set x2 [expr {$x0 + [ord::microns_to_dbu $x2]}]
+      set y1 [ord::microns_to_dbu $y1]
+      set y2 [ord::microns_to_dbu $y2]
+      if {$orientation eq "MX"} {
+        lassign [list [expr {$y0 + $height - $y2}] [expr {$y0 + $height - $y1}]] y1 y2
+      } else {
+        lassign [list [expr {$y0 + $y1}] [expr {$y0 + $y2}]] y1 y2
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      incr count
+    }
+  }
+  puts "floorplan: $count obstructions over the copies of $master_name"
+}
+
 # MEMORY FIELD
 # Pairs 0 to 3 fill the west column from north to south, pairs 4 to 7 the east column. In each pair the even
 # bank sits above the pin channel in R0 and the odd bank below it in MX, so that both face the channel. Each
@@ -212,6 +290,8 @@ for {set level 0} {$level < 4} {incr level} {
   set strip_top [expr {$channel_bottom - $sram_height - $pair_gap}]
 }
 set field_bottom [expr {$strip_top + $pair_gap}]
+obstruct_copies rpk_channel [abstract_obstructions $channel_lef] {Metal1 Metal2 Metal3 Metal4}
+obstruct_copies $sram_master [abstract_obstructions $sram_lef] {}
 puts [format "floorplan: memory field %.2f to %.2f um high, pin channels %.2f um" $field_bottom $field_top $pin_channel]
 
 # ROWS AND KEEP-OUTS

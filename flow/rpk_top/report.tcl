@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_design $build/3_place.odb
+read_design $build/3_scan.odb
 file mkdir $build/reports
 estimate_parasitics -placement
 
