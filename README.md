@@ -11,7 +11,7 @@ partition `rpk_channel` and placed four times in the top level `rpk_top`.
 ![rpk_top as placed: partition cluster in the west, corridor, memory field, read engine in the east](doc/images/rpk_top_placed.png)
 
 The block is **not signed off**. The partition passes its own sign-off; the top has been taken through
-placement only. Each figure below names the commit or run record it comes from.
+placement, scan stitching and its clock tree, judged at global route. Each figure below names the commit or run record it comes from.
 
 ## Targets and results
 
@@ -26,10 +26,14 @@ placement only. Each figure below names the commit or run record it comes from.
 | Partition outline | near-square, 58% | 677.76 x 680.40 um die, 57.9% | runs/R01 |
 | Top outline | 1.6:1, 52% | 3364.32 x 2101.68 um (1.601:1), 52.5% | runs/R02 |
 | Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | runs/R02 |
-| Setup, slow corner with OCV, placed | within 5% of the period (-0.36 ns) | channel +0.314 ns, top -0.14 ns (TNS -0.37 ns) | runs/R01, R02 |
+| Setup, slow corner with OCV, placed | within 5% of the period (-0.36 ns) | channel +0.314 ns, top -0.14 ns (TNS -0.37 ns) with the placed partition's views | runs/R01, R02 |
 | Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed: setup +0.389 ns (slow), hold +0.108 ns (fast), DRC 0, LVS 0, antenna 0 | runs/R03, commit 4177a16 |
 | Static IR drop, partition share | at most 1.5% per rail | 0.125% VDD, 0.108% VSS | runs/R03, commit 4177a16 |
-| Top: hold, routing, DRC, LVS, IR drop, flat timing | met, clean, 1.5% share | not yet: the top is placed only | |
+| Top setup and hold after the clock tree, placement parasitics | met | setup -0.457 ns (TNS -2.44 ns) at slow, hold -0.139 ns at fast | runs/R04, commit 4bfaf46 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.064 to 1.083 ns slow, 0.631 to 0.649 ns fast | runs/R04 |
+| Port registers from the register mean | within 300 ps | record port 0.72 ns | runs/R04 |
+| Top global route | no overflow | 1,010 (estimate after the tree) | runs/R04 |
+| Top: routing, DRC, LVS, IR drop, flat timing | clean, 1.5% share | not yet run | |
 
 ## Closed and open
 
@@ -52,8 +56,12 @@ Closed:
 
 Open:
 
-- Top: scan stitching, clock tree with the early SRAM branch, a designed reset tree, routing, and the global
-  route congestion (6,494 overflow in the estimate, over the partition cluster and the west SRAM column).
+- Top: global route overflow of 1,010 after the clock tree, mostly write-data and bank-address nets that
+  repair buffers across the west SRAM column; setup -0.457 ns on the read engine's `rec_data`; hold -0.139 ns
+  on `snap_in`; the record-port registers 0.72 ns from the register mean; a designed reset tree; routing.
+- The project's own sign-off scripts still to write: flat timing across both levels, the SRAM clock offset
+  bounds on the routed top, TopMetal2 spacing, IR-drop shares and the other targets that `signoff` does not
+  measure, and `make signoff`.
 - Hold at the top, which waits for its clock tree.
 - Full sign-off runs, flat timing across both levels, coverage and RTL freeze.
 
