@@ -5,6 +5,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 # Output delay given to every flop and latch of the run-time copy of the kit's cell models. With zero-delay
@@ -251,12 +252,15 @@ class Design:
         self.leaves = []                # (cell, instance name, {pin: net})
         self.flatten(modules, cells, self.top, "")
         self.loads = {}
+        self.drivers = {}
         for index, (cell, name, pins) in enumerate(self.leaves):
             for pin, net in pins.items():
                 direction = cells[cell].directions.get(pin.split("[")[0])
                 if direction == "input":
                     self.loads.setdefault(self.find(net), []).append((index, pin))
-                elif direction != "output":
+                elif direction == "output":
+                    self.drivers[self.find(net)] = (index, pin)
+                else:
                     raise Failure(f"pin {pin} of {cell} {name} has no direction in the cell models")
         self.output_ports = {}
         for port in self.top.ports:
@@ -412,6 +416,55 @@ def trace_chains(design, cells, scan_in, scan_out):
     return chains, len(scan_flops)
 
 
+# CLOCKS OF THE CHAINS
+
+def trace_clocks(design, cells, chains, clocks):
+    # The clock pin of every scan flop is followed back through buffers, inverters and clock gates to a clock
+    # port. A chain must take one clock, on its rising edge.
+    parities = {name: buffer_parity(cell) for name, cell in cells.items()}
+    ports = {design.find(bit): bit for clock in clocks for bit in design.top.bits(clock)}
+    found = []
+    for chain in chains:
+        sources = set()
+        gated = 0
+        gates = set()
+        for flop in chain["flops"]:
+            _, flop_name, flop_pins = design.leaves[flop]
+            if "CLK" not in flop_pins:
+                raise Failure(f"scan flop {flop_name} has no clock connection")
+            net = flop_pins["CLK"]
+            parity = 0
+            crossed = []
+            for _ in range(256):
+                root = design.find(net)
+                if root in ports:
+                    break
+                if root not in design.drivers:
+                    raise Failure(f"the clock of {flop_name} is not driven")
+                index, pin = design.drivers[root]
+                cell, name, pins = design.leaves[index]
+                if parities.get(cell) is not None:
+                    parity ^= parities[cell]
+                    net = pins[next(p for p, d in cells[cell].directions.items() if d == "input")]
+                elif pin == "GCLK" and "CLK" in pins:
+                    crossed.append(index)
+                    net = pins["CLK"]
+                else:
+                    raise Failure(f"the clock of {flop_name} comes from {cell} {name}")
+            else:
+                raise Failure(f"the clock of {flop_name} is not traced to a clock port")
+            if parity:
+                raise Failure(f"{flop_name} takes the falling edge of {ports[root]}")
+            sources.add(ports[root])
+            if crossed:
+                gated += 1
+                gates.update(crossed)
+        if len(sources) != 1:
+            raise Failure(f"chain {chain['index']} mixes the clocks {', '.join(sorted(sources))}")
+        found.append((chain["index"], sources.pop(), gated, len(gates)))
+    return found
+
+
 # BENCH
 
 def write_bench(path, design, options, pattern_file, dump_file, cycles):
@@ -489,6 +542,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--period", type=float, default=40.0)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--lengths", type=int, nargs="+", help="flops expected on each chain, in chain order")
+    parser.add_argument("--complement", action="store_true", help="shift the complement after the pattern")
     options = parser.parse_args()
 
     passed = 0
@@ -540,13 +595,35 @@ def main():
                 raise Failure(f"the chain from {chain['in']} ends on {chain['out']}, not on {outputs[chain['index']]}")
             if not chain["flops"]:
                 raise Failure(f"the chain from {chain['in']} has no flops")
+        for index, clock, gated, gates in trace_clocks(design, cells, chains, options.clocks):
+            behind = f"{gated} flops behind {gates} clock gate{'s' if gates > 1 else ''}" if gates else "no clock gate"
+            print(f"scan: chain {index} clocked by {clock}, {behind}")
+        if options.lengths:
+            if len(options.lengths) != len(chains):
+                raise Failure(f"{len(options.lengths)} chain lengths expected for {len(chains)} chains")
+            wrong = [f"chain {chain['index']} has {len(chain['flops'])} flops where {expected} are expected"
+                     for chain, expected in zip(chains, options.lengths) if len(chain["flops"]) != expected]
+            if wrong:
+                raise Failure(", ".join(wrong))
+            print("scan: every chain has its expected length")
 
         # PATTERN
+        # With the complement, every bit of the random part leaves the chain once as sent and once inverted, so
+        # each flop is seen to pass both values. Random bits after them fill the shorter chains' last cycles.
         longest = max(len(chain["flops"]) for chain in chains)
-        cycles = 2 * longest + 64
         generator = random.Random(2024)
         width = len(chains)
-        patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(width)]
+        if options.complement:
+            half = longest + 32
+            cycles = longest + 2 * half
+            patterns = []
+            for _ in range(width):
+                first = [generator.randint(0, 1) for _ in range(half)]
+                tail = [generator.randint(0, 1) for _ in range(longest)]
+                patterns.append(first + [1 - bit for bit in first] + tail)
+        else:
+            cycles = 2 * longest + 64
+            patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(width)]
         pattern_file = build / "scan_pattern.mem"
         dump_file = build / "scan_out.txt"
         with open(pattern_file, "w") as memory:
@@ -564,17 +641,22 @@ def main():
                    *map(str, netlists), "-l", str(cell_copy), "-l", str(primitives)]
         for macro in macros:
             command += ["-l", str(macro)]
+        start = time.monotonic()
         result = subprocess.run(command, capture_output=True, text=True)
+        compile_seconds = time.monotonic() - start
         (build / "compile.log").write_text(result.stdout + result.stderr)
         if result.returncode != 0:
             raise Failure(f"iverilog failed, see {build / 'compile.log'}")
         if dump_file.exists():
             dump_file.unlink()
+        start = time.monotonic()
         try:
             result = subprocess.run(["vvp", "-n", str(program)], capture_output=True, text=True,
                                     timeout=options.timeout)
         except subprocess.TimeoutExpired:
             raise Failure(f"the simulation did not end in {options.timeout} s")
+        print(f"scan: compiled in {compile_seconds:.0f} s, {cycles} cycles simulated in "
+              f"{time.monotonic() - start:.0f} s")
         (build / "simulation.log").write_text(result.stdout + result.stderr)
         if result.returncode != 0 or "scan: bench reached its end" not in result.stdout:
             raise Failure(f"the simulation did not reach its end, see {build / 'simulation.log'}")
