@@ -18,6 +18,8 @@ all: channel-place top-place
 -include model/model.mk
 -include tests/xstate/xstate.mk
 -include tests/scan/scan.mk
+-include flow/targets.mk
+-include flow/flat.mk
 
 # SIGN-OFF
 bench:
@@ -30,6 +32,9 @@ mutants:
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -2,8 +2,9 @@ Top-level floorplan
 ===================
 
 The top ``rpk_top`` is laid out from west to east in the order that the data takes: ADC ports, the 2 x 2
-cluster of channel partitions, a corridor with the packer and the crossbar's write side, a memory field of
-sixteen SRAM strips, and the read engine beside the record port. The floorplan stage
+cluster of channel partitions, a corridor with the band alignment and the packer, and a memory field of sixteen
+SRAM strips. The read engine, with the record buffer, stands in the open ground north of the field, and the
+record port leaves it eastward. The floorplan stage
 (``flow/rpk_top/floorplan.tcl``) finds every macro and port by name and derives each size below from the
 netlist and the macro views, so the numbers follow the design when it changes. The figures in this note are
 from the floorplan and placement stages on the trial netlist, with partition views of 677.76 x 680.4 um
@@ -40,7 +41,7 @@ From west to east
 -----------------
 
 The width is tight. Cluster, corridor and field take 3.28 mm of a 3.34 mm core, so the east region gets what
-is left. It must keep 60 um for the read engine and for the vertical run of the east column's read return.
+is left. It must keep 60 um for the east column's channel mouths.
 When it would be narrower, the corridor and the spine each give up to a tenth of their width, in proportion,
 and the stage stops with an error beyond that. The field is 1.7 mm wide whatever the partition's size, so a
 smaller partition makes the width tighter: with the present views the corridor and spine gave 29.3 um, 8.4% of
@@ -60,7 +61,7 @@ their width.
      - the four channels
    * - Corridor
      - 183.36 (nominal 200)
-     - band alignment, packer, crossbar write side, snapshot stations
+     - band alignment, packer, snapshot stations, clock and reset trunks
    * - West memory column
      - 784.48
      - pairs 0 to 3
@@ -72,7 +73,7 @@ their width.
      - pairs 4 to 7
    * - East region
      - 59.20
-     - read engine, output queue, record port buffers
+     - the east column's channel mouths, record port buffers
 
 Partition cluster
 -----------------
@@ -144,8 +145,37 @@ Other fences
 
 The snapshot stations are fenced at the two ends of the corridor, the south one above ``snap_in`` and the
 north one under ``snap_out``, so that each port path stays short and the 2 mm between them is one register
-stage. The AXI slave is fenced under its pins. These fences are sized for 35% of their synthesized cells,
-which leaves room for the port buffers that join them.
+stage. The AXI slave is fenced under its pins, and the register bridge under the AXI slave, from the corridor's
+west edge to the end of the AXI pins. These fences are sized for 35% of their synthesized cells, which leaves
+room for the port buffers that join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Place
+     - Holds
+   * - ``u_packer``
+     - the corridor between the south station and the register bridge, 2 um from the cluster, leaving the
+       corridor's east 45 um to the clock trunks
+     - packer and band alignment
+   * - ``u_read_engine``
+     - north of the memory field, from a third of the way across the west column to two thirds of the way
+       across the east column, against the core's top edge, sized for 40%
+     - read engine, output queue and record buffer
+   * - ``u_reg_bridge``, ``u_axil_regs``
+     - under the AXI pins
+     - register bridge, AXI slave
+
+The bank crossbar has no fence. A fence over the spine pulled its 1,200 cells into one block in the middle of
+the spine, where all 512 read-data bits met and the overflow rose to 15,934 (run R05). Free, its write side
+settles beside the packer and its return tree in the spine.
+
+The read engine's 3,400 cells do not fit the 60 um east region. Unfenced they spread over the north ground, the
+spine and the corridor, and their upright runs filled both (run R04). The record buffer shares the fence because
+the read engine's slot release and the packer's record accounting both reach its ring counters in the same
+cycle. Placed north of the east column, the fence was 1.5 mm from the packer and those paths missed by 1 ns;
+centred on the spine it is within reach of both the corridor and the east edge (run R05).
 
 Pins
 ----
@@ -164,7 +194,7 @@ and west pins on Metal3 (1.68 um).
      - level with the west partition's own ADC pins in each row, the east copy's bits interleaved
    * - ``rec_data``, ``rec_valid``, ``rec_last``, ``rec_ready``
      - east
-     - centred on the core's height, beside the read engine
+     - level with the middle of the read engine's fence
    * - ``s_axi_*``
      - north
      - from 20 um east of the corridor over the west column, above the AXI slave's fence
@@ -225,7 +255,14 @@ by removing rows, and the placement stage (``flow/rpk_top/place.tcl``) runs in t
    the fence spreads them along the rows. A second global placement of the bank pairs alone, with the other
    cells fixed, diverged as well.
 
-Port buffers, design repair and setup repair at the slow corner follow, each followed by legalization. Repair
+Port buffers, the reset trees, design repair and setup repair at the slow corner follow, each followed by
+legalization.
+
+Each synchronized reset gets a designed tree before design repair. Its loads are grouped by fence, and outside
+fences by 400 um tiles, and each group gets a ``sg13g2_buf_8`` at the centroid of its pins, fed from the
+synchronizer by a trunk of its own with a ``sg13g2_buf_8`` every 350 um. Design repair then splits each group's
+net to the fanout limit. The core reset has 17 groups and 103 buffers. Without the tree, repair built a chain
+of small buffers 6.3 ns long to the read engine, which missed its recovery check (run R05). Repair
 buffers and tie cells join the fence of their module, or of the one fence whose cells they serve, and a fenced
 cell that repair left outside its fence is moved a row inside it first. Setup repair strings chains of buffers
 on some side paths of the read engine and then fails on them, so every rebuffer cell that drives exactly one
@@ -234,37 +271,31 @@ other is removed again after it.
 Placed figures
 --------------
 
-These figures are from ``make top-place`` in run R04, with the scan chains stitched (slow corner for setup,
-fast for hold, ideal clocks, 5% derates and the locked uncertainties, parasitics estimated from placement). The
-partition views were those of the routed partition, whose Liberty carries its clock tree in every arc. With them
-and the scripts of R02, setup at placement was already -1.54 ns against -0.14 ns in R02.
+These figures are from ``make top-place`` in run R05, version e, with the scan chains stitched (slow corner for
+setup, fast for hold, ideal clocks, 5% derates and the locked uncertainties, parasitics estimated from
+placement).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Top cells at synthesis, SRAMs and partitions aside
-     - 11,382
    * - Cells as placed and stitched
-     - 17,954 (317,152 um2)
+     - 17,853 (312,661 um2)
    * - Utilization
      - 52.5%
    * - Setup WNS and TNS, slow corner
-     - -1.59 ns, -64.04 ns
+     - -0.21 ns, -2.32 ns
    * - Hold WNS before the clock tree
-     - -0.45 ns (SRAM ``A_DIN`` hold, which the early SRAM branch is for)
+     - -0.57 ns (SRAM input hold, which the early SRAM branch is for)
    * - Global route overflow after five rip-up passes
-     - 713 (Metal4 610, Metal2 97, Metal5 5, Metal3 1)
+     - 33 (Metal4 23, Metal2 8, Metal5 2)
 
-The worst setup paths end on the read engine's output register ``rec_data`` (-1.59 ns), on the recovery checks
-of the read engine's queue flags behind the core reset (-1.01 ns) and on the AXI read data register behind the
-register bridge (-0.92 ns).
-
-Of the overflow, 507 lie over the west memory column, most of them on edges that the SRAMs block: write-data
-and bank-address nets whose repair buffers join the channels of two levels straight across the strips between
-them. The corridor holds 85, the spine 59, the east column 37, the cluster 14 and the east region 10. The
-memory channels themselves are not yet free of overflow.
+Metal2 keeps 55% of its tracks at global route, against the stock 35%, because it is one of the two upright
+layers and every bus that turns between the cluster, the north ground and the pin channels runs upright in the
+corridor or the spine. With 35% the corridor overflowed by one track in most of its routing cells level with the
+north row. A margin for the corridor and spine alone wrapped the capacity of routing cells at the macro edges
+(GRT-0114), so the margin applies everywhere.
 
 .. image:: images/rpk_top_placed.png
 
@@ -343,8 +374,9 @@ builder work only under taps. The SRAM and partition clock pins are taken off ``
   field and up the middle of the spine. There it splits into a north and a south half, one buffer per level in
   the spine and one leaf in the middle of each pin channel, which drives the two clock pins of its pair.
 * Register taps: a root buffer beside the pin feeds a second spine tree of the same shape, whose eight leaves
-  are the taps of the bank pairs' registers, and a path up the corridor to the centroid of the other top
-  registers, the ninth tap. The tree builder builds a tree under each tap alone, with clusters of at most 8
+  are the taps of the bank pairs' registers, a path to the centroid of each of the read engine's fence and the
+  two snapshot stations, which hold the port registers, and a path up the corridor to the centroid of the other
+  top registers, the twelfth tap. The tree builder builds a tree under each tap alone, with clusters of at most 8
   sinks, so that the trees of the bank pairs stay inside their channels.
 * Partition taps: each partition clock pin has its own path from the pin, along the open ground below the
   cluster for the south row and up the corridor and across the top of the cluster for the north row.
@@ -355,13 +387,13 @@ slow corner. The delay is made of chains of ``sg13g2_buf_2`` rather than delay c
 less between the corners than that of the branches: in a first version with delay cells the partitions'
 registers led the mean by 0.37 to 0.52 ns at fast. The taps are padded to the latest one, the
 SRAM branch is padded until it leads the register group's mean by 1.15 ns, each partition tap until the pin's
-arrival plus the partition's insertion delay (the mean of its view's minimum and maximum clock tree paths, 1.126
-ns at slow and 0.494 ns at fast) meets the mean, and ``cfg_clk`` until its mean meets that of ``clk``. Padding
+arrival plus the partition's insertion delay (the mean of its view's minimum and maximum clock tree paths, 1.277
+ns at slow and 0.560 ns at fast) meets the mean, and ``cfg_clk`` until its mean meets that of ``clk``. Padding
 that feeds a tap in a bank channel joins that channel's fence, so that legalization keeps it together.
 
 The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets count from the
 register group's mean, and setup and hold are repaired. The report stage (``flow/rpk_top/cts_report.tcl``)
-gives these figures, from run R04:
+gives these figures, from run R05, version e:
 
 .. list-table::
    :header-rows: 1
@@ -370,47 +402,42 @@ gives these figures, from run R04:
      - Slow corner
      - Fast corner
    * - ``clk`` register group (2,679 registers), latency and mean
-     - 3.482 to 4.671 ns, mean 3.947 ns
-     - 1.764 to 2.679 ns, mean 1.965 ns
+     - 3.060 to 3.520 ns, mean 3.248 ns
+     - 1.403 to 1.850 ns, mean 1.626 ns
    * - Register skew, and the register farthest from the mean
-     - 1.189 ns, 0.724 ns
-     - 0.914 ns, 0.714 ns
+     - 0.461 ns, 0.272 ns
+     - 0.447 ns, 0.224 ns
    * - Registers on ``clk`` port paths (247), farthest from the mean
-     - 0.724 ns (``u_read_engine`` ``rec_data``)
-     - 0.714 ns
+     - 0.078 ns
+     - 0.223 ns
    * - SRAM clock pins ahead of the register mean
-     - 1.064 to 1.083 ns (bounds 0.9 and about 4.7)
-     - 0.631 to 0.649 ns (bounds 0.35 and about 1.7)
+     - 1.150 to 1.174 ns (bounds 0.9 and about 4.7)
+     - 0.555 to 0.574 ns (bounds 0.35 and about 1.7)
    * - Partition registers (clock pin plus the view's insertion delay) against the mean
-     - -0.009 to +0.151 ns
-     - -0.186 to -0.153 ns
+     - +0.025 to +0.126 ns
+     - -0.190 to +0.021 ns
    * - ``cfg_clk`` mean (102 registers) against the ``clk`` mean
-     - 4.076 against 3.947 ns
-     - 1.923 against 1.965 ns
+     - 3.218 against 3.248 ns
+     - 1.593 against 1.626 ns
    * - Setup WNS and TNS
-     - -0.457 ns, -2.440 ns
-     - +1.532 ns, 0
+     - -0.040 ns, -0.049 ns
+     - +1.807 ns, 0
    * - Hold WNS and TNS
-     - +0.055 ns, 0
-     - -0.139 ns, -10.000 ns
+     - +0.246 ns, 0
+     - -0.061 ns, -3.754 ns
    * - Global route overflow after five rip-up passes
-     - 1,010 (Metal4 874, Metal2 125, Metal5 7, Metal3 4)
+     - 500
      -
    * - Cells after the tree and repair
-     - 19,453 (357,283 um2)
+     - 18,894 (341,543 um2)
      -
 
-The SRAM offsets sit inside both bounds at both corners. The bank taps met within 0.04 ns of each other at
-slow before repair, but the tree under the tap of the other 1,399 registers spreads over the corridor, the
-ground north of the field, the spine and the east region, and the record port's ``rec_data`` registers at its
-far end come out 0.72 ns after the mean. The target of 300 ps for port registers is therefore not met. Taps by
-region for those registers balanced within 0.04 ns before repair too, but the trees under the corridor and north
-taps came out with a spread of 2.8 ns after repair, so that version was not kept (run R04). Delay is matched at the
-slow corner only, and at the fast corner the partitions' registers lead the mean by up to 0.19 ns.
-
-The worst setup paths still end on ``rec_data`` (-0.457 ns) and on recovery checks of ``u_packer`` behind the
-core reset (-0.079 ns). The hold misses at fast are the ``snap_in`` inputs into the south snapshot station
-(-0.139 ns), which hold repair left.
+The SRAM offsets sit inside both bounds at both corners, and the port registers within 300 ps of the mean. In
+run R04 one tap served the read engine, the snapshot stations and all other registers outside the bank
+channels, and the record port's registers came out 0.72 ns after the mean. Delay is matched at the slow corner
+only, and at the fast corner the south row's partitions lead the mean by up to 0.19 ns. The ``cfg_clk``
+registers spread over 0.69 ns at slow, since the AXI slave and the bridge's ``cfg_clk`` side hang from one
+tree of the tree builder.
 
 Checks
 ------

@@ -13,7 +13,8 @@ THREADS ?= 4
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(THREADS) \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts
+.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts top-global-route \
+  top-detail-route top-final top-gds top-route top-routed-image
 
 # SYNTHESIS
 # In the full build the partition's views come from its own flow first.
@@ -64,6 +65,42 @@ top-cts: top-place
 	scripts/stage $(TOP_BUILD)/6_cts_report.stamp $(TOP_BUILD)/5_cts.odb flow/rpk_top/load.tcl \
 	  flow/rpk_top/cts_report.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_cts_report.log flow/rpk_top/cts_report.tcl
+
+# ROUTING, FILL AND GDS
+top-global-route: top-cts
+	scripts/stage $(TOP_BUILD)/7_1_global_route.stamp $(TOP_BUILD)/5_cts.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/global_route.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_1_global_route.log flow/rpk_top/global_route.tcl
+
+# Detailed routing is most of the run time, and runs on its own fixed thread count.
+TOP_ROUTE_THREADS := 12
+TOP_OPENROAD_ROUTE = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) \
+  openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+top-detail-route: top-global-route
+	scripts/stage $(TOP_BUILD)/7_2_route.stamp $(TOP_BUILD)/5_1_global_route.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/detail_route.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/logs/7_2_route.log flow/rpk_top/detail_route.tcl
+
+top-final: top-detail-route
+	scripts/stage $(TOP_BUILD)/8_final.stamp $(TOP_BUILD)/5_2_route.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/final.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/rpk_top/final.tcl
+
+# The partition's GDS goes into the top's, so the top streams after the partition's own GDS is built.
+top-gds: top-final channel-gds
+	scripts/stage $(TOP_BUILD)/9_gds.stamp $(TOP_BUILD)/6_final.def flow/rpk_top/stream.py \
+	  $(or $(CHANNEL_BUILD),build/rpk_channel)/6_final.gds $(CHANNEL_VIEWS)/rpk_channel.lef -- \
+	  klayout -zz -rd design_name=rpk_top -rd def_file=$(TOP_BUILD)/6_final.def \
+	  -rd channel_gds=$(or $(CHANNEL_BUILD),build/rpk_channel)/6_final.gds \
+	  -rd channel_lef=$(CHANNEL_VIEWS)/rpk_channel.lef -rd gds_file=$(TOP_BUILD)/6_final.gds \
+	  -r flow/rpk_top/stream.py
+
+top-routed-image: top-gds
+	scripts/stage $(TOP_BUILD)/9_image.stamp $(TOP_BUILD)/6_final.gds flow/rpk_top/routed_image.py -- \
+	  klayout -zz -rd gds_file=$(TOP_BUILD)/6_final.gds -rd image_file=doc/images/rpk_top_routed.png \
+	  -r flow/rpk_top/routed_image.py
+
+top-route: top-gds top-routed-image
 
 # CHECKS AND PICTURE
 top-check: top-place

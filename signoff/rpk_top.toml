@@ -2,13 +2,19 @@ include = "signoff/rpk_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+[files]
+synth = "build/rpk_top/1_synth.v"
+odb = "build/rpk_top/6_final.odb"
+gds = "build/rpk_top/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The partition's views are built from its placed or routed database by make channel-views.
+# The partition's views are built from its routed database by make channel-views, one session a corner.
 [[macro]]
 name = "rpk_channel"
 lef = "build/rpk_channel/views/rpk_channel.lef"
+gds = "build/rpk_channel/6_final.gds"
 lib = { slow = "build/rpk_channel/views/rpk_channel_slow_1p08V_125C.lib", typical = "build/rpk_channel/views/rpk_channel_typ_1p20V_25C.lib", fast = "build/rpk_channel/views/rpk_channel_fast_1p32V_m40C.lib" }
 
 [[mode]]

@@ -10,13 +10,37 @@ read_constraints
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# RC CORNERS
+# The kit's extraction rules have one nominal model. Sign-off takes capacitance 12% above nominal at the slow
+# corner and 12% below at the fast one, so the views do too: the corner's SPEF is written with its capacitance
+# unit scaled and read back. With nominal wires at every corner the partition's registers came out 0.28 to
+# 0.35 ns later in flat timing at slow than its slow view said.
+set capacitance_unit [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} $::env(CHANNEL_CORNER)]
+file mkdir $build/views
+set spef_file $build/views/rpk_channel_$::env(CHANNEL_CORNER).spef
+write_spef $spef_file.nominal
+set nominal [open $spef_file.nominal]
+set scaled [open $spef_file w]
+set replaced 0
+while {[gets $nominal line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $capacitance_unit PF"
+    incr replaced
+  }
+  puts $scaled $line
+}
+close $nominal
+close $scaled
+file delete $spef_file.nominal
+if {$replaced != 1} { error "views: no capacitance unit of 1 PF in the SPEF" }
+read_spef $spef_file
+
 # TEST CONTROLS
 # The views serve both modes of the top, so the test controls are left free and the scan arcs stay in.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # VIEWS
 # The clock latency of the tree stays in every arc, and the top taps the clock pin early by that latency.
-file mkdir $build/views
 write_timing_model -library_name rpk_channel_$::env(CHANNEL_CORNER) -cell_name rpk_channel \
   $build/views/rpk_channel_$::env(CHANNEL_CORNER).lib
 report_clock_latency -clock clk > $build/reports/views_clock_latency_$::env(CHANNEL_CORNER).rpt

@@ -37,7 +37,8 @@ proc root_loads {port} {
 }
 
 # BRANCH BUILDING
-# A branch buffer is placed at a point given in microns and driven by the net given.
+# A branch buffer is placed at a point given in microns and driven by the net given. It joins the fence given,
+# or the one it stands in.
 set branch_count 0
 proc branch_buffer {master x y input_net {group ""}} {
   set block [ord::get_db_block]
@@ -50,7 +51,8 @@ proc branch_buffer {master x y input_net {group ""}} {
   [$inst findITerm X] connect $output
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  if {$group ne ""} { $group addInst $inst }
+  if {$group eq ""} { set group [group_at [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] }
+  if {$group ne "NULL"} { $group addInst $inst }
   return $output
 }
 
@@ -144,14 +146,15 @@ foreach iterm [root_loads clk] {
 }
 
 # REGISTER TAPS
-# The top registers hang from nine taps: one in the middle of each pin channel for its bank pair's registers,
-# reached through a spine tree of their own, and one at the centroid of all the others, reached from the pin up
-# the corridor. The tree builder then builds a tree under each tap alone, so that no buffer of it lands on an
+# The top registers hang from twelve taps: one in the middle of each pin channel for its bank pair's registers,
+# reached through a spine tree of their own, one each for the read engine's fence and the two snapshot stations,
+# and one at the centroid of all the others, reached from the pin up the corridor. The tree builder then builds a tree under each tap alone, so that no buffer of it lands on an
 # SRAM, and the taps are balanced against each other by delay in front of their last buffers. A root buffer
-# beside the pin feeds all nine, and the register group's delay goes in front of it.
+# beside the pin feeds all twelve, and the register group's delay goes in front of it.
 set register_root [branch_buffer $clock_buffer $pin_x [expr {$core_bottom + 30.0}] $clock_net]
 set register_roots [list [[clock_driver $register_root] findITerm A]]
 set tap_sinks {}
+set fence_sinks {}
 set others {}
 set sum_x 0.0
 set sum_y 0.0
@@ -161,6 +164,8 @@ foreach iterm [$clock_net getITerms] {
   set group [$inst getGroup]
   if {$group ne "NULL" && [regexp {^u_bank([0-7])$} [$group getName] -> pair]} {
     dict lappend tap_sinks $pair $iterm
+  } elseif {$group ne "NULL" && [$group getName] in {u_read_engine u_snapshot_south u_snapshot_north}} {
+    dict lappend fence_sinks [$group getName] $iterm
   } else {
     lappend others $iterm
     lassign [$inst getLocation] x y
@@ -190,6 +195,42 @@ foreach iterm $others {
   $iterm connect $leaf
 }
 dict set taps others $leaf
+
+# The read engine's registers and each snapshot station's get a tap of their own at their centroid, because
+# they hold the record and snapshot port registers, which must stay within 300 ps of the group's mean. On the
+# tap for all the other registers the south station came out 0.44 ns after the mean at the fast corner (run
+# R05). The read engine is reached up the corridor 10 um west of the other registers' trunk and along the
+# ground above the field, the north station up the corridor 30 um west of it, and the south station straight
+# from the root.
+lassign [box_microns [$block findInst "u_bank0/u_sram_even/u_macro"]] - - - field_top
+set lanes [dict create u_read_engine -10.0 u_snapshot_north -30.0 u_snapshot_south 0.0]
+dict for {name sinks} $fence_sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set tap_x [ord::dbu_to_microns [expr {round($sum_x / [llength $sinks])}]]
+  set tap_y [ord::dbu_to_microns [expr {round($sum_y / [llength $sinks])}]]
+  set lane_x [expr {$pin_x + [dict get $lanes $name]}]
+  if {$name eq "u_read_engine"} {
+    set lane_y [expr {$field_top + 10.0}]
+    set points [list [list $lane_x [expr {$core_bottom + 50.0}]] [list $lane_x $lane_y] [list $tap_x $lane_y] \
+      [list $tap_x $tap_y]]
+  } elseif {$name eq "u_snapshot_north"} {
+    set points [list [list $lane_x [expr {$core_bottom + 50.0}]] [list $lane_x $tap_y] [list $tap_x $tap_y]]
+  } else {
+    set points [list [list $tap_x $tap_y]]
+  }
+  set leaf [branch_path $points $register_root]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  dict set taps [string map {u_ {}} $name] $leaf
+}
 set tap_of {}
 dict for {name net} $taps {
   foreach iterm [$net getITerms] {
@@ -379,6 +420,7 @@ detailed_placement -max_displacement {1000 1000}
 read_sdc constraints/rpk_top.sdc
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
 claim_fence_cells
 pull_into_fences

@@ -104,10 +104,6 @@ foreach inst [$block getInsts] {
 puts [format "cells: %d, %.0f um2" $cells $cell_area]
 
 # CONGESTION
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_resources
 global_route -allow_congestion -congestion_iterations 5 -guide_file $build/reports/cts_route.guide \
   -congestion_report_file $build/reports/cts_congestion.rpt -verbose

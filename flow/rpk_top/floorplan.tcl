@@ -384,6 +384,7 @@ foreach {station end} {u_snapshot_south south u_snapshot_north north} {
   }
   fence $station [list [expr {$corridor_west + $station_inset}] $y1 [expr {$corridor_east - $station_inset}] \
     [expr {$y1 + $height}]] $members
+  set station_height($station) $height
 }
 
 # TIE CELLS INTO FENCES
@@ -470,8 +471,28 @@ foreach {west east} {0 1 2 3} {
   }
 }
 
+# READ ENGINE
+# The read engine and its output queue are fenced in the open ground north of the memory field, centred on the
+# spine, where the return comes up. The record port leaves from its east end to the pins on the east edge. In the
+# 60 um east region its 2,500 cells spread over the north ground, the spine and the corridor, and their vertical
+# runs filled the corridor and the spine (run R05). The record buffer shares the fence, named after the read
+# engine (see fence_of_module), because the read engine's slot release reaches its ring counters in the same
+# cycle, and the packer's record accounting reaches them too, so the fence stands as near the corridor as the
+# AXI slave allows.
+set engine_density 0.40
+set members [concat [module_cells u_read_engine] [module_cells u_record_buffer]]
+set engine_west [expr {$column_west(0) + $sram_width / 3}]
+set engine_east [expr {$column_west(1) + 2 * $sram_width / 3}]
+set engine_top [expr {$core_top - $row_height}]
+set engine_height [expr {ceil([cell_area $members] / $engine_density / ($engine_east - $engine_west) / $row_height) * $row_height}]
+if {$engine_top - $engine_height < $field_top + 2 * $row_height} {
+  error [format "floorplan: the read engine needs %.1f um above the memory field, %.1f um are free" \
+    $engine_height [expr {$engine_top - $field_top - 2 * $row_height}]]
+}
+fence u_read_engine [list $engine_west [expr {$engine_top - $engine_height}] $engine_east $engine_top] $members
+
 set record_ports [concat [bus_bits rec_data 64] rec_valid rec_last rec_ready]
-set y [expr {$centre_y - [llength $record_ports] * $horizontal_pitch / 2}]
+set y [expr {$engine_top - $engine_height / 2 - [llength $record_ports] * $horizontal_pitch / 2}]
 foreach name $record_ports {
   place_port $name Metal3 $die_width $y
   set y [expr {$y + $horizontal_pitch}]
@@ -490,5 +511,23 @@ set members [module_cells u_axil_regs]
 set width [expr {$axi_east - $axi_west}]
 set height [expr {ceil([cell_area $members] / $fence_density / $width / $row_height) * $row_height}]
 fence u_axil_regs [list $axi_west [expr {$core_top - $row_height - $height}] $axi_east [expr {$core_top - $row_height}]] $members
+
+# The register bridge sits under the AXI slave, from the corridor's west edge to the end of the AXI pins.
+set axi_bottom [expr {$core_top - $row_height - $height}]
+set members [module_cells u_reg_bridge]
+set height [expr {ceil([cell_area $members] / $fence_density / ($axi_east - $corridor_west) / $row_height) * $row_height}]
+fence u_reg_bridge [list $corridor_west [expr {$axi_bottom - $row_height - $height}] $axi_east \
+  [expr {$axi_bottom - $row_height}]] $members
+
+# CORRIDOR
+# The band alignment and the packer share one fence in the corridor between the snapshot station and the
+# register bridge, named after the packer (see fence_of_module). The fence leaves the corridor's east 45 um to
+# the clock trunks, whose buffers the clock tree stage places 167 um and 147 um east of the corridor's west edge.
+# With the register bridge in the middle of the corridor and the packer above it (run R05), the overflow rose
+# from 872 to 1,825.
+set packer_bottom [expr {$core_bottom + 2 * $row_height + $station_height(u_snapshot_south)}]
+set packer_top [expr {$axi_bottom - 2 * $row_height - $height}]
+fence u_packer [list [expr {$corridor_west + 2.0}] $packer_bottom [expr {$corridor_east - 45.0}] $packer_top] \
+  [concat [module_cells u_packer] [module_cells u_band_align]]
 
 write_db $build/2_1_floorplan.odb

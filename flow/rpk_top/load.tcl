@@ -22,17 +22,24 @@ proc read_design {odb} {
 }
 
 # Cells that the tools add join the fence of their module, which has the module instance's name. Buffers,
-# inverters and ties outside any module join the fence of the one group that they serve, or else they would be
-# pushed out of it. A bank pair's SRAMs stand for its fence. Membership is decided on the groups as they stood
-# before the call, so that no claim spreads along a chain.
+# inverters and ties outside any module join the fence of the one group that they serve, or of the fence they
+# stand in if they serve it among others, or else they would be pushed out of it. A bank pair's SRAMs stand for
+# its fence. Membership is decided on the groups as they stood before the call, so that no claim spreads along
+# a chain.
+# The record buffer shares the read engine's fence, the band alignment the packer's.
+set fence_of_module {u_record_buffer u_read_engine u_band_align u_packer}
+
 proc claim_fence_cells {} {
   set block [ord::get_db_block]
   set claims {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^(\w+)/} [$inst getName] -> module] && [$block findGroup $module] ne "NULL"} {
-      lappend claims $inst [$block findGroup $module]
-      continue
+    if {[regexp {^(\w+)/} [$inst getName] -> module]} {
+      if {[dict exists $::fence_of_module $module]} { set module [dict get $::fence_of_module $module] }
+      if {[$block findGroup $module] ne "NULL"} {
+        lappend claims $inst [$block findGroup $module]
+        continue
+      }
     }
     if {![regexp {^sg13g2_(buf|inv|tiehi|tielo|dlygate)} [[$inst getMaster] getName]]} continue
     set groups {}
@@ -51,7 +58,14 @@ proc claim_fence_cells {} {
         if {$group ne "NULL"} { dict set groups [$group getName] $group }
       }
     }
-    if {[dict size $groups] == 1} { lappend claims $inst [lindex [dict values $groups] 0] }
+    if {[dict size $groups] == 1} {
+      lappend claims $inst [lindex [dict values $groups] 0]
+    } elseif {[dict size $groups] > 1} {
+      # A cell that serves several fences stays in the one it stands in, if it serves that one.
+      lassign [$inst getLocation] x y
+      set here [group_at $x $y]
+      if {$here ne "NULL" && [dict exists $groups [$here getName]]} { lappend claims $inst $here }
+    }
   }
   foreach {inst group} $claims { $group addInst $inst }
   puts "claim_fence_cells: [expr {[llength $claims] / 2}] cells joined a fence"
@@ -124,4 +138,61 @@ proc pull_into_fences {} {
     }
   }
   puts "pull_into_fences: $moved cells moved into their fences"
+}
+
+proc report_timing_summary {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# The group of the fence that holds a point in database units, or NULL. A cell placed there by hand must join
+# it, or legalization moves it out of the fence.
+proc group_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
+}
+
+# ROUTING RESOURCES
+# Top signals use Metal2 to Metal5, with Metal1 for pin access. Metal2 carries most pin access and Metal3 the
+# channel buses, so both are loaded lightly at global route. Metal2 keeps more of its tracks than the stock
+# margin gives, because it is one of only two upright layers, and every bus that turns between the cluster, the
+# north ground and the pin channels runs upright in the corridor or the spine. With a margin of 0.65 the
+# corridor overflowed by one track in most of its routing cells level with the north row (run R05). A margin
+# set for the corridor and spine alone wrapped the capacity of routing cells at the macro edges (GRT-0114).
+proc routing_resources {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.50
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Repair strings chains of buffers on some side paths and then fails on them. Every rebuffer cell that drives
+# exactly one other is taken out again. remove_buffers strips every buffer when it is given no name, so it runs
+# only on a list that is not empty.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {rebuffer\d+$} [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [regexp {rebuffer\d+$} [[lindex $loads 0] getName]]} {
+      dict set chained [$inst getName] 1
+      dict set chained [[lindex $loads 0] getName] 1
+    }
+  }
+  puts "remove_rebuffer_chains: [dict size $chained] chained rebuffer cells"
+  if {[dict size $chained]} { remove_buffers {*}[dict keys $chained] }
 }

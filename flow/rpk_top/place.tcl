@@ -120,6 +120,104 @@ foreach name $bank_fences {
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 
+# RESET TREES
+# Each synchronized reset reaches its flops over the whole die, the core reset about 2,600 of them and the four
+# partitions. Left to design repair it became a chain of small buffers, 6.3 ns long to the read engine (run
+# R05). Each reset gets a designed tree instead: its loads are grouped by fence, and the loads outside fences by
+# 400 um tiles, and each group gets a buffer at the centroid of its pins, reached from the synchronizer by a
+# trunk of its own with a strong buffer every 350 um. Design repair then splits each group's net to the fanout
+# limit.
+set reset_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set reset_count 0
+proc reset_buffer_at {x y input_net} {
+  set block [ord::get_db_block]
+  set name "reset_tree$::reset_count"
+  incr ::reset_count
+  set inst [odb::dbInst_create $block $::reset_buffer $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [group_at $x $y]
+  if {$group ne "NULL"} { $group addInst $inst }
+  return $output
+}
+
+proc reset_tree {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "place: no net $net_name" }
+  set driver ""
+  set groups {}
+  set tile [ord::microns_to_dbu 400.0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$inst getGroup] ne "NULL"} {
+      set key [[$inst getGroup] getName]
+    } else {
+      set key "tile_[expr {$x / $tile}]_[expr {$y / $tile}]"
+    }
+    dict lappend groups $key [list $iterm $x $y]
+  }
+  if {$driver eq ""} { error "place: net $net_name has no driver" }
+  set box [$driver getBBox]
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [ord::microns_to_dbu 350.0]
+  set buffers 0
+  dict for {key loads} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set end_x [expr {$sum_x / [llength $loads]}]
+    set end_y [expr {$sum_y / [llength $loads]}]
+    # Trunk buffers along the Manhattan path, upright first, then across.
+    set feed $net
+    set length [expr {abs($end_y - $root_y) + abs($end_x - $root_x)}]
+    set pieces [expr {int($length / $step)}]
+    for {set i 1} {$i <= $pieces} {incr i} {
+      set run [expr {$i * $step}]
+      if {$run <= abs($end_y - $root_y)} {
+        set x $root_x
+        set y [expr {$root_y + ($end_y > $root_y ? $run : -$run)}]
+      } else {
+        set y $end_y
+        set rest [expr {$run - abs($end_y - $root_y)}]
+        set x [expr {$root_x + ($end_x > $root_x ? $rest : -$rest)}]
+      }
+      set feed [reset_buffer_at $x $y $feed]
+      incr buffers
+    }
+    set leaf [reset_buffer_at $end_x $end_y $feed]
+    incr buffers
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  puts "place: reset tree of $net_name, [dict size $groups] groups, $buffers buffers"
+}
+
+reset_tree core_rst_n
+reset_tree cfg_core_rst_n
+claim_fence_cells
+pull_into_fences
+detailed_placement -max_displacement {1000 1000}
+estimate_parasitics -placement
+
 # DESIGN REPAIR
 # Repair drops buffers along straight lines, some of them over the partitions and SRAMs, so legalization may move
 # a cell up to 1 mm.
@@ -132,22 +230,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
 
-# Repair strings chains of buffers on some side paths and then fails on them. Every rebuffer cell that drives
-# exactly one other is taken out again. remove_buffers strips every buffer when it is given no name, so it runs
-# only on a list that is not empty.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![regexp {rebuffer\d+$} [$inst getName]]} continue
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-  }
-  if {[llength $loads] == 1 && [regexp {rebuffer\d+$} [[lindex $loads 0] getName]]} {
-    dict set chained [$inst getName] 1
-    dict set chained [[lindex $loads 0] getName] 1
-  }
-}
-if {[dict size $chained]} { remove_buffers {*}[dict keys $chained] }
+remove_rebuffer_chains
 claim_fence_cells
 pull_into_fences
 detailed_placement -max_displacement {1000 1000}

@@ -41,11 +41,7 @@ puts [format "placed: %d cells, %.0f um2 of cells, %.0f um2 of macros, core %.0f
 # CONGESTION
 # Global routing here only estimates congestion. Metal2 to Metal5 carry signals, with the layer adjustments that
 # the detailed router will later need.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_resources
 global_route -allow_congestion -congestion_iterations 5 -guide_file $build/reports/route.guide \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 

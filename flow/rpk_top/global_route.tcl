@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] load.tcl]
+read_design $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/rpk_top.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# FENCES
+# The fences have done their work once the clock tree is placed. They go now, so that diodes and repair buffers
+# are legalized beside the pins they serve: an SRAM pin lies inside its pair's fence, which would hold a diode out
+# (DPL-0036), and claiming cells for fences here pulled a clock branch buffer 1.3 mm into the south snapshot
+# station's fence and doubled the clock skew (run R05).
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# DIODES AT THE PARTITION EDGES
+# The partition's abstract carries no antenna figures, so a net that crosses its edge can break the antenna rule
+# in the GDS while check_antennas passes. A diode goes beside every partition input pin, and beside every gate
+# input that a partition output drives. Each diode starts at its pin and is legalized with the rest.
+set diode_count 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "edge_diode$::diode_count"]
+  incr ::diode_count
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rpk_channel"} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lassign [pin_centre $iterm] x y
+    # The diode starts just outside the edge that the pin lies on.
+    set gap [ord::microns_to_dbu 3.0]
+    if {$x <= [$box xMin] + $gap} {
+      set x [expr {[$box xMin] - 2 * $gap}]
+    } elseif {$x >= [$box xMax] - $gap} {
+      set x [expr {[$box xMax] + $gap}]
+    } elseif {$y <= [$box yMin] + $gap} {
+      set y [expr {[$box yMin] - 2 * $gap}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      lassign [pin_centre $load] x y
+      add_diode $net $x $y
+    }
+  }
+}
+puts "global_route: $diode_count diodes at the partition edges"
+detailed_placement -max_displacement {1000 1000}
+global_connect
+
+# ROUTING RESOURCES
+routing_resources
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -guide_file $build/reports/route.guide \
+  -congestion_report_file $build/reports/route_congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_timing_summary global_route_before_repair
+
+# REPAIR ON ROUTED WIRES
+# Setup is repaired at the slow corner and hold at both, with the test controls left free so that the shift
+# paths get their hold repair too.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement -max_displacement {1000 1000}
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+
+# ANTENNAS
+# Diodes go in at global route, so that detailed routing connects them in its first pass.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_timing_summary global_route
+
+write_db $build/5_1_global_route.odb
