@@ -103,5 +103,6 @@ Views
 
 The hand-off views are the GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and SDC
 of both levels. The partition's views are built by ``make channel-route`` from its routed database: GDS, a LEF
-abstract that shows the Metal5 pads of its via stacks and blocks Metal1 to Metal4, and Liberty per corner from
-the flow's nominal extraction. The top's views wait for its routing.
+abstract that shows the Metal5 pads of its via stacks and blocks Metal1 to Metal4, and Liberty and SPEF per
+corner, with capacitance at the sign-off's RC corners. The top's GDS, netlist and SPEF come from
+``make top-route``; its own LEF abstract and Liberty views are not written yet.

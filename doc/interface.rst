@@ -117,7 +117,7 @@ The AXI4-Lite signals are ``s_axi_awaddr[15:0]``, ``s_axi_awprot[2:0]``, ``s_axi
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``,
 ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arprot[2:0]``, ``s_axi_arvalid``,
 ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. The
-protection inputs are ignored.
+protection inputs are ignored, and so are address bits [1:0], since every access is one 32-bit word.
 
 Partition ports
 ---------------

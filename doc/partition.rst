@@ -363,7 +363,10 @@ Views for the top
 
 ``make channel-views`` writes ``build/rpk_channel/views/rpk_channel.lef`` and
 ``rpk_channel_slow_1p08V_125C.lib``, ``rpk_channel_typ_1p20V_25C.lib`` and ``rpk_channel_fast_1p32V_m40C.lib``
-from the routed database, with parasitics extracted by the flow's nominal rules. Each Liberty view is written
+from the routed database. The flow's extraction rules have one nominal model, and each corner's SPEF is written
+with its capacitance unit scaled as the sign-off's RC corners are (1.12 at slow, 1.0 at typical, 0.88 at fast)
+and read back, into ``views/rpk_channel_CORNER.spef``. With nominal wires at every corner, flat timing put the
+partition's registers 0.28 to 0.35 ns later at slow than the slow view did (run R05). Each Liberty view is written
 in a session with only its own corner loaded, from the SDC without its driving cells, since
 ``write_timing_model`` would count the driver into every arc. The test controls are left free while the
 views are written, so the scan arcs stay in and one view serves both modes of the top. The clocks are

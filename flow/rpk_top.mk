@@ -14,7 +14,7 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts top-global-route \
-  top-detail-route top-final top-gds top-route top-routed-image
+  top-detail-route top-eco top-final top-gds top-route top-routed-image
 
 # SYNTHESIS
 # In the full build the partition's views come from its own flow first.
@@ -81,8 +81,14 @@ top-detail-route: top-global-route
 	  flow/rpk_top/detail_route.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/logs/7_2_route.log flow/rpk_top/detail_route.tcl
 
-top-final: top-detail-route
-	scripts/stage $(TOP_BUILD)/8_final.stamp $(TOP_BUILD)/5_2_route.odb flow/rpk_top/load.tcl \
+# Nets that detailed routing left with markers are routed again alone.
+top-eco: top-detail-route
+	scripts/stage $(TOP_BUILD)/7_3_eco.stamp $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_drc.rpt \
+	  flow/rpk_top/load.tcl flow/rpk_top/eco_route.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/logs/7_3_eco.log flow/rpk_top/eco_route.tcl
+
+top-final: top-eco
+	scripts/stage $(TOP_BUILD)/8_final.stamp $(TOP_BUILD)/5_3_eco.odb flow/rpk_top/load.tcl \
 	  flow/rpk_top/final.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/rpk_top/final.tcl
 

@@ -60,3 +60,23 @@ printed or did.
      - the first full CI run, before the partition budgets covered the test ports and before the partition
        chains reached the top ports
      - ``early-channel`` and ``early-top`` failed, ``ci: 6 passed, 2 failed``, exit 1
+   * - ``make scan-sim-top`` (``make scan-sim-top-bad``)
+     - a top netlist with one flop moved from chain 8 to chain 9; one with a clock buffer's input tied low;
+       one with the test enable of a partition clock gate tied low
+     - ``chain 8 has 892 flops where 893 are expected``; ``the clock of u_read_engine/stage_last[3]$_DFF_P_ is
+       not driven``; chains 1, 3, 5 and 7 fail with every bit unknown, ``8 passed, 4 failed``
+   * - ``make flat-timing`` (``make flat-timing-bad``)
+     - the partition's synthesized netlist in place of its final one; missing databases, netlists and SPEF files
+     - ``setup -15.122 ns ..., unannotated loaded nets 6137, read warnings 257688: FAIL``; each missing file
+       is named and the target fails
+   * - ``make sram-clock-offset`` (``make sram-clock-offset-bad``)
+     - the top before its clock tree (``3_scan.odb``); a SPEF written for another database
+     - ``16 outside the window`` at every corner; the stale SPEF stops the session on its read warnings
+   * - ``make targets-channel``, ``make targets-top`` (``make targets-bad``)
+     - a partition copy with ``adc_data[0]`` moved east, a VDD strap on Metal5 and a module removed; dies made
+       1.3 times as high; a top copy with ``u_channel1`` moved 30 um east, two snapshot bits swapped, a stray
+       Metal5 strap and no standard cells; an SDC with a clock-path slew limit; two 6 um TopMetal2 lines 3 um
+       apart over 60 um; an IR figure over the sum; missing files
+     - each spoil prints its FAIL line (utilization, pin_sides, supply_layers, outline, cluster_channels,
+       snapshot_order, clock_slew, tm2_spacing, ir_figures, ir_sum, input) and the script exits with an error;
+       a legal TopMetal2 sample passes

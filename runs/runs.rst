@@ -85,3 +85,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 1,010 (estimate)
      - not run
      - 357,283
+   * - R05, top with fences, reset trees and port-register taps (version e)
+     - 2026-12-25
+     - 4bc1e51
+     - rpk_top
+     - clock tree, global route
+     - -0.040
+     - -0.049
+     - -0.061
+     - 500 (estimate), 0 at the route stage
+     - not run
+     - 341,543

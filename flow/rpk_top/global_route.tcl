@@ -68,10 +68,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "global_route: $diode_count diodes at the partition edges"
+
+# SCAN ENABLE
+# The chains were stitched after placement, and every design repair since took the scan enable for a constant
+# under the functional case analysis, which left it on one buffer with 2,790 loads (run R06). It is repaired
+# here with the test controls free, on placement parasitics: on global-route parasitics the net of 2,790
+# terminals overran the router's edge usage (GRT-0228).
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement {1000 1000}
 global_connect
 
 # ROUTING RESOURCES
+close_sram_metal4
 routing_resources
 
 # GLOBAL ROUTE

@@ -196,3 +196,49 @@ proc remove_rebuffer_chains {} {
   puts "remove_rebuffer_chains: [dict size $chained] chained rebuffer cells"
   if {[dict size $chained]} { remove_buffers {*}[dict keys $chained] }
 }
+
+# SRAM STRIPS ON METAL4
+# The SRAM's abstract obstructs Metal4 in upright stripes between its supply pins, and leaves narrow gaps
+# between them. Global routing took those gaps for capacity and ran write-bus nets straight across strips, from
+# one pin channel to the next, and detailed routing then left 277 shorts against the supply stripes on Metal4
+# and Metal5 (run R05). Each gap that runs the strip's full height is closed by an obstruction of its own, which
+# touches no supply shape.
+proc close_sram_metal4 {} {
+  set block [ord::get_db_block]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set closed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set box [$inst getBBox]
+    set full [expr {[$box getDY] - [ord::microns_to_dbu 1.0]}]
+    set spans {}
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[$shape getTechLayer] ne $metal4 || [$shape getDY] < $full} continue
+      if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+      lappend spans [list [$shape xMin] [$shape xMax]]
+    }
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $metal4 || [$shape getDY] < $full} continue
+          lappend spans [list [expr {[$box xMin] + [$shape xMin]}] [expr {[$box xMin] + [$shape xMax]}]]
+        }
+      }
+    }
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        odb::dbObstruction_create $block $metal4 $x [$box yMin] $x1 [$box yMax]
+        incr closed
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbObstruction_create $block $metal4 $x [$box yMin] [$box xMax] [$box yMax]
+      incr closed
+    }
+  }
+  puts "close_sram_metal4: $closed gaps closed over the SRAM strips"
+}

@@ -18,7 +18,7 @@ options.lefdef_config.lef_files = [
     platform + "lef/sg13g2_tech.lef",
     platform + "lef/sg13g2_stdcell.lef",
     sram + "lef/" + sram_master + ".lef",
-    channel_lef,
+    os.path.abspath(channel_lef),
 ]
 options.lefdef_config.read_lef_with_def = False
 
@@ -47,11 +47,15 @@ output.dbu = layout.dbu
 output_top = output.create_cell(design_name)
 output_top.copy_tree(top)
 
+# Every cell that the DEF places must have a layout. The SRAM's own layout holds a few empty edge cells of its
+# bit-cell kit, which are left as they are.
 errors = 0
-for cell in output.each_cell():
+for index in output_top.each_child_cell():
+    cell = output.cell(index)
     if cell.is_empty():
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
+for cell in output.each_cell():
     if cell.name != design_name and cell.parent_cells() == 0:
         print(f"stream: cell {cell.name} is not placed")
         errors += 1
