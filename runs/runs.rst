@@ -96,3 +96,25 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 500 (estimate), 0 at the route stage
      - not run
      - 341,543
+   * - R06, top from the clock tree to GDS, first full sign-off (FAIL, six checks)
+     - 2026-12-25
+     - 2c5e9ac
+     - rpk_top
+     - GDS, sign-off
+     - -2.556
+     - -121.3
+     - -0.146
+     - 0
+     - 0 router markers, 3 DRC (M3.b)
+     - 354,501 (20,337 cells)
+   * - R06, partition sign-off on the same layout
+     - 2026-12-25
+     - 2c5e9ac
+     - rpk_channel
+     - GDS, sign-off PASS
+     - +0.389
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 267,682
