@@ -439,6 +439,32 @@ only, and at the fast corner the south row's partitions lead the mean by up to 0
 registers spread over 0.69 ns at slow, since the AXI slave and the bridge's ``cfg_clk`` side hang from one
 tree of the tree builder.
 
+Routing
+-------
+
+The route stages (``make top-route``) start from the clock tree database:
+
+* Global route (``flow/rpk_top/global_route.tcl``). The fences are removed first, since the placement is
+  done. A diode goes beside every partition input pin and beside every gate input that a partition output
+  drives, because the partition's abstract has no antenna figures (448 diodes). The scan enable is repaired
+  with the test controls free, on placement parasitics, so that it no longer hangs on one buffer. Every Metal4
+  gap that runs an SRAM strip's full height between its obstruction stripes and supply pins is closed by an
+  obstruction of its own, since the strips must not be crossed below Metal5. Then global routing with 30
+  rip-up passes, design, setup and hold repair (hold with the test controls free, so that the shift paths are
+  repaired too), and antenna repair.
+* Detailed route (``detail_route.tcl``) on Metal2 to Metal5, at most 30 passes, and up to three antenna rounds
+  of 20 passes.
+* ECO (``eco_route.tcl``): every net that the router's last report marks loses its wires and is routed again
+  alone, in up to three rounds.
+* Fill with plain fill cells, the final database, DEF, netlist and SPEF (``final.tcl``), and the GDS with the
+  SRAMs' and the partition's layouts (``stream.py``).
+
+In run R06 global routing ended with no overflow, detailed routing with 8 markers, and the ECO with none. The
+routed wires of several write-bus and register-port nets came out far longer than their global routes, and
+the extracted top misses setup, hold and the slew and capacitance limits on them (``signoff/pending``).
+
+.. image:: images/rpk_top_routed.png
+
 Checks
 ------
 
