@@ -35,3 +35,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"
+min = 447300
+max = 475000

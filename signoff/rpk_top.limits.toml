@@ -89,3 +89,12 @@ min = 2
 [[goal]]
 figure = "bench_max_snapshot_latency"
 max = 2
+
+[[goal]]
+figure = "bench_max_fetch_latency"
+max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 6858600
+max = 7282800
