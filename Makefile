@@ -18,6 +18,7 @@ all: channel-place top-place
 -include model/model.mk
 -include tests/xstate/xstate.mk
 -include tests/scan/scan.mk
+-include tests/fetch/fetch.mk
 -include flow/targets.mk
 -include flow/flat.mk
 

@@ -318,6 +318,12 @@ module rpk_top_tb;
   string deferred_mismatch = "";
   logic [63:0] port_words [64];
 
+  // fetch latency measurement
+  record_t fetch_target;
+  longint fetch_offer [64];               // clk edge of the cycle in which each word is first offered
+  longint fetch_accept [64];
+  bit fetch_ready_low;
+
   function automatic void model_reset();
     rec_en = 1'b0;
     band_modes = 8'h00;
@@ -987,6 +993,13 @@ module rpk_top_tb;
     return count;
   endfunction
 
+  // record of the word at the port, the next in the stream before its header is accepted
+  function automatic record_t port_owner();
+    if (port_index != 0) return port_record;
+    if (stream.size() > 0) return stream[0];
+    return null;
+  endfunction
+
   function automatic void port_cycle();
     bit valid = rec_valid;
     bit handshake = rec_valid && rec_ready;
@@ -1006,6 +1019,13 @@ module rpk_top_tb;
         fail($sformatf("rec_data changed from 0x%016h to 0x%016h before it was accepted", port_held_data, rec_data));
     end else if (valid) begin
       port_offer_cycle = edge_count;
+    end
+
+    // fetch latency
+    if (fetch_target != null && port_owner() == fetch_target) begin
+      if (valid && !port_holding) fetch_offer[port_index] = edge_count;
+      if (handshake) fetch_accept[port_index] = edge_count;
+      if (!rec_ready) fetch_ready_low = 1'b1;
     end
 
     // ready to valid
@@ -2380,6 +2400,78 @@ module rpk_top_tb;
     check_flush_pending(first, second, kept);
   endtask
 
+  // One record is written into an empty buffer with nothing after it, and the DMA stays ready. From the commit
+  // its words then leave the engine one per cycle and none waits behind another, so each word's count from the
+  // first cycle in which it may be read to its offer is the read pipeline of its own bank.
+  task automatic fetch_latency_case();
+    int bank_latency [16];
+    int largest = -1;
+    longint start;
+    string counts = "";
+    dma_mode = DMA_READY;
+    dma_stall_word = -1;
+    if (stream.size() != 0 || port_index != 0) begin
+      fail("bench: the buffer is not empty at the start of the fetch latency case");
+      return;
+    end
+    axi_write(A_CTRL, 32'h1);
+    axi_write(A_MODES, 32'hFF);
+    fetch_ready_low = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      fetch_offer[i] = NEVER;
+      fetch_accept[i] = NEVER;
+    end
+    while (!in_record) @(drive_event);
+    fetch_target = current;
+    axi_write(A_MODES, 32'h0);
+    if (fetch_target.dropped || fetch_target.maybe) begin
+      fail("bench: the fetch latency record has no certain slot");
+      return;
+    end
+    while (in_stream(fetch_target)) begin
+      @(drive_event);
+      if (in_record && current != fetch_target) begin
+        fail("bench: a second record opened in the fetch latency case, so its writes may meet the reads");
+        return;
+      end
+    end
+    if (fetch_ready_low) begin
+      fail("bench: rec_ready fell while the fetch latency record was delivered");
+      return;
+    end
+
+    // A word may be read from the cycle that begins at the commit edge, one cycle after the word before it, and
+    // in the cycle after the acceptance that returns the credit it needs. No write follows the record.
+    for (int b = 0; b < 16; b++) bank_latency[b] = -1;
+    start = fetch_target.commit_cycle;
+    for (int w = 0; w < 64; w++) begin
+      int count;
+      if (w > 0) start++;
+      if (w >= 8 && fetch_accept[w - 8] + 1 > start) start = fetch_accept[w - 8] + 1;
+      if (fetch_offer[w] == NEVER) begin
+        fail($sformatf("bench: word %0d of the fetch latency record was accepted without being seen offered", w));
+        return;
+      end
+      count = int'(fetch_offer[w] - start);
+      if (count > bank_latency[w % 16]) bank_latency[w % 16] = count;
+    end
+    for (int b = 0; b < 16; b++) begin
+      counts = {counts, $sformatf(" %0d", bank_latency[b])};
+      if (bank_latency[b] > largest) largest = bank_latency[b];
+    end
+    note({"fetch latency of banks 0 to 15:", counts});
+    $display("FIGURE fetch_latency %0d", largest);
+    for (int b = 0; b < 16; b++) begin
+      if (bank_latency[b] > 7)
+        fail($sformatf("fetch latency of bank %0d is %0d cycles, above the specification's limit of 7", b,
+                       bank_latency[b]));
+      else if (bank_latency[b] != 5)
+        fail($sformatf("fetch latency of bank %0d is %0d cycles, the read pipeline gives exactly 5", b,
+                       bank_latency[b]));
+    end
+    fetch_target = null;
+  endtask
+
   // RUNS
   function automatic int workload_level(int b, int w);
     return 1 + (w + 4 * b) % 15;
@@ -2687,6 +2779,8 @@ module rpk_top_tb;
     dma_gap = 1;
     while (stream.size() > 0) @(drive_event);
     $display("FIGURE read_latency %0d", read_latency_max);
+    fetch_latency_case();
+    if (failed) return;
     finish_run();
   endtask
 
@@ -3324,6 +3418,12 @@ module rpk_top_tb;
     end
     for (int i = 0; i < 16; i++) snap_history[i] = '0;
     for (int i = 0; i < 64; i++) port_words[i] = '0;
+    fetch_target = null;
+    fetch_ready_low = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      fetch_offer[i] = NEVER;
+      fetch_accept[i] = NEVER;
+    end
     for (int b = 0; b < 4; b++) begin
       adc_seed[b] = 32'h9E37_79B9 * unsigned'(b + 1) + 32'h7F4A_7C15;
       adc_amplitude[b] = 300 + 60 * b;
