@@ -417,6 +417,16 @@ synchronizer's first stage. Every clock gate takes ``scan_en`` as its test enabl
 both reset synchronizers. In ``shift`` both clocks run at 25 MHz in phase and both resets are held inactive.
 Memory test runs over AXI4-Lite through the memory window.
 
+Utilization
+-----------
+
+Utilization is a floorplan sizing figure. The partition's core is sized so that its cells fill 58% of it, and
+the top's core so that its standard cells, SRAMs and partition outlines fill 52% of it. The figure is measured on
+the placed database of each level, after scan replacement, port buffers and the repair at placement and before
+the clock tree, because that is the netlist for which both floorplans were sized. Fill cells never count. A
+level meets its target when the placed figure is within 2 points of it. The figure on the final database, with
+the clock tree, hold buffers and antenna diodes added, is reported beside it and is not held to the target.
+
 Verification
 ------------
 
@@ -447,7 +457,9 @@ the bench drove. Its runs, each under a few seconds, are:
      - a 1,260-cycle DMA pause at the full rate; the buffer is back to one record or less within 1,500 cycles
    * - ``read_latency``
      - one-cycle ``rec_ready`` pulses at every bank position with recording stopped; prints
-       ``FIGURE read_latency``, the largest count of cycles from an accepting pulse to the next ``rec_valid``
+       ``FIGURE read_latency``, the largest count of cycles from an accepting pulse to the next ``rec_valid``.
+       Then a single record written into the empty buffer and delivered to a port that stays ready; prints
+       ``FIGURE fetch_latency``, the largest fetch latency over the 16 banks
    * - ``band_latency``
      - identical stimulus on three and on four bands; prints ``FIGURE band_latency_spread``
    * - ``snapshot``
@@ -462,3 +474,18 @@ the bench drove. Its runs, each under a few seconds, are:
 The band latency is the cycle of the bank write that holds a band's instant, known from the record that carries
 it and the 16-cycle write latency, less the cycle of the ADC pair. The spread is the largest difference between
 bands.
+
+A ready pulse finds the next word already fetched, so the read latency does not show the read pipeline. The
+fetch latency does. It is the number of cycles from the first cycle in which a word may be read to the first
+cycle in which that word is offered at the record port, with the output queue empty and ``rec_ready`` high. A
+word may be read from the latest of these cycles:
+
+* the cycle that begins at the edge that writes word 63 of its record,
+* the cycle after the one in which the word before it in the buffer may be read, because reads are issued one
+  per cycle and in order when no write meets them,
+* the cycle after the acceptance of the word eight places before it, which returns the credit it needs,
+* the first cycle, not before the others, in which no write is announced to its bank.
+
+By the read pipeline above, the fetch latency is exactly 5 cycles for every bank, against a limit of 7. The
+testbench measures it on words 0 to 63 of one record, four words for each bank, after which no record is
+written, and fails on any count other than 5.

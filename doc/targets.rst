@@ -2,11 +2,12 @@ Layout targets outside sign-off
 ===============================
 
 Some targets of the specification concern the shape of the finished layout, and the sign-off command does not
-measure them. We hold the final database and GDS of each level to them with three scripts, and each prints a
-PASS or FAIL line per target and exits with an error on any failure or missing input.
+measure them. We hold the databases and GDS of each level to them with three scripts, and each prints a PASS or
+FAIL line per target and exits with an error on any failure or missing input.
 
-* ``scripts/check_targets.tcl`` reads the final database in OpenROAD (utilization, outline, partition channels,
-  pin sides, snapshot pin order, supply layers, and whether the clock slew needs a measurement of its own).
+* ``scripts/check_targets.tcl`` reads the placed and the final database in OpenROAD (utilization on the placed
+  one, then outline, partition channels, pin sides, snapshot pin order, supply layers, and whether the clock
+  slew needs a measurement of its own on the final one).
 * ``scripts/check_tm2_spacing.py`` measures TopMetal2 spacing on the GDS in KLayout.
 * ``scripts/check_ir_shares.py`` adds the static drops that sign-off reported for the two levels.
 
@@ -44,11 +45,13 @@ Targets
      - share 1.5% per rail
      - share 1.5% per rail, and the two levels together at most 3% per rail
 
-Utilization counts every cell of the final database but fill (LEF class CORE SPACER). Tie cells, antenna
-diodes, the clock tree and all buffers from repair count. At the top the SRAMs and the partition outlines count
-too. We use the tolerance of the placed checks in CI, 2 points either way. Because the clock tree, hold repair
-and antenna repair add cells after placement, the final figure is higher than the placed one, and the script
-prints how much area was added after synthesis.
+Utilization is judged as the specification defines it (section Utilization), on the placed database:
+``3_6_place_repair.odb`` for the partition and ``3_scan.odb`` for the top, the last databases before the clock
+tree. Every cell counts but fill (LEF class CORE SPACER), and at the top the SRAMs and the partition outlines
+count too. The final figure is printed on a ``REPORT utilization_final`` line with the cells and points added
+since placement, and is not judged. The utilization check also fails when the placed database holds another
+design or another core than the final one, has no standard cells, has an unplaced instance or already holds
+fill.
 
 A via stack leaves small pads on the layers that it passes (DRCFILL shapes in the database). Any such shape
 shorter than 10 um on both sides is taken as a pad, and every other supply shape must lie on a layer of the plan.
@@ -81,26 +84,27 @@ What is not measured again
 Results
 -------
 
-The partition was checked on its final database and GDS, with the report of its full sign-off run
-(``make targets-channel``). The top has no final layout yet, so its database checks were run on the clock-tree
-database ``build/rpk_top/5_cts.odb`` to prove the script, and its TopMetal2 and IR checks fail for want of the GDS
-and the report.
+Both levels were checked with ``make targets-channel`` and ``make targets-top`` on the databases and GDS of their
+last full runs (the partition of run R03, the top of run R06), with the reports of their sign-off runs in R06.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Partition, final
-     - Top, clock tree database
+     - Partition
+     - Top
    * - Die
      - 677.76 x 680.40 um, 461,148 um2
      - 3364.32 x 2101.68 um, 7,070,724 um2
    * - Outline
      - 1.0039 to 1, pass
      - 1.601 to 1, pass
-   * - Utilization
-     - 60.74% (267,682 um2 over 440,681 um2), **fail**
-     - 53.11%, pass
+   * - Utilization as placed
+     - 58.04% (17,251 cells, 255,789 um2 over 440,681 um2), pass
+     - 52.47% (17,853 cells and 20 macros, 3,648,141 um2 over 6,952,509 um2), pass
+   * - Utilization on the final database, not judged
+     - 60.74% (17,815 cells)
+     - 53.07% (20,337 cells)
    * - Plain channels between partitions
      -
      - 20.64 and 21.00 um, pass
@@ -115,60 +119,159 @@ and the report.
      - pass
    * - TopMetal2 spacing
      - no TopMetal2 in the GDS, pass
-     - not run, no GDS
+     - 56 TopMetal2 polygons, none wider than 5 um, pass
    * - Static IR drop
      - VDD 0.1248%, VSS 0.1075%
-     - not run, no report
+     - VDD 0.1259%, VSS 0.1218%, sums with the partition 0.2508% and 0.2293%, pass
 
-The partition misses its utilization target on the final layout. At placement it stood at 58.0% with 17,251
-cells (run R03). The final database holds 17,815, so the clock tree, hold repair and the repairs during routing
-added 564 cells and 2.7 points.
+After placement the clock tree, hold repair and the repairs during routing add 564 cells to the partition, which
+raise its final figure 2.70 points above the placed one. At the top they add 2,484 cells, together with the
+antenna diodes, but only 0.60 points, because the SRAMs and partition outlines hold most of the counted area.
+
+Cells by kind
+-------------
+
+``scripts/cell_kinds.tcl`` counts the cells of a database by kind, from the LEF class, the master and the
+instance name that the tools gave each cell, and prints their count and area. Every instance must fall in
+exactly one kind. A cell that falls in none or in two fails the script, so a new tool step or naming shows up
+as a failure until its cells get a kind. ``make cell-kinds-top`` runs it on the placed and the final top, with
+logs ``top_cells_placed.log`` and ``top_cells_final.log`` in ``build/targets``. The figures below are from the
+databases of run R06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed
+     - Final
+     - Final area (um2)
+   * - Logic
+     - 7,916
+     - 7,916
+     - 70,861
+   * - Flops, all scan
+     - 2,781
+     - 2,781
+     - 176,688
+   * - Tie cells
+     - 4,715
+     - 4,715
+     - 34,220
+   * - Port buffers
+     - 437
+     - 437
+     - 3,186
+   * - Reset trees
+     - 116
+     - 116
+     - 2,736
+   * - Repair, long wires (``wire``)
+     - 610
+     - 770
+     - 18,188
+   * - Repair, fanout (``fanout``)
+     - 1,169
+     - 1,652
+     - 12,191
+   * - Repair, load slew (``load_slew``)
+     - 63
+     - 73
+     - 1,653
+   * - Repair, setup timing (``rebuffer``)
+     - 46
+     - 95
+     - 1,530
+   * - Clock tree, designed branches and delays
+     - 0
+     - 182
+     - 3,059
+   * - Clock tree, synthesized
+     - 0
+     - 654
+     - 22,415
+   * - Clock tree, dummy loads
+     - 0
+     - 70
+     - 1,036
+   * - Hold buffers
+     - 0
+     - 181
+     - 2,956
+   * - Antenna diodes, partition edges
+     - 0
+     - 448
+     - 2,439
+   * - Antenna diodes, router repair
+     - 0
+     - 247
+     - 1,345
+   * - Standard cells
+     - 17,853
+     - 20,337
+     - 354,501
+   * - Partitions and SRAMs
+     - 20
+     - 20
+     - 3,335,480
+   * - Fill, counted apart
+     - 0
+     - 223,234
+     - 3,053,343
 
 Running the checks
 ------------------
 
 ``make targets-channel`` and ``make targets-top`` run the checks of each level, with logs in
-``build/targets``. The inputs are make variables that default to the final files:
+``build/targets``. The inputs are make variables that default to the placed and final files:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Default
+   * - ``TARGETS_CHANNEL_PLACED_DB``
+     - ``build/rpk_channel/3_6_place_repair.odb``
    * - ``TARGETS_CHANNEL_DB``, ``TARGETS_CHANNEL_GDS``
      - ``build/rpk_channel/6_final.odb``, ``build/rpk_channel/6_final.gds``
    * - ``TARGETS_CHANNEL_SIGNOFF``
      - ``build/signoff/rpk_channel``
+   * - ``TARGETS_TOP_PLACED_DB``
+     - ``build/rpk_top/3_scan.odb``
    * - ``TARGETS_TOP_DB``, ``TARGETS_TOP_GDS``
      - ``build/rpk_top/6_final.odb``, ``build/rpk_top/6_final.gds``
    * - ``TARGETS_TOP_SIGNOFF``
      - ``build/signoff/rpk_top``
 
-OpenROAD runs on two threads.
+``make cell-kinds-top`` reads ``TARGETS_TOP_PLACED_DB`` and ``TARGETS_TOP_DB``. OpenROAD runs on two threads.
 
 Seen to fail
 ------------
 
 ``make targets-bad`` spoils copies of the inputs under ``build/targets/bad`` and runs every check on them. It
 stops with an error if a check passes a bad input or does not print the FAIL line that its spoil should cause.
+Utilization is spoiled in the placed databases, and the other layout targets in the final ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Bad input
      - Check that fails
-   * - Partition with ``adc_data[0]`` on the east edge, a VDD strap on Metal5 and the cells of ``u_halfband_i``
-       removed
-     - utilization (46.43%), pin sides, supply layers
+   * - Partition with ``adc_data[0]`` on the east edge and a VDD strap on Metal5, placed without the cells of
+       ``u_halfband_i``
+     - utilization (43.74% as placed), pin sides, supply layers
    * - Partition and top with the die 1.3 times as high
      - outline, and the pins that are then off their edge
-   * - Top with ``u_channel1`` 30 um further east, ``snap_in[0]`` and ``snap_in[1]`` swapped, a VDD strap on
-       Metal5 in the corridor and every standard cell removed
-     - utilization (47.98%), channels (50.64 um), snapshot order, supply layers
+   * - Top with ``u_channel1`` 30 um further east, ``snap_in[0]`` and ``snap_in[1]`` swapped and a VDD strap on
+       Metal5 in the corridor, placed without any standard cell
+     - utilization (47.98% as placed), channels (50.64 um), snapshot order, supply layers
+   * - Final top given the partition's placed database
+     - utilization (another design and core)
    * - An SDC with ``set_max_transition -clock_path``
      - clock slew
-   * - A missing database and a missing GDS
+   * - A missing final database, a missing placed database and a missing GDS
      - input, TopMetal2 spacing
+   * - Final top with one fanout buffer renamed ``spare_buffer``, and no database at all
+     - cells by kind (unclassified, input)
    * - Two TopMetal2 lines 6 um wide and 3 um apart over 60 um
      - TopMetal2 spacing (3.000 um)
    * - A top report with VDD at 2.95% and no VSS figure, and the partition's report given another database

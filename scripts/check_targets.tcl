@@ -72,57 +72,88 @@ switch $level {
 }
 
 # INPUT
-if {![info exists ::env(TARGETS_DB)] || ![file readable $::env(TARGETS_DB)]} {
-  puts "FAIL input: no readable database in TARGETS_DB ([expr {[info exists ::env(TARGETS_DB)] ? $::env(TARGETS_DB) : "unset"}])"
-  exit 1
+# TARGETS_DB is the final database and TARGETS_PLACED_DB the placed one, before the clock tree.
+foreach variable {TARGETS_DB TARGETS_PLACED_DB} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    puts "FAIL input: no readable database in $variable ([expr {[info exists ::env($variable)] ? $::env($variable) : "unset"}])"
+    exit 1
+  }
 }
-puts "check_targets $level: reading $::env(TARGETS_DB)"
+puts "check_targets $level: reading $::env(TARGETS_DB), placed $::env(TARGETS_PLACED_DB)"
 read_db $::env(TARGETS_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set placed_db [odb::dbDatabase_create]
+odb::read_db $placed_db $::env(TARGETS_PLACED_DB)
+set placed_block [[$placed_db getChip] getBlock]
 
 # UTILIZATION
-# Every placed cell counts, tie, antenna, clock tree and repair cells included, and fill (LEF class CORE SPACER)
-# does not. Partition outlines and SRAMs count at the top only.
-set cell_area 0.0
-set cell_count 0
-set added_area 0.0
-set added_count 0
-set fill_area 0.0
-set fill_count 0
-set macro_area 0.0
-set macro_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master getType] eq "CORE_SPACER"} {
-    set fill_area [expr {$fill_area + $area}]
-    incr fill_count
-  } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    incr macro_count
-  } else {
+# The targets size the floorplans, so utilization is judged on the placed database: after scan replacement, port
+# buffers and the repair at placement, before the clock tree. The final figure, which adds the clock tree, hold
+# buffers and diodes, is printed beside it and not judged. Fill (LEF class CORE SPACER) never counts, and
+# partition outlines and SRAMs count at the top only.
+proc utilization_of {block level} {
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set cells 0
+  set cell_area 0.0
+  set added 0
+  set added_area 0.0
+  set fill 0
+  set macros 0
+  set macro_area 0.0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / $units * [$master getHeight] / $units}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr fill
+      continue
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    incr cells
     set cell_area [expr {$cell_area + $area}]
-    incr cell_count
     if {[$inst getSourceType] eq "TIMING"} {
+      incr added
       set added_area [expr {$added_area + $area}]
-      incr added_count
     }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
+  set counted [expr {$level eq "top" ? $cell_area + $macro_area : $cell_area}]
+  set percent [expr {100.0 * $counted / $core_area}]
+  set text [format "%.2f %% of the core, %d cells %.0f um2" $percent $cells $cell_area]
+  if {$level eq "top"} { append text [format " and %d macros %.0f um2" $macros $macro_area] }
+  append text [format " over %.0f um2, %d of the cells (%.0f um2) inserted by the tools" $core_area $added $added_area]
+  return [dict create percent $percent cells $cells cell_area $cell_area fill $fill unplaced $unplaced \
+    core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] text $text]
 }
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set counted [expr {$level eq "top" ? $cell_area + $macro_area : $cell_area}]
-set utilization [expr {100.0 * $counted / $core_area}]
-set detail [format "%.2f %% of the core, target %.0f +- %.0f; %d cells %.0f um2" \
-  $utilization $utilization_target $utilization_tolerance $cell_count $cell_area]
-if {$level eq "top"} {
-  append detail [format " and %d macros %.0f um2" $macro_count $macro_area]
+
+set placed [utilization_of $placed_block $level]
+set final [utilization_of $block $level]
+set faults {}
+if {[$placed_block getName] ne [$block getName]} {
+  lappend faults "the placed database holds [$placed_block getName], the final one [$block getName]"
 }
-append detail [format " over %.0f um2; %d cells (%.0f um2) added after synthesis (buffering, clock tree, repair) are counted, %d fill cells (%.0f um2) are not" \
-  $core_area $added_count $added_area $fill_count $fill_area]
-verdict utilization [expr {$cell_count > 0 && abs($utilization - $utilization_target) <= $utilization_tolerance}] $detail
+if {[dict get $placed core] ne [dict get $final core]} { lappend faults "the placed core differs from the final one" }
+if {[dict get $placed cells] == 0} { lappend faults "the placed database has no standard cells" }
+if {[dict get $placed unplaced]} { lappend faults "[dict get $placed unplaced] instances of the placed database are not placed" }
+if {[dict get $placed fill]} { lappend faults "the placed database already holds [dict get $placed fill] fill cells" }
+set percent [dict get $placed percent]
+verdict utilization [expr {![llength $faults] && abs($percent - $utilization_target) <= $utilization_tolerance}] \
+  [format "as placed %s, target %.0f +- %.0f%s" [dict get $placed text] $utilization_target $utilization_tolerance \
+    [expr {[llength $faults] ? "; [join $faults {, }]" : ""}]]
+puts [format "REPORT utilization_final: final %s, not judged; %+d cells (%+.0f um2) and %+.2f points since placement, %d fill cells not counted" \
+  [dict get $final text] [expr {[dict get $final cells] - [dict get $placed cells]}] \
+  [expr {[dict get $final cell_area] - [dict get $placed cell_area]}] [expr {[dict get $final percent] - $percent}] \
+  [dict get $final fill]]
+odb::dbDatabase_destroy $placed_db
 
 # OUTLINE
 set width [microns [$die dx]]

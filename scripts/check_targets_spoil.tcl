@@ -29,6 +29,24 @@ file mkdir $output
 read_db $::env(SPOIL_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+
+# PLACED
+# Utilization is judged as placed, so the cells come out of the placed database: those of u_halfband_i in the
+# partition, every standard cell at the top.
+if {[info exists ::env(SPOIL_STAGE)] && $::env(SPOIL_STAGE) eq "placed"} {
+  set pattern [expr {$level eq "channel" ? "u_halfband_i/*" : "*"}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  write_db $output/rpk_${level}_placed_spoiled.odb
+  puts "spoiled: $count cells removed in $output/rpk_${level}_placed_spoiled.odb"
+  exit
+}
+
 set die [$block getDieArea]
 set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
@@ -40,8 +58,27 @@ puts "spoiled: die 1.3 times as high in $output/rpk_${level}_stretched.odb"
 set_die {*}$outline
 set die [$block getDieArea]
 
+# RENAMED
+# A repair buffer of the top under a name that no tool gives, so that the cell count by kind meets a cell it
+# cannot place.
+if {$level eq "top"} {
+  set renamed ""
+  foreach inst [$block getInsts] {
+    if {[regexp {fanout\d+$} [$inst getName]]} {
+      set renamed $inst
+      break
+    }
+  }
+  if {$renamed eq ""} { error "spoil: no fanout buffer to rename" }
+  set name [$renamed getName]
+  $renamed rename spare_buffer
+  write_db $output/rpk_top_renamed.odb
+  puts "spoiled: $name renamed spare_buffer in $output/rpk_top_renamed.odb"
+  $renamed rename $name
+}
+
 # OUT OF PLACE
-# A west pin on the east edge, a supply strap on Metal5 away from any SRAM, and fewer cells.
+# A west pin on the east edge and a supply strap on Metal5 away from any SRAM.
 set vdd [$block findNet VDD]
 set strap [odb::dbSWire_create $vdd ROUTED]
 if {$level eq "channel"} {
@@ -49,14 +86,7 @@ if {$level eq "channel"} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   move_pin {adc_data[0]} [expr {[$die xMax] - [$box getDX]}]
   odb::dbSBox_create $strap [$tech findLayer Metal5] [microns 100] [microns 300] [microns 400] [microns 303] STRIPE
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match u_halfband_i/* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-      incr count
-    }
-  }
-  puts "spoiled: adc_data\[0\] on the east edge, a VDD strap on Metal5, $count cells of u_halfband_i removed"
+  puts "spoiled: adc_data\[0\] on the east edge, a VDD strap on Metal5"
   write_db $output/rpk_channel_spoiled.odb
 } else {
   set channel [$block findInst u_channel1]
@@ -70,13 +100,6 @@ if {$level eq "channel"} {
   move_pin {snap_in[0]} $second_x
   move_pin {snap_in[1]} $first_x
   odb::dbSBox_create $strap [$tech findLayer Metal5] [microns 1420] [microns 1000] [microns 1560] [microns 1003] STRIPE
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      odb::dbInst_destroy $inst
-      incr count
-    }
-  }
-  puts "spoiled: u_channel1 30 um further east, snap_in\[0\] and snap_in\[1\] swapped, a VDD strap on Metal5 in the corridor, $count standard cells removed"
+  puts "spoiled: u_channel1 30 um further east, snap_in\[0\] and snap_in\[1\] swapped, a VDD strap on Metal5 in the corridor"
   write_db $output/rpk_top_spoiled.odb
 }

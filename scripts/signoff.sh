@@ -48,6 +48,7 @@ step flat-timing make flat-timing
 step sram-clock-offset make sram-clock-offset
 step targets-channel make targets-channel
 step targets-top make targets-top
+step cell-kinds-top make cell-kinds-top
 
 echo "signoff: $passed passed, $failed failed"
 if [[ $failed -ne 0 ]]; then
