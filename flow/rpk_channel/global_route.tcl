@@ -3,6 +3,41 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build/4_1_cts.odb
 set ::clock_tree_built 1
 read_constraints
+set block [ord::get_db_block]
+
+# PARTITION EDGE
+# The top routes up to the partition's edge and reaches its pins there, so no wire of the partition's own may
+# come near the edge anywhere else: top wires touched the partition's inner Metal3 within 1 um of its edge (run
+# R06). Each pin is lengthened to 2 um, so that the partition's wires can join it past a 1 um band along the
+# edge. Detailed routing keeps the partition's wires out of that band (see there), and the abstract states the band
+# as open and the partition's metal inside it exactly.
+set pin_length [ord::microns_to_dbu 2.0]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$x1 == [$die xMin]} {
+      set x2 [expr {$x1 + $pin_length}]
+    } elseif {$x2 == [$die xMax]} {
+      set x1 [expr {$x2 - $pin_length}]
+    } elseif {$y1 == [$die yMin]} {
+      set y2 [expr {$y1 + $pin_length}]
+    } elseif {$y2 == [$die yMax]} {
+      set y1 [expr {$y2 - $pin_length}]
+    } else {
+      error "partition edge: pin [$bterm getName] is not on the die edge"
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+  }
+}
+puts "partition edge: [expr {[llength [$block getBTerms]] - 2}] pins lengthened to 2 um"
 
 # ROUTING RESOURCES
 # Signals use Metal2 to Metal4, and Metal1 only for pin access. Metal2 carries most of the pin access, so

@@ -46,21 +46,45 @@ write_timing_model -library_name rpk_channel_$::env(CHANNEL_CORNER) -cell_name r
 report_clock_latency -clock clk > $build/reports/views_clock_latency_$::env(CHANNEL_CORNER).rpt
 
 # ABSTRACT
-# Metal1 to Metal4 and TopMetal1 are blocked whole. Metal5 is blocked only at the pads of the supply via
-# stacks, because the top routes Metal5 across the partition between them. write_abstract_lef either bloats
-# those pads into walls along the straps or blocks the whole layer, so the exact pads are taken from a second,
-# unbloated abstract and put in place of its Metal5 obstruction.
+# The abstract states the partition's shapes as the top's routers must see them. Metal1 to Metal4 are blocked
+# inside a 1 um band along the edge, which the partition's own wires leave free apart from the pins (see the
+# global route stage), and any shape of the partition inside the band is listed exactly. Metal5 is blocked
+# only at the pads of the supply via stacks, because the top routes Metal5 across the partition between them.
+# TopMetal1 stays blocked whole. write_abstract_lef either bloats the pads into walls along the straps or
+# blocks a whole layer, so the exact shapes come from a second, unbloated abstract.
 if {$::env(CHANNEL_CORNER) eq "slow_1p08V_125C"} {
+  set edge_band 1.0
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die xMax] / 1000.0}]
+  set height [expr {[$die yMax] / 1000.0}]
+  # The edge band's routing blockages are no shapes of the partition, and write_abstract_lef would list them.
+  foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
   set exact_file $build/views/rpk_channel_exact.lef
   write_abstract_lef -bloat_factor 0 $exact_file
   set pads {}
+  set pins {}
+  set band_shapes {Metal1 {} Metal2 {} Metal3 {} Metal4 {}}
   set layer ""
   set in_obstruction 0
   set exact [open $exact_file]
   while {[gets $exact line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
     regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$in_obstruction && $layer eq "Metal5" && [regexp {^\s*RECT\s} $line]} { lappend pads $line }
+    if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} continue
+    if {!$in_obstruction} {
+      lappend pins [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$layer eq "Metal5"} {
+      lappend pads [string trim $line]
+    } elseif {[dict exists $band_shapes $layer] && ($x1 < $edge_band || $y1 < $edge_band
+              || $x2 > $width - $edge_band || $y2 > $height - $edge_band)} {
+      # A wire that lies inside its own pin adds nothing to the pin.
+      set inside_pin 0
+      foreach pin $pins {
+        lassign $pin pin_layer px1 py1 px2 py2
+        if {$pin_layer eq $layer && $x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { set inside_pin 1 }
+      }
+      if {!$inside_pin} { dict lappend band_shapes $layer [string trim $line] }
+    }
   }
   close $exact
   file delete $exact_file
@@ -68,28 +92,41 @@ if {$::env(CHANNEL_CORNER) eq "slow_1p08V_125C"} {
     error "abstract: no Metal5 pads found"
   }
 
+  set interior [format "RECT %.3f %.3f %.3f %.3f ;" $edge_band $edge_band [expr {$width - $edge_band}] \
+    [expr {$height - $edge_band}]]
   set whole_file $build/views/rpk_channel_whole.lef
   write_abstract_lef -bloat_occupied_layers $whole_file
   set whole [open $whole_file]
   set abstract [open $build/views/rpk_channel.lef w]
   set layer ""
   set in_obstruction 0
-  set replaced 0
+  set replaced {}
   while {[gets $whole line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
     regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$in_obstruction && $layer eq "Metal5" && [regexp {^\s*RECT\s} $line]} {
-      if {!$replaced} { puts $abstract [join $pads \n] }
-      set replaced 1
-      continue
+    if {$in_obstruction && [regexp {^\s*RECT\s} $line]} {
+      if {$layer eq "Metal5"} {
+        if {$layer ni $replaced} { puts $abstract "     [join $pads "\n     "]" }
+        lappend replaced $layer
+        continue
+      }
+      if {[dict exists $band_shapes $layer]} {
+        if {![regexp {^\s*RECT\s+0\s+0\s} $line]} { error "abstract: $layer is not blocked whole: $line" }
+        puts $abstract "     $interior"
+        foreach shape [dict get $band_shapes $layer] { puts $abstract "     $shape" }
+        lappend replaced $layer
+        continue
+      }
     }
     puts $abstract $line
   }
   close $whole
   close $abstract
   file delete $whole_file
-  if {!$replaced} {
-    error "abstract: no Metal5 obstruction to replace"
+  if {[lsort $replaced] ne {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    error "abstract: obstructions replaced on [lsort $replaced] only"
   }
-  puts "abstract: [llength $pads] Metal5 pads"
+  set band_count 0
+  dict for {layer shapes} $band_shapes { incr band_count [llength $shapes] }
+  puts "abstract: [llength $pads] Metal5 pads, $band_count shapes inside the edge band"
 }
