@@ -21,6 +21,7 @@ all: channel-place top-place
 -include tests/fetch/fetch.mk
 -include flow/targets.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 bench:

@@ -50,6 +50,10 @@ step targets-channel make targets-channel
 step targets-top make targets-top
 step cell-kinds-top make cell-kinds-top
 
+# HAND-OFF VIEWS
+step handoff make handoff
+step handoff-read make handoff-read
+
 echo "signoff: $passed passed, $failed failed"
 if [[ $failed -ne 0 ]]; then
     printf 'failed: %s\n' "${failures[@]}"
