@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] load.tcl]
 read_design $build/3_scan.odb
+
+# CLOCK WIRES
+# The kit's estimate for clock wires (2.49 ohm/um) made the wire-heavy taps 0.3 to 0.4 ns later than they came
+# out routed, while the snapshot stations, whose short taps are mostly delay cells, came out as estimated. The
+# stations, matched to the estimate, ended 0.40 ns after the routed mean (run R06). Metal4's figures put every
+# tap within 0.12 ns of its routed latency, so the tree is built and matched with them.
+set_wire_rc -clock -resistance 6.31424E-04 -capacitance 1.66454E-04
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
@@ -238,13 +245,84 @@ dict for {name net} $taps {
   }
 }
 
+# The cfg_clk registers, the AXI slave and its reset synchronizer, all stand in the AXI fence under the north
+# pins. They get a tap at their centroid, reached from the cfg_clk pin up the corridor 50 um west of the other
+# registers' trunk. Built by the tree builder from the south pin, the tree's upper buffers served the fence
+# alone, were pulled into it, and left the registers 0.38 ns after the clk mean at slow (run R07).
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set cfg_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$cfg_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lappend cfg_sinks $iterm
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set tap_x [ord::dbu_to_microns [expr {round($sum_x / [llength $cfg_sinks])}]]
+set tap_y [ord::dbu_to_microns [expr {round($sum_y / [llength $cfg_sinks])}]]
+set cfg_pin_box [lindex [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBoxes] 0]
+set cfg_pin_x [ord::dbu_to_microns [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2}]]
+set lane_x [expr {$pin_x - 50.0}]
+set cfg_tap [branch_path [list [list $cfg_pin_x [expr {$core_bottom + 40.0}]] [list $lane_x [expr {$core_bottom + 40.0}]] \
+  [list $lane_x $tap_y] [list $tap_x $tap_y]] $cfg_net]
+foreach iterm $cfg_sinks {
+  $iterm disconnect
+  $iterm connect $cfg_tap
+}
+
 # TREES UNDER THE TAPS
-# Liberty limits every pin to a fanout of 8, the clock tree too, so leaf clusters hold at most 8 sinks.
-set tree_nets [list [[[$block findBTerm cfg_clk] getNet] getName]]
+# Liberty limits every pin to a fanout of 8, the clock tree too, so leaf clusters hold at most 8 sinks. The
+# tree builder's dummy loads, 70 cells that drove nothing (run R06), are not used: the taps are matched by delay.
+set tree_nets [list [$cfg_tap getName]]
 dict for {name net} $taps { lappend tree_nets [$net getName] }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets
+  -distance_between_buffers 150 -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder holds its leaf clusters to 8 sinks, but not its root level: the root buffers of two bank
+# taps drove 16 (run R06). Any clock net with more than 8 loads is split into groups of at most 8 by
+# position, each behind a buffer of its own at the group's centroid. The tap delays are matched after this.
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] <= 8} continue
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      set output [branch_buffer [$driver getMaster] $x $y $net]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr splits
+  }
+  puts "cts: $splits clock nets split to a fanout of 8"
+}
+split_clock_fanout
 set register_roots_cfg [root_loads cfg_clk]
 
 # PARTITION TAPS
@@ -424,6 +502,45 @@ remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
 claim_fence_cells
 pull_into_fences
+detailed_placement -max_displacement {1000 1000}
+
+# TAPS AFTER LEGALIZATION
+# Legalization and repair after the delay matching left the south snapshot station's tap 0.35 ns after the
+# register mean, while it had met the mean when its delay was set (run R07). Each tap is read again, and a tap
+# more than the tolerance late loses buffers of its delay chain, nearest the tap first.
+proc trim_until {name tap_net target} {
+  for {set round 0} {$round < 3} {incr round} {
+    set latency [dict get $::latencies tap $name slow]
+    if {$latency <= $target + $::delay_tolerance} return
+    set removed 0
+    set count [expr {max(1, int(floor(($latency - $target) / 0.1)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set tap_input [[clock_driver $tap_net] findITerm A]
+      set chain_net [$tap_input getNet]
+      set delay [clock_driver $chain_net]
+      if {$delay eq "" || ![string match tap_delay* [$delay getName]]} break
+      set feed [[$delay findITerm A] getNet]
+      $tap_input disconnect
+      $tap_input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $chain_net
+      incr removed
+    }
+    if {!$removed} return
+    set ::latencies [measure]
+    puts [format "cts: tap %s lost %d delay buffers, now %.3f ns against %.3f ns" $name $removed \
+      [dict get $::latencies tap $name slow] $target]
+  }
+}
+set latencies [measure]
+dict for {tap net} $taps {
+  trim_until $tap $net [dict get $latencies clk slow]
+}
+foreach corner {slow fast} {
+  puts [format "cts: %s after legalization: clk %.3f, cfg_clk %.3f, taps %s ns" $corner \
+    [dict get $latencies clk $corner] [dict get $latencies cfg_clk $corner] \
+    [join [lmap {tap corners} [dict get $latencies tap] { format "%s %.3f" $tap [dict get $corners $corner] }] ", "]]
+}
 detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 

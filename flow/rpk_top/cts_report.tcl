@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_design $build/5_cts.odb
+
+# CLOCK WIRES
+# The kit's estimate for clock wires (2.49 ohm/um) made the wire-heavy taps 0.3 to 0.4 ns later than they came
+# out routed, while the snapshot stations, whose short taps are mostly delay cells, came out as estimated. The
+# stations, matched to the estimate, ended 0.40 ns after the routed mean (run R06). Metal4's figures put every
+# tap within 0.12 ns of its routed latency, so the tree is built and matched with them.
+set_wire_rc -clock -resistance 6.31424E-04 -capacitance 1.66454E-04
 file mkdir $build/reports
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -1,53 +1,20 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # MACRO ABSTRACTS
-# The global router of this release blocks a macro's whole area on Metal5 once the macro's abstract has
-# obstructions, whatever their shapes: no global route crossed a partition or an SRAM on Metal5, and nets left
-# alone in the design still went around a partition. The top's own obstructions are read shape by shape. The
-# macros are therefore read from run-time copies of their abstracts without obstructions, and every obstruction
-# shape is put back as a top-level obstruction over each placed copy (see MACRO OBSTRUCTIONS).
-proc abstract_obstructions {lef_file} {
-  set shapes {}
-  set layer ""
-  set in_obstruction 0
-  set file [open $lef_file]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
-    regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$in_obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-      lappend shapes [list $layer $x1 $y1 $x2 $y2]
-    }
-  }
-  close $file
-  if {![llength $shapes]} { error "floorplan: $lef_file has no obstructions" }
-  return $shapes
-}
-
-proc copy_without_obstructions {lef_file copy_file} {
-  set source [open $lef_file]
-  set copy [open $copy_file w]
-  set in_obstruction 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
-    if {!$in_obstruction} { puts $copy $line }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
-  }
-  close $source
-  close $copy
-}
-
+# The stages up to global routing read run-time copies of the macros' abstracts without obstructions, and
+# every obstruction shape stands as a top-level obstruction over each placed copy instead (see MACRO
+# OBSTRUCTIONS). The global router of this release blocks a macro's whole area on a layer once the abstract
+# obstructs the layer below it (run R07), so with the true abstracts no global route crossed a partition or an
+# SRAM on Metal5. The copies are named apart, and the detailed route stage puts the true abstracts back.
 file mkdir $build/views
-set sram_lef $sram_views/lef/$sram_master.lef
-set channel_lef $channel_views/rpk_channel.lef
-copy_without_obstructions $sram_lef $build/views/$sram_master.lef
-copy_without_obstructions $channel_lef $build/views/rpk_channel.lef
+copy_without_obstructions $sram_lef $build/views/${sram_master}_working.lef
+copy_without_obstructions $channel_lef $build/views/rpk_channel_working.lef
 
 # NETLIST
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $build/views/$sram_master.lef
-read_lef $build/views/rpk_channel.lef
+read_lef $build/views/${sram_master}_working.lef
+read_lef $build/views/rpk_channel_working.lef
 read_verilog $build/1_synth.v
 link_design rpk_top
 read_sdc constraints/rpk_top.sdc
@@ -99,6 +66,44 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, d
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TIE SHARING
+# repair_tie_fanout gave every tied pin a tie cell of its own, 4,715 of them, most on SRAM test pins in the pin
+# channels and on the reset pins of flops without a reset (run R06). After the core is sized, the pins of one
+# SRAM, or of one module's flops, share a tie cell eight at a time, the kit's fanout limit. Ports keep theirs.
+set shared 0
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set output [$inst findITerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set load [lsearch -inline -not -exact [$net getITerms] $output]
+    set owner [$load getInst]
+    if {[[$owner getMaster] isBlock]} {
+      set key [$owner getName]
+    } else {
+      set key [regsub {/[^/]*$} [$owner getName] {}]
+    }
+    dict lappend groups $key [list [$owner getName] $inst $net $load]
+  }
+  dict for {key members} $groups {
+    set members [lsort -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set keeper [lindex $members $first 2]
+      foreach member [lrange $members [expr {$first + 1}] [expr {$first + 7}]] {
+        lassign $member - inst net load
+        $load disconnect
+        $load connect $keeper
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr shared
+      }
+    }
+  }
+}
+puts "floorplan: $shared tie cells removed, their pins share a tie cell eight at a time"
 
 # TRACKS
 # Tracks follow the cell pin grid (0.48 um across, 0.42 um up) on every signal layer.
@@ -221,52 +226,6 @@ place_on_grid [dict get $partitions 1] $partition_east_x $cluster_north_y R0
 place_on_grid [dict get $partitions 2] $cluster_west $cluster_south_y MX
 place_on_grid [dict get $partitions 3] $partition_east_x $cluster_south_y MX
 
-# Top signals cross the partitions on Metal5 alone. Metal1 to Metal4 are obstructed over each partition, 1 um
-# inside its edges so that its pins stay reachable.
-dict for {band inst} $partitions {
-  set box [$inst getBBox]
-  set inset [ord::microns_to_dbu 1.0]
-  foreach layer {Metal1 Metal2 Metal3 Metal4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[$box xMin] + $inset}] \
-      [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
-  }
-}
-
-# MACRO OBSTRUCTIONS
-# Each shape of the abstract is placed over every copy of its macro, mirrored for MX. The partitions' Metal1 to
-# Metal4 shapes are left to the obstructions above, which keep the pins reachable. A mirrored copy's shapes are
-# counted down from its top edge.
-proc obstruct_copies {master_name shapes skip_layers} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    set orientation [$inst getOrient]
-    if {$orientation ni {R0 MX}} { error "floorplan: [$inst getName] is placed $orientation" }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set height [$box getDY]
-    foreach shape $shapes {
-      lassign $shape layer x1 y1 x2 y2
-      if {$layer in $skip_layers} continue
-      set x1 [expr {$x0 + [ord::microns_to_dbu $x1]}]
-      set x2 [expr {$x0 + [ord::microns_to_dbu $x2]}]
-      set y1 [ord::microns_to_dbu $y1]
-      set y2 [ord::microns_to_dbu $y2]
-      if {$orientation eq "MX"} {
-        lassign [list [expr {$y0 + $height - $y2}] [expr {$y0 + $height - $y1}]] y1 y2
-      } else {
-        lassign [list [expr {$y0 + $y1}] [expr {$y0 + $y2}]] y1 y2
-      }
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
-      incr count
-    }
-  }
-  puts "floorplan: $count obstructions over the copies of $master_name"
-}
-
 # MEMORY FIELD
 # Pairs 0 to 3 fill the west column from north to south, pairs 4 to 7 the east column. In each pair the even
 # bank sits above the pin channel in R0 and the odd bank below it in MX, so that both face the channel. Each
@@ -290,8 +249,16 @@ for {set level 0} {$level < 4} {incr level} {
   set strip_top [expr {$channel_bottom - $sram_height - $pair_gap}]
 }
 set field_bottom [expr {$strip_top + $pair_gap}]
-obstruct_copies rpk_channel [abstract_obstructions $channel_lef] {Metal1 Metal2 Metal3 Metal4}
-obstruct_copies $sram_master [abstract_obstructions $sram_lef] {}
+
+# MACRO OBSTRUCTIONS
+foreach {master_name lef_file} [list rpk_channel $channel_lef $sram_master $sram_lef] {
+  set shapes [copy_obstructions $master_name $lef_file]
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  puts "floorplan: [llength $shapes] obstructions over the copies of $master_name"
+}
 puts [format "floorplan: memory field %.2f to %.2f um high, pin channels %.2f um" $field_bottom $field_top $pin_channel]
 
 # ROWS AND KEEP-OUTS
@@ -506,8 +473,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # REGISTER BLOCK
-# The AXI slave is fenced under its pins.
-set members [module_cells u_axil_regs]
+# The AXI slave is fenced under its pins, with the cfg_clk reset synchronizer, whose flops are the only others
+# on that clock. Left beside its reset pin in the south, the synchronizer hung from the cfg_clk tree by a wire
+# of about 1.9 mm, with a clock slew of 414 ps (run R06).
+set members [concat [module_cells u_axil_regs] [module_cells u_cfg_reset_sync]]
 set width [expr {$axi_east - $axi_west}]
 set height [expr {ceil([cell_area $members] / $fence_density / $width / $row_height) * $row_height}]
 fence u_axil_regs [list $axi_west [expr {$core_top - $row_height - $height}] $axi_east [expr {$core_top - $row_height}]] $members

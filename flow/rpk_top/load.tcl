@@ -5,6 +5,67 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set channel_views $::env(CHANNEL_VIEWS)
 set build $::env(TOP_BUILD)
 
+# MACRO ABSTRACTS
+# The true abstracts, and the obstruction shapes that stand over each placed copy of a macro while the
+# stages up to global routing read it without obstructions. A mirrored copy's shapes are counted down from its
+# top edge.
+set sram_lef $sram_views/lef/$sram_master.lef
+set channel_lef $channel_views/rpk_channel.lef
+
+proc copy_without_obstructions {lef_file copy_file} {
+  set source [open $lef_file]
+  set copy [open $copy_file w]
+  set in_obstruction 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {!$in_obstruction} { puts $copy $line }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+  }
+  close $source
+  close $copy
+}
+
+proc copy_obstructions {master_name lef_file} {
+  set shapes {}
+  set layer ""
+  set in_obstruction 0
+  set file [open $lef_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$in_obstruction && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend shapes [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  close $file
+  if {![llength $shapes]} { error "abstract: $lef_file has no obstructions" }
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MX}} { error "abstract: [$inst getName] is placed $orientation" }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set height [$box getDY]
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      set x1 [expr {$x0 + [ord::microns_to_dbu $x1]}]
+      set x2 [expr {$x0 + [ord::microns_to_dbu $x2]}]
+      set y1 [ord::microns_to_dbu $y1]
+      set y2 [ord::microns_to_dbu $y2]
+      if {$orientation eq "MX"} {
+        lassign [list [expr {$y0 + $height - $y2}] [expr {$y0 + $height - $y1}]] y1 y2
+      } else {
+        lassign [list [expr {$y0 + $y1}] [expr {$y0 + $y2}]] y1 y2
+      }
+      lappend placed [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $placed
+}
+
 # CORNERS
 # Setup is judged at the slow corner, hold at both.
 define_corners slow fast
@@ -26,15 +87,22 @@ proc read_design {odb} {
 # stand in if they serve it among others, or else they would be pushed out of it. A bank pair's SRAMs stand for
 # its fence. Membership is decided on the groups as they stood before the call, so that no claim spreads along
 # a chain.
-# The record buffer shares the read engine's fence, the band alignment the packer's.
-set fence_of_module {u_record_buffer u_read_engine u_band_align u_packer}
+# The record buffer shares the read engine's fence, the band alignment the packer's, and the cfg_clk reset
+# synchronizer the AXI slave's.
+set fence_of_module {u_record_buffer u_read_engine u_band_align u_packer u_cfg_reset_sync u_axil_regs}
 
 proc claim_fence_cells {} {
   set block [ord::get_db_block]
   set claims {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^(\w+)/} [$inst getName] -> module]} {
+    # The field trees' buffers stand where the trees put them (see place.tcl).
+    if {[string match field_tree* [$inst getName]]} continue
+    # Synthesis leaves no buffers, so a buffer under a module's name was added by repair, which names a repeater
+    # after its load's module. It is judged by the groups that it serves: claimed by name, the snapshot bus's
+    # repeaters were all pulled into the north station's fence and left 1.9 mm of unbuffered wire (run R06).
+    set tool_buffer [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+    if {!$tool_buffer && [regexp {^(\w+)/} [$inst getName] -> module]} {
       if {[dict exists $::fence_of_module $module]} { set module [dict get $::fence_of_module $module] }
       if {[$block findGroup $module] ne "NULL"} {
         lappend claims $inst [$block findGroup $module]

@@ -185,8 +185,10 @@ proc reset_tree {net_name} {
     set end_y [expr {$sum_y / [llength $loads]}]
     # Trunk buffers along the Manhattan path, upright first, then across.
     set feed $net
+    # A trunk buffer within a quarter step of the leaf would only drive the leaf, so it is left out.
     set length [expr {abs($end_y - $root_y) + abs($end_x - $root_x)}]
     set pieces [expr {int($length / $step)}]
+    if {$pieces > 0 && $length - $pieces * $step < $step / 4} { incr pieces -1 }
     for {set i 1} {$i <= $pieces} {incr i} {
       set run [expr {$i * $step}]
       if {$run <= abs($end_y - $root_y)} {
@@ -213,6 +215,159 @@ proc reset_tree {net_name} {
 
 reset_tree core_rst_n
 reset_tree cfg_core_rst_n
+
+# PARTITION PINS
+# Design repair left every net on a partition pin as it was: reg_wdata[31] ran from the register bridge to all
+# four partitions unbuffered, 0.81 pF on one flop, and partition outputs reached the corridor with slews of
+# 3.5 ns (run R07). Each partition signal pin therefore gets a buffer of its own just outside it, which drives
+# the pin or is driven by it, so that every long wire hangs on a standard cell that repair can work on. Clock and
+# reset pins keep their designed trees.
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rpk_channel"} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {clk rst_n}} continue
+    # The buffer starts 6 um outside the edge that the pin lies on.
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [ord::microns_to_dbu 3.0]
+    set outside [ord::microns_to_dbu 6.0]
+    if {$x <= [$box xMin] + $gap} {
+      set x [expr {[$box xMin] - $outside - [$pin_buffer_master getWidth]}]
+    } elseif {$x >= [$box xMax] - $gap} {
+      set x [expr {[$box xMax] + $outside}]
+    } elseif {$y <= [$box yMin] + $gap} {
+      set y [expr {[$box yMin] - $outside - [$pin_buffer_master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $outside}]
+    }
+    set name "partition_pin$pin_buffers"
+    incr pin_buffers
+    set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+    set pin_net [odb::dbNet_create $block "${name}_net"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    if {[$iterm isOutputSignal]} {
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "place: $pin_buffers buffers at the partition pins"
+
+# FIELD BUSES
+# The crossbar's write bus, bank addresses and bank selects reach up to eight pin channels across the field, and
+# left to design repair they became buffer chains whose routed wires ran far from their global routes (run
+# R06). Each such net gets a designed tree, rooted in a buffer beside its driver.
+# - Write data and byte masks, whose loads spread along the whole channel: the root feeds one buffer at the west
+#   end of every level's west channel, which drives the loads there and a buffer at the east end of the level's
+#   east channel. Each channel half is so entered at its outer end, opposite the spine where the read return
+#   leaves it.
+# - Rows and selects, whose loads stand by the address pins in the middle of each strip and whose drivers stand
+#   in the spine or north of it: the root feeds one buffer per level in the spine, which feeds one buffer per
+#   group of at most eight loads of each pair at the group's centroid. Entered from the west end, the east pairs'
+#   selects ran 2.9 mm for 0.6 mm of distance and missed setup by 0.1 ns after repair (run R07, first version).
+set field_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set field_count 0
+proc field_buffer_at {x y input_net group} {
+  set block [ord::get_db_block]
+  set name "field_tree$::field_count"
+  incr ::field_count
+  set inst [odb::dbInst_create $block $::field_buffer $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$group ne "NULL"} { $group addInst $inst }
+  return $output
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set channel_entry {}
+set level_y {}
+for {set pair 0} {$pair < 8} {incr pair} {
+  set upper [[$block findInst "u_bank$pair/u_sram_even/u_macro"] getBBox]
+  set lower [[$block findInst "u_bank$pair/u_sram_odd/u_macro"] getBBox]
+  set inset [ord::microns_to_dbu 3.0]
+  set x [expr {$pair < 4 ? [$upper xMin] + $inset : [$upper xMax] - $inset - [$field_buffer getWidth]}]
+  set y [expr {([$upper yMin] + [$lower yMax]) / 2}]
+  dict set channel_entry $pair [list $x $y]
+  if {$pair < 4} { dict set level_y $pair $y }
+}
+set west_strip [[$block findInst "u_bank0/u_sram_even/u_macro"] getBBox]
+set east_strip [[$block findInst "u_bank4/u_sram_even/u_macro"] getBBox]
+set spine_x [expr {([$west_strip xMax] + [$east_strip xMin]) / 2}]
+
+set field_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  set spread 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^u_bank([0-7])/} [[$iterm getInst] getName] -> pair]} {
+      dict lappend loads $pair $iterm
+      if {[regexp {/(data_in|byte_mask)\[} [[$iterm getInst] getName]]} { set spread 1 }
+    } else {
+      set loads ""
+      break
+    }
+  }
+  if {$driver eq "" || ![string match u_bank_xbar/* [[$driver getInst] getName]] || ![dict size $loads]} continue
+  set root [field_buffer_at {*}[pin_point $driver] $net NULL]
+  for {set level 0} {$level < 4} {incr level} {
+    set east [expr {$level + 4}]
+    set pairs [lmap pair [list $level $east] { expr {[dict exists $loads $pair] ? $pair : [continue]} }]
+    if {![llength $pairs]} continue
+    if {$spread} {
+      set west_net [field_buffer_at {*}[dict get $channel_entry $level] $root [$block findGroup u_bank$level]]
+      if {$level in $pairs} { move_loads [dict get $loads $level] $west_net }
+      if {$east in $pairs} {
+        move_loads [dict get $loads $east] \
+          [field_buffer_at {*}[dict get $channel_entry $east] $west_net [$block findGroup u_bank$east]]
+      }
+      continue
+    }
+    set feed [field_buffer_at $spine_x [dict get $level_y $level] $root NULL]
+    foreach pair $pairs {
+      set pair_loads [lsort -integer -index 1 [lmap iterm [dict get $loads $pair] { list $iterm {*}[pin_point $iterm] }]]
+      set groups [expr {int(ceil([llength $pair_loads] / 8.0))}]
+      set size [expr {int(ceil([llength $pair_loads] / double($groups)))}]
+      for {set first 0} {$first < [llength $pair_loads]} {incr first $size} {
+        set group [lrange $pair_loads $first [expr {$first + $size - 1}]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+        move_loads [lmap load $group { lindex $load 0 }] [field_buffer_at $x $y $feed [$block findGroup u_bank$pair]]
+      }
+    }
+  }
+  incr field_nets
+}
+puts "place: $field_nets crossbar nets into the bank channels, $field_count field buffers"
 claim_fence_cells
 pull_into_fences
 detailed_placement -max_displacement {1000 1000}

@@ -107,12 +107,41 @@ if {[llength $port_loads] != 1 || ![string match scan_en_port_buffer* [[[lindex 
 }
 set scan_enable [[[lindex $port_loads 0] getInst] findITerm X]
 set scan_enable [$scan_enable getNet]
-dict for {index members} $chains {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$index"]
-    [$block findBTerm "scan_in\[$index\]"] connect $previous
+
+# Every scan port meets a buffer of its own beside its pin. The RTL leaves the top's own scan inputs unread and
+# their outputs tied, so the port buffers placed before stitching missed them (run R06).
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc scan_port_buffer {bterm input_net output_net} {
+  set block [ord::get_db_block]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_port_buffer"
+  set inst [odb::dbInst_create $block $::port_buffer_master $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + [ord::microns_to_dbu 3.78]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc buffered_input {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_port"]
+    $bterm connect $net
   }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  if {[llength $loads] > 0} { error "scan: [$bterm getName] already reaches [llength $loads] pins" }
+  set buffered [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_buffered"]
+  scan_port_buffer $bterm $net $buffered
+  return $buffered
+}
+
+dict for {index members} $chains {
+  set previous [buffered_input [$block findBTerm "scan_in\[$index\]"]]
   foreach inst $members {
     [$inst findITerm SCE] connect $scan_enable
     [$inst findITerm SCD] connect $previous
@@ -133,8 +162,10 @@ dict for {index members} $chains {
     odb::dbInst_destroy [$iterm getInst]
   }
   $port disconnect
-  $port connect $previous
   odb::dbNet_destroy $tied
+  set output_net [odb::dbNet_create $block "scan_out_${index}_port"]
+  $port connect $output_net
+  scan_port_buffer $port $previous $output_net
   puts [format "scan: chain %d of %d flops, from %s to %s" $index [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }

@@ -1,0 +1,383 @@
+set build $::env(TOP_BUILD)
+set work $build/eco_repair
+set this_script [file normalize [info script]]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+set_thread_count $::env(THREADS)
+file mkdir $work $build/reports
+
+# ONE CORNER A SESSION
+# The port budgets take as reference the register nearest the mean clock arrival over every corner of the
+# session. With both corners loaded that is another register than sign-off picks with one corner a session, and
+# the AXI inputs read 0.19 ns more hold slack at the fast corner than sign-off gives them (run R07). Every repair
+# and report session therefore loads the libraries of one corner, and load.tcl, which defines both, is read with
+# its corner commands held to that one.
+proc load_corner {corner} {
+  set ::eco_corner $corner
+  rename ::define_corners ::eco_define_corners
+  rename ::read_liberty ::eco_read_liberty
+  proc ::define_corners {args} { ::eco_define_corners $::eco_corner }
+  proc ::read_liberty {option corner file} {
+    if {$corner eq $::eco_corner} { ::eco_read_liberty -corner $corner $file }
+  }
+  uplevel #0 [list source [file join [file dirname $::this_script] load.tcl]]
+  rename ::define_corners {}
+  rename ::read_liberty {}
+  rename ::eco_define_corners ::define_corners
+  rename ::eco_read_liberty ::read_liberty
+}
+
+# RC CORNERS
+# Sign-off extracts with the kit's rules and the cut resistances of the kit's technology LEF, and scales the
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The database carries the cut resistances
+# that setRC.tcl gives the estimates, a tenth of the LEF's, so the LEF's go back in before extraction.
+proc extract_corners {prefix} {
+  set tech [ord::get_db_tech]
+  set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+  set layer ""
+  set cuts 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer [$tech findLayer $name] }
+    if {[regexp {^\s*END\s} $line]} { set layer "" }
+    if {$layer ni {"" NULL} && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+      incr cuts
+    }
+  }
+  close $lef
+  if {$cuts < 7} { error "eco_repair: $cuts cut resistances in the technology LEF, 7 expected" }
+
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $prefix.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $prefix.spef]
+    set scaled [open ${prefix}_$corner.spef w]
+    set replaced 0
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        incr replaced
+      }
+      puts $scaled $line
+    }
+    close $nominal
+    close $scaled
+    if {$replaced != 1} { error "eco_repair: no capacitance unit of 1 PF in $prefix.spef" }
+  }
+  file delete $prefix.spef
+}
+
+# CONSTRAINTS ON THE WIRES
+# The reference register of the port budgets is chosen when the constraints are read, so the wires are
+# annotated first, as at sign-off.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/rpk_top.sdc
+}
+
+# REPORTS
+proc report_line {label} {
+  set scene [sta::find_scene $::eco_corner]
+  set line [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts {slew 0 capacitance 0 fanout 0}
+  set section ""
+  foreach check [split $checks \n] {
+    regexp {^max (slew|capacitance|fanout)\s*$} $check -> section
+    if {$section ne "" && [string match "*(VIOLATED)*" $check]} { dict incr counts $section }
+  }
+  puts "$line; [dict get $counts slew] slew, [dict get $counts capacitance] capacitance, [dict get $counts fanout] fanout misses"
+}
+
+proc report_files {base} {
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${base}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${base}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${base}_electrical.rpt
+}
+
+# NET CHANGES
+# A net whose pins changed in name, cell, place or orientation loses its wires and is routed again.
+proc net_state {} {
+  set state {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# Nets that detailed routing left with markers, from its report.
+proc marked_nets {report} {
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} { dict set nets $name 1 }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+# DRIVERS OVER THEIR LIMITS
+# repair_design estimates every net that it looks at, and a net that runs around the SRAM strips reads under
+# its limit on its Steiner estimate however its extracted wire reads, so such nets kept their capacitance and
+# slew misses through two passes (run R07). The driver of every net over its limit on the extracted wires is
+# therefore sized up one step first, where its cell comes in a larger size.
+proc size_up_drivers {} {
+  tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> family size]} continue
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[$candidate getName] in $::dont_use} continue
+        if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> other] && $other > $size} { lappend larger [list $other $candidate] }
+      }
+    }
+    if {![llength $larger]} continue
+    replace_cell [sta::find_instance $name] [[lindex [lsort -integer -index 0 $larger] 0 1] getName]
+    incr sized
+  }
+  puts "eco_repair: [dict size $drivers] drivers of nets over their limits, $sized sized up"
+}
+
+# STEPS
+switch $step {
+  extract {
+    # Extraction needs no timing libraries. Its session writes nothing but the SPEF.
+    read_db $::env(ECO_DB)
+    extract_corners $::env(ECO_SPEF)
+  }
+
+  report {
+    load_corner $::env(ECO_CORNER)
+    read_db $::env(ECO_DB)
+    read_spef $::env(ECO_SPEF)_$::env(ECO_CORNER).spef
+    read_constraints
+    report_line "$::env(ECO_LABEL) $::env(SIGNOFF_MODE) $::env(ECO_CORNER)"
+    report_files $work/$::env(ECO_LABEL)_$::env(SIGNOFF_MODE)_$::env(ECO_CORNER)
+  }
+
+  repair {
+    set corner $::env(ECO_CORNER)
+    set label $::env(ECO_LABEL)
+    load_corner $corner
+    read_db $::env(ECO_DB)
+    source $platform_dir/setRC.tcl
+    set block [ord::get_db_block]
+
+    # ESTIMATES
+    # The placement estimate models every net that repair touches, even one that it then leaves as it was, and
+    # the SPEF stands for the rest. Against the slow SPEF the estimate gave long nets too little capacitance (a
+    # median of 1.18 and an 80th percentile of 1.58 times over the 1,282 nets estimated at 100 to 200 fF, run
+    # R07), and repair stopped on a setup slack of +0.105 ns that read -0.791 ns once extracted. The estimate's
+    # capacitance is therefore scaled by 1.5 at the slow corner, and by the corner's own 0.88 at the fast one,
+    # where a low estimate only adds hold delay.
+    set scene [sta::find_scene $corner]
+    set wire_scale [dict get {slow 1.5 fast 0.88} $corner]
+    set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+      -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $wire_scale}]
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)_$corner.spef
+    read_constraints
+    set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+    set_dont_use $dont_use
+    report_line "$label start func $corner"
+
+    # REPAIR
+    # Setup is repaired at the slow corner, hold at each corner in its own session. Design and hold repair run
+    # with the test controls free, so that the scan paths of the shift mode are repaired too. The resizer puts
+    # repeaters of the nets that cross the partition cluster over the partitions, and legalization then moves
+    # them up to 0.5 mm to the corridor's edge (run R07), so repair runs a second time on the legal places
+    # when the first one changed anything.
+    set nets_before [net_state]
+    set masters_before [cell_masters]
+    # The resizer's parasitics are set up afresh after the swaps (EST-0104 otherwise).
+    if {$corner eq "slow"} {
+      size_up_drivers
+      estimate_parasitics -placement
+      read_spef $::env(ECO_SPEF)_$corner.spef
+    }
+    for {set round 1} {$round <= 2} {incr round} {
+      set masters_round [cell_masters]
+      if {$corner eq "slow"} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design -slew_margin 20 -cap_margin 20
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100
+        remove_rebuffer_chains
+      }
+      unset_case_analysis [get_ports {scan_en test_mode}]
+      repair_timing -hold -hold_margin 0.08
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+      # Unchanged cells are locked while the new and resized ones are legalized, so that no routed cell moves.
+      set locked {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      detailed_placement
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+      report_line "$label round $round func $corner (placement estimates on changed nets)"
+      if {[cell_masters] eq $masters_round} break
+    }
+    check_placement -verbose
+
+    # CHANGED NETS
+    # A fresh session's incremental global route knows no nets that were made before it started, so the changed
+    # nets lose their wires and every net gets new guides. Routed nets keep their wires.
+    set changed 0
+    dict for {name pins} [net_state] {
+      if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr changed
+      }
+    }
+    puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed routed nets lose their wires"
+    routing_resources
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+      -congestion_report_file $work/${label}_congestion.rpt
+
+    # DETAILED ROUTE
+    # Nets left with markers are routed again alone, as in the route ECO stage.
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set report $work/${label}_drc.rpt
+    detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 30
+    for {set round 1} {$round <= 3} {incr round} {
+      set names [marked_nets $report]
+      if {![llength $names]} break
+      puts "eco_repair: round $round, [llength $names] nets with markers: [join $names {, }]"
+      global_route -start_incremental
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "eco_repair: no net $name" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      global_route -end_incremental
+      set report $work/${label}_drc_$round.rpt
+      detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+    }
+    if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+
+    # ANTENNAS
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+      repair_antennas sg13g2_antennanp -ratio_margin 10
+      detailed_route -or_seed 1 -verbose 1 -output_drc $work/${label}_antenna_drc.rpt -droute_end_iter 20
+    }
+    check_antennas -report_file $work/${label}_antennas.rpt
+    global_connect
+    check_placement -verbose
+    write_db $::env(ECO_OUT)
+  }
+
+  stage {
+    # Each step runs as a session of its own, logged beside this stage's log.
+    proc run_step {name step args} {
+      set log $::work/$name.log
+      if {[catch {exec env ECO_STEP=$step {*}$args openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log $::this_script >/dev/null 2>@1} message]} {
+        error "eco_repair: step $name failed ($message), see $log"
+      }
+      set file [open $log]
+      set lines {}
+      while {[gets $file line] >= 0} {
+        if {[string match "* setup WNS *" $line] || [string match "eco_repair: *" $line]} {
+          puts $line
+          lappend ::summary $line
+          lappend lines $line
+        }
+      }
+      close $file
+      return $lines
+    }
+
+    proc report_all {label db spef} {
+      foreach mode {func shift} {
+        foreach corner {slow fast} {
+          run_step ${label}_${mode}_$corner report ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=$corner ECO_LABEL=$label \
+            SIGNOFF_MODE=$mode
+        }
+      }
+    }
+
+    # PARASITICS OF THE ROUTED DATABASE
+    # extract_parasitics rewrites the wire of every net into paths ordered from the driver, and the detailed
+    # router reads such a path back with segments between points that are not neighbours: a repair that
+    # extracted and routed in one session stopped with 122 DRT-1010 errors (run R07). Every extraction here
+    # runs in a session that routes nothing and writes no database.
+    set summary {}
+    set db $build/5_3_eco.odb
+    set spef $work/before
+    run_step extract_before extract ECO_DB=$db ECO_SPEF=$spef
+    report_all before $db $spef
+
+    # SLOW CORNER: DESIGN, SETUP AND HOLD
+    # Each pass repairs on the wires that the one before routed. Another pass follows while setup misses and
+    # the pass before gained on it, or while the slew and capacitance misses fell. The fanout misses of the
+    # clock tree's root buffers are not repair's.
+    set last {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      run_step slow_pass_$pass repair ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow ECO_LABEL=slow_pass_$pass \
+        ECO_OUT=$work/5_4_slow_$pass.odb SIGNOFF_MODE=func
+      set db $work/5_4_slow_$pass.odb
+      set spef $work/slow_$pass
+      run_step extract_slow_$pass extract ECO_DB=$db ECO_SPEF=$spef
+      set line [lindex [run_step slow_${pass}_func_slow report ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow \
+        ECO_LABEL=slow_$pass SIGNOFF_MODE=func] 0]
+      if {![regexp {setup WNS (\S+) ns, TNS (\S+) ns.*; (\d+) slew, (\d+) capacitance} $line -> wns tns slews caps]} {
+        error "eco_repair: no figures in the report of pass $pass"
+      }
+      set misses [expr {$slews + $caps}]
+      if {$wns >= 0 && $misses == 0} break
+      if {[llength $last]} {
+        lassign $last last_tns last_misses
+        if {!($wns < 0 && $tns > $last_tns) && $misses >= $last_misses} break
+      }
+      set last [list $tns $misses]
+    }
+
+    # FAST CORNER: HOLD
+    set output $build/5_4_repair.odb
+    run_step fast_pass repair ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=fast ECO_LABEL=fast_pass ECO_OUT=$output \
+      SIGNOFF_MODE=func
+    run_step extract_after extract ECO_DB=$output ECO_SPEF=$work/after
+    report_all after $output $work/after
+
+    set table [open $build/reports/eco_repair.rpt w]
+    puts $table [join $summary \n]
+    close $table
+  }
+}
