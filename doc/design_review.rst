@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, once before any design work and once more on the plan as it then
-stood. Every finding below was worked as a concrete case. The table keeps the failing case, its severity, what
-the design does about it and the test or run that covers it. Test names are the runs of the top-level testbench.
+The plan was reviewed by reading before any design work and once more on the plan as it then stood, and the
+floorplan change of run R07 was reviewed before it was kept. Every finding below was worked as a concrete
+case. The table keeps the failing case, its severity, what the design does about it and the test or run that
+covers it. Test names are the runs of the top-level testbench.
 
 Serious findings
 ----------------
@@ -231,3 +232,42 @@ Second review
        *D* = 2\ *K* + 12 cycles, and the NCO runs on the free clock so the model does not depend on the gate.
        ``rst_n`` lasts at least 48 cycles, more than *D* at every allowed *K*.
      - ``band_enable`` and ``modes``: first record after a re-enable
+
+Review of the field buses and the partition edges
+-------------------------------------------------
+
+The designed trees of the crossbar's buses into the bank channels and the new partition edge rules were
+reviewed by reading, against the requirements and the specification, with quick timing queries on the first
+build of run R07. Nothing in the partition edge rules was found to fail: the band holds only the 112 pin stubs,
+the abstract's 1,593 Metal5 pads match the partition's GDS, both orientations put every pin on a top track, and a
+pin window leaves no room for a second wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DF1
+     - Entering every channel half at its outer end also sent the 48 row and select nets, whose drivers stand in
+       the spine, to the west end of the field and back: ``bank_write_odd[5]`` ran 2.88 mm for 0.61 mm of
+       distance, and the east pairs' address registers missed setup by up to 0.954 ns at the clock tree report.
+     - serious
+     - Write data and byte masks keep the outer-end entry. Rows and selects are fed from one buffer per level in
+       the spine, and one buffer per group of at most eight loads of each pair.
+     - run R07, second build: setup -0.793 ns at the clock tree report, east pairs' addresses met at global route
+   * - DF2
+     - Fence claims pulled every select tree's root into the west pair's fence, 395 um from its driver in one
+       case, because the root's only load is the west buffer.
+     - minor
+     - The field trees' buffers join no fence after the placement stage has put them.
+     - run R07, second build
+   * - DF3
+     - Each select tree stopped at one buffer per pair and left about 11 loads to repair, which built two levels
+       of ``sg13g2_buf_1`` costing 0.83 ns.
+     - minor
+     - The tree ends with one buffer per group of at most eight loads at the group's centroid.
+     - run R07, second build

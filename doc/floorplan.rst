@@ -35,7 +35,9 @@ rounded to whole sites and rows.
    * - Die
      - 3364.32 x 2101.68 um, 1.601 to 1
 
-Cells added at placement (port buffers, repair and tie cells) raised the utilization to 52.5%.
+The synthesized netlist ties every tied pin with a cell of its own, 4,715 of them, most on SRAM test pins and
+on the reset pins of flops without a reset. The core is sized with them, and then the pins of one SRAM, or of
+one module's flops, share a tie cell eight at a time, the kit's fanout limit: 4,098 tie cells fewer (run R07).
 
 From west to east
 -----------------
@@ -262,9 +264,34 @@ Each synchronized reset gets a designed tree before design repair. Its loads are
 fences by 400 um tiles, and each group gets a ``sg13g2_buf_8`` at the centroid of its pins, fed from the
 synchronizer by a trunk of its own with a ``sg13g2_buf_8`` every 350 um. Design repair then splits each group's
 net to the fanout limit. The core reset has 17 groups and 103 buffers. Without the tree, repair built a chain
-of small buffers 6.3 ns long to the read engine, which missed its recovery check (run R05). Repair
-buffers and tie cells join the fence of their module, or of the one fence whose cells they serve, and a fenced
-cell that repair left outside its fence is moved a row inside it first. Setup repair strings chains of buffers
+of small buffers 6.3 ns long to the read engine, which missed its recovery check (run R05). A trunk buffer
+within a quarter step of its leaf is left out, since it would drive only the leaf.
+
+Each partition signal pin gets a ``sg13g2_buf_4`` of its own 6 um outside the pin, which drives the pin or is
+driven by it, so that every long wire on a partition net hangs on a standard cell. Design repair had left every
+net on a partition pin as it was: ``reg_wdata[31]`` reached all four partitions from one flop of the register
+bridge with 0.81 pF, and partition outputs reached the corridor with slews of 3.5 ns (run R07).
+
+The crossbar's 120 nets into the bank pairs get designed trees, each rooted in a ``sg13g2_buf_8`` beside its
+driver:
+
+* Write data and byte masks, whose loads spread along the whole channel: the root feeds one buffer 3 um inside
+  the west end of every level's west channel, which drives the loads there and a buffer 3 um inside the east
+  end of the level's east channel. Each channel half is so entered at its outer end, opposite the spine where
+  the read return leaves it.
+* Rows and selects, whose loads stand by the address pins in the middle of each strip and whose drivers stand
+  in the spine or north of it: the root feeds one buffer per level in the spine, which feeds one buffer per
+  group of at most eight loads of each pair, at the group's centroid. Entered from the outer ends, the east
+  pairs' selects ran 2.9 mm for 0.6 mm of distance (run R07).
+
+Left to design repair, these nets became buffer chains whose routed wires ran far from their global routes, and
+the worst missed setup by 2.556 ns (run R06).
+
+Repair buffers and tie cells join the fence of their module, or of the one fence whose cells they serve, and a
+fenced cell that repair left outside its fence is moved a row inside it first. A buffer joins a fence only by
+the groups it serves, never by its name, because repair names a repeater after its load's module: the snapshot
+bus's 162 repeaters were all pulled into the north station's fence and left 1.9 mm of wire unbuffered (run R06).
+The field trees' buffers and the designed clock cells join no fence after their stage has placed them. Setup repair strings chains of buffers
 on some side paths of the read engine and then fails on them, so every rebuffer cell that drives exactly one
 other is removed again after it.
 
@@ -331,7 +358,8 @@ columns, never across a strip. Inside a band the flops go in columns 20 um wide,
 The ``clk`` flops are cut into three chains of equal length in band order. A chain whose last flop would be a
 reset synchronizer's first stage swaps its last two flops, so that no chain carries that stage straight to a
 port. Every scan enable is connected to the output of the ``scan_en`` port buffer, and design repair then
-buffers the enable and the chain ends.
+buffers the enable and the chain ends. Every scan port meets a buffer of its own beside its pin. The top's own
+chains are stitched after the port buffers go in, and four of their ports had none (run R06).
 
 SRAM clock plan
 ---------------
@@ -380,7 +408,21 @@ builder work only under taps. The SRAM and partition clock pins are taken off ``
   sinks, so that the trees of the bank pairs stay inside their channels.
 * Partition taps: each partition clock pin has its own path from the pin, along the open ground below the
   cluster for the south row and up the corridor and across the top of the cluster for the north row.
-* ``cfg_clk``: the tree builder's tree, with delay in front of its root.
+* ``cfg_clk``: its registers (the AXI slave and its reset synchronizer) all stand in the AXI slave's fence and
+  get a tap at their centroid, reached from the ``cfg_clk`` pin up the corridor 50 um west of the other
+  registers' trunk, with delay in front of it. Left to the tree builder from the south pin, the tree's upper
+  buffers were pulled into the fence and the ``cfg_clk`` registers came out 0.38 ns after the ``clk`` mean (run
+  R07). The reset synchronizer had stood beside its pin in the south, 1.9 mm from the tree, with a clock slew
+  of 414 ps (run R06).
+
+The tree builder holds its leaf clusters to 8 sinks, but not its root level, whose buffers drove 16 under two
+bank taps (run R06). Every clock net with more than 8 loads is split by position into groups of at most 8,
+each behind a buffer of its own, before the delays are matched. The tree builder's dummy loads are not used.
+
+Clock wires are estimated with Metal4's resistance and capacitance rather than the kit's estimate for clock
+wires, which made the wire-heavy taps 0.3 to 0.4 ns later than they came out routed, while the snapshot
+stations, whose taps are mostly delay buffers, came out as estimated (run R07). The stations, matched to the
+kit's estimate, ended 0.40 ns after the routed mean in run R06.
 
 Delay is then matched on latencies read with propagated clocks, as the mean of early and late arrival at the
 slow corner. The delay is made of chains of ``sg13g2_buf_2`` rather than delay cells, whose delay changed far
@@ -392,7 +434,10 @@ ns at slow and 0.560 ns at fast) meets the mean, and ``cfg_clk`` until its mean 
 that feeds a tap in a bank channel joins that channel's fence, so that legalization keeps it together.
 
 The constraints are then read again with ``::clock_tree_built`` set, so that the port budgets count from the
-register group's mean, and setup and hold are repaired. The report stage (``flow/rpk_top/cts_report.tcl``)
+register group's mean, and setup and hold are repaired. Every tap is then read again after the last
+legalization, and a tap later than the mean by more than the tolerance loses delay buffers of its chain, nearest
+the tap first: after the first matching, legalization had left the south station 0.35 ns late (run R07). The
+report stage (``flow/rpk_top/cts_report.tcl``)
 gives these figures, from run R05, version e:
 
 .. list-table::
@@ -442,6 +487,16 @@ tree of the tree builder.
 Routing
 -------
 
+The top is laid out with the abstracts that it is signed off with: the kit's SRAM LEF as it is and the
+partition's abstract from its routed database. The global router of this release, though, blocks a macro's
+whole area on Metal5 once its abstract obstructs Metal4 below, and then routes nothing over the partitions and
+the SRAMs on Metal5 (run R07). The stages up to global routing therefore read copies of both abstracts without
+obstructions, named apart (``*_working``), and every obstruction shape of the true abstracts stands as a
+top-level obstruction over each placed copy, so that the router sees each shape where it is. The detailed
+route stage then reads the true abstracts, swaps every macro instance to them and removes the stand-ins, and
+keeps the global routes. The router's Metal5 resources over the partitions are 596,266 with the copies and
+2,356 with the true abstracts, and over the SRAMs 437,236 and 0.
+
 The route stages (``make top-route``) start from the clock tree database:
 
 * Global route (``flow/rpk_top/global_route.tcl``). The fences are removed first, since the placement is
@@ -452,8 +507,8 @@ The route stages (``make top-route``) start from the clock tree database:
   obstruction of its own, since the strips must not be crossed below Metal5. Then global routing with 30
   rip-up passes, design, setup and hold repair (hold with the test controls free, so that the shift paths are
   repaired too), and antenna repair.
-* Detailed route (``detail_route.tcl``) on Metal2 to Metal5, at most 30 passes, and up to three antenna rounds
-  of 20 passes.
+* Detailed route (``detail_route.tcl``), after the swap to the true abstracts, on Metal2 to Metal5, at most 30
+  passes, and up to three antenna rounds of 20 passes.
 * ECO (``eco_route.tcl``): every net that the router's last report marks loses its wires and is routed again
   alone, in up to three rounds.
 * Fill with plain fill cells, the final database, DEF, netlist and SPEF (``final.tcl``), and the GDS with the

@@ -330,6 +330,15 @@ Metal4 by 15%, which keeps pin access on Metal2 uncrowded. After global routing,
 once more on the routed parasitics, and ``sg13g2_antennanp`` diodes are added where the antenna ratio, with
 a margin of 30%, needs them. Detailed routing is followed by up to three rounds of antenna repair.
 
+The top routes up to the partition's edge and joins its pins there, so the partition keeps the edge for its
+pins. The global route stage lengthens every signal pin from 0.72 um to 2 um into the partition, and the detailed
+route stage blocks Metal1 to Metal4 in a 1 um band along the whole edge, with a window of the pin's width and
+0.2 um on each side around every pin. A window is too narrow for a second wire beside the pin, so the
+partition's own wires reach the band only at the pins and join them beyond it. With the band open to the
+partition's wires, top wires touched its Metal3 within 1 um of the edge in 23 places and broke M3.b in three
+(run R06). The band is not blocked at global routing: there it took almost every Metal3 track out of the
+routing cells along the edge, and the router did not clear its overflow (run R07).
+
 Fill, GDS and the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -373,11 +382,14 @@ views are written, so the scan arcs stay in and one view serves both modes of th
 propagated, so every arc holds the tree's insertion delay, and the top taps the partition's clock pin early
 by that delay. ``reports/views_clock_latency_CORNER.rpt`` gives the spread of the arrivals at each corner.
 
-The abstract blocks Metal1 to Metal4 and TopMetal1 whole. On Metal5 it shows only the pads of the via stacks
-between the Metal1 rails and the TopMetal1 straps (1.93 x 0.62 um, every 7.56 um along each strap), so the
-top can route Metal5 between them. ``write_abstract_lef`` either bloats these pads into walls along the straps
-or blocks the whole layer, so the stage takes the exact pads from a second, unbloated abstract and puts them
-in place of the Metal5 obstruction. The supply pins are the TopMetal1 straps over their whole length.
+The abstract states the partition's shapes as the top's routers must see them. Metal1 to Metal4 are blocked
+from 1 um inside the edge, and any shape of the partition inside the edge band other than its pins is listed
+exactly (there is none). TopMetal1 is blocked whole. On Metal5 the abstract shows only the pads of the via
+stacks between the Metal1 rails and the TopMetal1 straps (1.93 x 0.62 um, every 7.56 um along each strap), so
+the top can route Metal5 between them. ``write_abstract_lef`` either bloats these pads into walls along the
+straps or blocks a whole layer, so the stage takes the exact shapes from a second, unbloated abstract, written
+with the edge band's routing blockages taken out. The supply pins are the TopMetal1 straps over their whole
+length. The top is laid out and signed off with this abstract as it is.
 
 Results
 -------
