@@ -8,13 +8,14 @@ TOP_RTL ?= $(filter-out $(TOP_PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
 CHANNEL_VIEWS ?= build/rpk_channel/views
 CHANNEL_VIEW_FILES = $(addprefix $(CHANNEL_VIEWS)/,rpk_channel.lef rpk_channel_slow_1p08V_125C.lib rpk_channel_typ_1p20V_25C.lib rpk_channel_fast_1p32V_m40C.lib)
 TOP_SDC = constraints/rpk_top.sdc constraints/rpk_top_func.sdc constraints/rpk_top_shift.sdc constraints/rpk_top_interface.sdc
-THREADS ?= 4
+# The top keeps thread counts of its own, whatever THREADS is, so that its runs repeat.
+TOP_THREADS := 6
 
-TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(THREADS) \
-  openroad -no_init -no_splash -exit -threads $(THREADS)
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(TOP_THREADS) \
+  openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts top-global-route \
-  top-detail-route top-eco top-final top-gds top-route top-routed-image
+  top-detail-route top-eco top-repair top-final top-gds top-route top-routed-image
 
 # SYNTHESIS
 # In the full build the partition's views come from its own flow first.
@@ -31,7 +32,7 @@ top-synth-run:
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rpk_top/config.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL))" \
-	  CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) NUM_CORES=$(THREADS) \
+	  CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) NUM_CORES=$(TOP_THREADS) \
 	  $(CURDIR)/$(TOP_ORFS)/results/ihp-sg13g2/rpk_top/base/1_2_yosys.v
 	cp $(TOP_ORFS)/results/ihp-sg13g2/rpk_top/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_ORFS)/reports/ihp-sg13g2/rpk_top/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
@@ -87,8 +88,15 @@ top-eco: top-detail-route
 	  flow/rpk_top/load.tcl flow/rpk_top/eco_route.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/logs/7_3_eco.log flow/rpk_top/eco_route.tcl
 
-top-final: top-eco
-	scripts/stage $(TOP_BUILD)/8_final.stamp $(TOP_BUILD)/5_3_eco.odb flow/rpk_top/load.tcl \
+# Repair on the extracted wires at the sign-off's RC corners, one corner a session, with the changed nets routed
+# again. Each step is a session of its own that the stage starts.
+top-repair: top-eco
+	scripts/stage $(TOP_BUILD)/7_4_repair.stamp $(TOP_BUILD)/5_3_eco.odb flow/rpk_top/load.tcl \
+	  flow/rpk_top/eco_repair.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_4_repair.log flow/rpk_top/eco_repair.tcl
+
+top-final: top-repair
+	scripts/stage $(TOP_BUILD)/8_final.stamp $(TOP_BUILD)/5_4_repair.odb flow/rpk_top/load.tcl \
 	  flow/rpk_top/final.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/rpk_top/final.tcl
 

@@ -8,7 +8,7 @@ file mkdir $work $build/reports
 # ONE CORNER A SESSION
 # The port budgets take as reference the register nearest the mean clock arrival over every corner of the
 # session. With both corners loaded that is another register than sign-off picks with one corner a session, and
-# the AXI inputs read 0.19 ns more hold slack at the fast corner than sign-off gives them (run R07). Every repair
+# the AXI inputs read 0.19 ns more hold slack at the fast corner than sign-off gives them (run R08). Every repair
 # and report session therefore loads the libraries of one corner, and load.tcl, which defines both, is read with
 # its corner commands held to that one.
 proc load_corner {corner} {
@@ -135,7 +135,7 @@ proc marked_nets {report} {
 # DRIVERS OVER THEIR LIMITS
 # repair_design estimates every net that it looks at, and a net that runs around the SRAM strips reads under
 # its limit on its Steiner estimate however its extracted wire reads, so such nets kept their capacitance and
-# slew misses through two passes (run R07). The driver of every net over its limit on the extracted wires is
+# slew misses through two passes (run R08). The driver of every net over its limit on the extracted wires is
 # therefore sized up one step first, where its cell comes in a larger size.
 proc size_up_drivers {} {
   tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -145,7 +145,7 @@ proc size_up_drivers {} {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {![llength $pin]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
     }
@@ -197,7 +197,7 @@ switch $step {
     # The placement estimate models every net that repair touches, even one that it then leaves as it was, and
     # the SPEF stands for the rest. Against the slow SPEF the estimate gave long nets too little capacitance (a
     # median of 1.18 and an 80th percentile of 1.58 times over the 1,282 nets estimated at 100 to 200 fF, run
-    # R07), and repair stopped on a setup slack of +0.105 ns that read -0.791 ns once extracted. The estimate's
+    # R08), and repair stopped on a setup slack of +0.105 ns that read -0.791 ns once extracted. The estimate's
     # capacitance is therefore scaled by 1.5 at the slow corner, and by the corner's own 0.88 at the fast one,
     # where a low estimate only adds hold delay.
     set scene [sta::find_scene $corner]
@@ -215,11 +215,13 @@ switch $step {
     # Setup is repaired at the slow corner, hold at each corner in its own session. Design and hold repair run
     # with the test controls free, so that the scan paths of the shift mode are repaired too. The resizer puts
     # repeaters of the nets that cross the partition cluster over the partitions, and legalization then moves
-    # them up to 0.5 mm to the corridor's edge (run R07), so repair runs a second time on the legal places
+    # them up to 0.5 mm to the corridor's edge (run R08), so repair runs a second time on the legal places
     # when the first one changed anything.
     set nets_before [net_state]
     set masters_before [cell_masters]
-    # The resizer's parasitics are set up afresh after the swaps (EST-0104 otherwise).
+
+    # Drivers over their limits on the extracted wires. The resizer's parasitics are set up afresh after the
+    # swaps, or repair_design stops with EST-0104.
     if {$corner eq "slow"} {
       size_up_drivers
       estimate_parasitics -placement
@@ -255,18 +257,21 @@ switch $step {
     check_placement -verbose
 
     # CHANGED NETS
-    # A fresh session's incremental global route knows no nets that were made before it started, so the changed
-    # nets lose their wires and every net gets new guides. Routed nets keep their wires.
+    # The resizer drops the wires of the nets that it splits, and the rest lose theirs here. A fresh session's
+    # incremental global route knows no net that was made before it started, so global routing runs whole and
+    # gives guides to the nets without wires; routed nets keep their wires.
     set changed 0
+    set unrouted 0
     dict for {name pins} [net_state] {
       if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+      incr changed
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr changed
+        incr unrouted
       }
     }
-    puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed routed nets lose their wires"
+    puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets changed, $unrouted of them unrouted here"
     routing_resources
     global_route -congestion_iterations 30 -allow_congestion -verbose \
       -congestion_report_file $work/${label}_congestion.rpt
@@ -336,7 +341,7 @@ switch $step {
     # PARASITICS OF THE ROUTED DATABASE
     # extract_parasitics rewrites the wire of every net into paths ordered from the driver, and the detailed
     # router reads such a path back with segments between points that are not neighbours: a repair that
-    # extracted and routed in one session stopped with 122 DRT-1010 errors (run R07). Every extraction here
+    # extracted and routed in one session stopped with 122 DRT-1010 errors (run R08). Every extraction here
     # runs in a session that routes nothing and writes no database.
     set summary {}
     set db $build/5_3_eco.odb

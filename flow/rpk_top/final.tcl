@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_design $build/5_3_eco.odb
+read_design $build/5_4_repair.odb
 set ::clock_tree_built 1
 read_sdc constraints/rpk_top.sdc
 set block [ord::get_db_block]

@@ -91,13 +91,18 @@ proc read_design {odb} {
 # synchronizer the AXI slave's.
 set fence_of_module {u_record_buffer u_read_engine u_band_align u_packer u_cfg_reset_sync u_axil_regs}
 
+set placed_by_stage {^(field_tree|partition_pin|clock_branch|tap_delay|clock_delay|partition_delay|sram_delay|cfg_clock_delay)\d+$}
+
 proc claim_fence_cells {} {
   set block [ord::get_db_block]
   set claims {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    # The field trees' buffers stand where the trees put them (see place.tcl).
-    if {[string match field_tree* [$inst getName]]} continue
+    # The field trees' and partition pins' buffers and the designed clock cells stand where their stages put
+    # them: a pin buffer claimed by the fence it served was pulled up to 1.9 mm from its pin. A claim spreads
+    # along a clock path one cell a call: the branch to the other registers' tap was pulled into the south
+    # snapshot station's fence buffer by buffer, and its last buffers drove 0.5 pF each (run R07, third build).
+    if {[regexp $::placed_by_stage [$inst getName]]} continue
     # Synthesis leaves no buffers, so a buffer under a module's name was added by repair, which names a repeater
     # after its load's module. It is judged by the groups that it serves: claimed by name, the snapshot bus's
     # repeaters were all pulled into the north station's fence and left 1.9 mm of unbuffered wire (run R06).
