@@ -23,12 +23,13 @@ step() {
     fi
 }
 
-# Only SIGNOFF PASS counts. The command's exit status is 0 for OPEN and PARTIAL too.
+# Only SIGNOFF PASS counts. The command's exit status is 0 for OPEN and PARTIAL too. The run records its
+# figures in runs/signoff.csv, which a release commits.
 signoff_level() {
     local config=$1
     local out=$2
     mkdir -p build/signoff
-    signoff run "$config" -j "$jobs" --out "$out" 2>&1 | tee "$out.log"
+    signoff run "$config" -j "$jobs" --record --out "$out" 2>&1 | tee "$out.log"
     tail -n 1 "$out.log" | grep -q 'SIGNOFF PASS'
 }
 
