@@ -32,7 +32,10 @@ if {$mode eq "func"} {
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 [all_outputs]
+# The west copies' east pins face the plain channel inside the cluster, where no cell may stand, so their nets run
+# up to the channel's end before the top can buffer them: up to 0.48 pF on u_channel0/reg_rdata[2], where the
+# partition's driver gave 3.3 ns of slew against 2.5 (run R08). Every output is sized for that load.
+set_load 0.500 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # DERATES

@@ -118,3 +118,36 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0
      - 267,682
+   * - R07, partition edge band and abstract, partition sign-off
+     - 2026-12-25
+     - a537c33
+     - rpk_channel
+     - GDS, sign-off PASS
+     - +0.389
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 267,682
+   * - R07, top on the true abstracts, field buses, clock and test-port fixes (second build, sign-off FAIL)
+     - 2026-12-25
+     - 84e3491
+     - rpk_top
+     - GDS, sign-off
+     - -1.251
+     - -46.15
+     - -0.019
+     - 0
+     - 0 router markers, 0 DRC
+     - 333,500
+   * - R08, partition pin buffers, tap trim, post-route repair stage
+     - 2026-12-25
+     - bab0009
+     - rpk_top
+     - GDS, repair stage's own extraction (not signed off)
+     - +0.123
+     - 0
+     - +0.060
+     - 0
+     - 0 router markers, DRC not run
+     - not measured

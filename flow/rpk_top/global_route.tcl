@@ -96,8 +96,10 @@ report_timing_summary global_route_before_repair
 # Setup is repaired at the slow corner and hold at both, with the test controls left free so that the shift
 # paths get their hold repair too.
 repair_design
+# Rebuffer chains are not removed here: with global routes in place, remove_buffers crashed in the router's
+# net removal (signal 11 in grt::GlobalRouter::removeNet, run R09). The repair stage after routing works on the
+# extracted wires.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-remove_rebuffer_chains
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_en test_mode}]
