@@ -151,3 +151,25 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, DRC not run
      - not measured
+   * - R09, partition outputs sized for 0.5 pF, partition sign-off
+     - 2026-12-25
+     - 43888b3
+     - rpk_channel
+     - GDS, sign-off PASS
+     - +0.455
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 267,742 routed, without fill
+   * - R09, top with the repair stage, sign-off (every check passed; flat timing -0.198 ns)
+     - 2026-12-25
+     - 43888b3
+     - rpk_top
+     - GDS, sign-off
+     - +0.033
+     - 0
+     - +0.080
+     - 0
+     - 0 router markers, 0 DRC
+     - 346,632 (17,456 cells)

@@ -23,7 +23,10 @@ set kinds [list \
   "repair, load slew"                {^CORE sg13g2_buf_\d+ (\S+/)?load_slew\d+$} \
   "repair, setup timing"             {^CORE sg13g2_(buf|inv)_\d+ (\S+/)?rebuffer\d+$} \
   "reset trees"                      {^CORE sg13g2_buf_\d+ reset_tree\d+$} \
-  "clock tree, designed"             {^CORE sg13g2_buf_\d+ (clock_branch|clock_delay|cfg_clock_delay|partition_delay|tap_delay)\d+$} \
+  "field bus trees"                  {^CORE sg13g2_buf_\d+ field_tree\d+$} \
+  "partition pin buffers"            {^CORE sg13g2_buf_\d+ partition_pin\d+$} \
+  "repair after routing"             {^CORE sg13g2_(buf|inv)_\d+ (\S+/)?(eco\S*|split|clone)\d+$} \
+  "clock tree, designed"             {^CORE sg13g2_buf_\d+ (clock_branch|clock_delay|cfg_clock_delay|partition_delay|tap_delay|sram_delay)\d+$} \
   "clock tree, synthesized"          {^CORE sg13g2_buf_\d+ clkbuf_\S+$} \
   "clock tree, dummy loads"          {^CORE sg13g2_(buf|inv)_\d+ clkload\d+$} \
   "hold buffers"                     {^CORE sg13g2_(dlygate\S+|buf_\d+) (\S+/)?hold\d+$} \

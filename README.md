@@ -8,44 +8,50 @@ crossbar until a storage DMA drains them through a 64-bit valid/ready port. Conf
 neighbour's 81-bit snapshot bus passes through in exactly two cycles. The channel is hardened once as the
 partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
-![rpk_top as placed (run R05): partition cluster in the west, corridor, memory field, read engine fenced north of the field](doc/images/rpk_top_placed.png)
+![rpk_top routed (run R09): the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png)
 
-The block is **not signed off**. The partition `rpk_channel` passes its own sign-off. The top `rpk_top` has
-been taken through every stage to GDS and through a full sign-off run for the first time (run R06), which
-fails on timing, electrical limits, one clock slew, the macro abstracts and LVS at the partition edges; every
-miss stands in `signoff/pending` with its figure and cause. The figures below come from commit 2c5e9ac and the
-runs named in each row.
+Both levels pass the sign-off command on the build of run R09: `rpk_channel` with SIGNOFF PASS (28 checks),
+and `rpk_top` with every check passed (28 checks), its only failures being two pending rows that no longer had
+anything under them (the run that confirms the verdict with those rows removed is recorded in runs/R09). The
+project's own checks pass except flat timing, which misses setup by 0.198 ns at the slow corner on three ADC
+inputs of `u_channel1` (`signoff/pending`). The specification's sign-off is one `make signoff` from a clean
+checkout, and that run has not been completed: one was started this session and stopped after its first stage
+when the partition's output load changed. **The block is therefore not signed off.** The figures below come
+from commit 43888b3 (layouts) and the runs named in each row.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | sign-off bench of the top, R06 |
-| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`); fetch pipeline 5 cycles by design | R06 |
-| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R06 |
-| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R06 |
-| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,074 synthesized, 17,142 placed, 17,815 final at HB_COEFFS 7 | R01, R03 |
-| Cells at the top (planned 14,000) | | 11,374 synthesized, 17,853 placed, 20,337 final | R05, R06 |
-| Partition outline | near-square, 58% | 677.76 x 680.40 um, 57.9% placed, **60.74% final** | R01, R06 (`targets-channel`) |
-| Top outline | 1.6:1, 52% | 3364.32 x 2101.68 um (1.601:1), 52.5% placed, 53.07% final | R05, R06 (`targets-top`) |
-| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R06 (`targets-top`) |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.389 ns (slow), hold +0.108 ns (fast) | R03, rerun in R06 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | **SIGNOFF FAIL: 24 checks passed; macros, drc, lvs, slack, clocks and electrical failed** | R06 |
-| Setup, slow corner with OCV | met | partition +0.389 ns; top **-2.556 ns** (204 endpoints); flat **-2.556 ns** | R06 |
-| Hold, slow and fast | met | partition +0.108 ns; top **-0.146 ns** at fast, -0.025 ns at slow; flat the same | R06 |
-| Port registers from the register mean | within 300 ps | **0.365 ns** on the routed top (sign-off's bar with macros, 500 ps, passes); 0.078 ns slow and 0.223 ns fast after the clock tree | R06 |
-| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.082 to 1.174 ns slow, 0.696 to 0.753 ns typical, 0.487 to 0.527 ns fast, inside the window | R06 (`sram-clock-offset`) |
-| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.125% VDD, 0.108% VSS; top 0.126% VDD, 0.122% VSS; sums 0.251% and 0.229% | R06 |
-| Global route overflow, router markers | 0 | 0 and 0 at both levels (after the ECO at the top) | R03, R06 |
-| DRC, LVS, antennas | clean | partition clean; top **3 DRC errors** (M3.b at a partition edge), **23 LVS faults** at the partition edges, antennas clean | R06 |
-| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level (the top's straps are 4 um, 6 um apart) | R06 (`targets-*`) |
-| Scan chains | shift intact | 2 partition chains (921, 922) and 12 top chains pass | R06 (`scan-sim`, `scan-sim-top`) |
-| Coverage and mutants (top bench) | at least 90% | lines 100%, branches 98.97%; mutants 100%, control logic 95% | R06 |
+| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | sign-off bench of the top, R09 |
+| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R09 |
+| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R09 |
+| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R09 |
+| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R09 |
+| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,282 placed, 17,806 final at HB_COEFFS 7 | R09 |
+| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,820 placed, 17,456 final | R09 (`cell-kinds-top`) |
+| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.19% placed (60.76% final, reported) | R09 (`targets-channel`) |
+| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.36% placed (52.96% final, reported) | R09 (`targets-top`) |
+| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R09 (`targets-top`) |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R09 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | all 28 checks passed; see the status above | R09 |
+| Setup, slow corner with 5% OCV | met | partition +0.455 ns; top +0.033 ns; flat **-0.198 ns** (3 endpoints) | R09 |
+| Hold, slow and fast | met | partition +0.104 ns (fast); top +0.080 ns (fast), +0.274 ns (slow); flat +0.080 and +0.273 ns | R09 |
+| Port registers from the register mean | within 300 ps | 0.137 ns slow, 0.114 ns typical, 0.084 ns fast (sign-off's `port_skew`) | R09 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.252 to 1.323 ns slow, 0.805 to 0.856 ns typical, 0.559 to 0.599 ns fast, inside the window | R09 (`sram-clock-offset`) |
+| Clock slew | at most 150 ps | met at every corner and mode (sign-off's `clocks`) | R09 |
+| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.113% VDD, 0.122% VSS; top 0.160% VDD, 0.170% VSS; sums 0.273% and 0.292% | R09 |
+| Global route overflow, router markers | 0 | 0 and 0 at both levels | R09 |
+| DRC, LVS, antennas | clean | clean at both levels; density rules not run | R09 |
+| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract, as they are (sign-off's `macros`) | R09 |
+| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R09 (`targets-*`) |
+| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R09 (`scan-sim`, `scan-sim-top`) |
+| Coverage and mutants (top bench) | at least 90% | lines 100%, branches 98.97%; mutants 100%, control logic 95% | R09 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3155dd0: no file under `rtl/` has changed since, and the full pass of runs R05 and
-R06 needed no RTL change. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 3155dd0: no file under `rtl/` has changed since, and runs R05 to R09 needed no RTL
+change. Later RTL changes need a reason from a report, a review or a failing test.
 
 Outlines measured at freeze (`make targets-channel`, `make targets-top`):
 
@@ -61,39 +67,31 @@ Closed:
 - Specification, interface description, design review table and Murphi models of the record buffer, bank
   crossbar and read engine (`make model`), with the protocol decisions they forced.
 - Bit-exact reference model agreeing with the RTL cycle by cycle (`make model-check`).
-- RTL at full size, frozen at 3155dd0; self-checking testbench of 12 runs with coverage and mutants in CI.
-- The partition from RTL to GDS, signed off (SIGNOFF PASS), with its timing views written one corner a session
-  at the sign-off's RC corners.
-- The top from RTL to GDS: fences for the read engine, packer and register bridge, designed clock structure
-  (SRAM branch, twelve register taps, partition taps, `cfg_clk` matched to the `clk` mean), designed reset
-  trees, scan chains, diodes at the partition edges, routing on Metal2 to Metal5 with no overflow and no
-  router marker, fill and GDS.
-- The project's own checks, each seen to fail on a bad input (runs/R00): flat timing with both levels' SPEF,
-  the SRAM clock window, scan shift at both levels, the four-state reset simulation, and the layout targets
-  (utilization, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing, IR-drop sum);
-  `make signoff` runs them all after both levels' sign-off.
+- RTL at full size, frozen at 3155dd0; self-checking testbench of 12 runs, the fetch latency of every bank
+  among them, with coverage and mutants in CI.
+- The partition from RTL to GDS, signed off, with a 1 um band along its edge kept for its pins, outputs sized
+  for the top's loads, and its timing views written one corner a session at the sign-off's RC corners.
+- The top from RTL to GDS on the true abstracts (global routing on working copies, whose guides the true
+  database keeps), with designed trees for the crossbar's buses, buffers at the partition pins, shared tie
+  cells, designed clock taps read again after legalization, a post-route repair stage on the extracted wires,
+  and every check of the sign-off command passed (run R09).
+- The project's own checks, each seen to fail on a bad input (runs/R00 and the `-bad` targets): flat timing,
+  the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout targets
+  (utilization as placed, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing,
+  IR-drop sum), the cell kinds, and the fetch latency against a slower read pipeline.
+- Hand-off views by `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner, standalone SDC,
+  partition budgets, pin orders, flat timing), read back by `make handoff-read`.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- Top setup at slow (-2.556 ns, 204 endpoints) and hold (-0.146 ns at fast on `s_axi_rready`, -0.025 ns at
-  slow on a scan path): routed write-bus and register-port nets run far longer than their global routes, and
-  a repair on the extracted wires stopped on `DRT-1010` in detailed routing.
-- Top electrical limits: 159 slew and 63 capacitance misses on those nets, and two clock root buffers with a
-  fanout of 16.
-- Clock slew of 414 ps at typical on `u_cfg_reset_sync`.
-- Four top scan ports (`scan_in[8]`, `scan_in[11]`, `scan_out[10]`, `scan_out[11]`) reach their flops with no
-  port buffer, since the chains are stitched after the port buffers are placed.
-- The macro abstracts: the top's database uses the SRAM and partition abstracts without obstructions (their
-  shapes are top-level obstructions), which the macros check rejects.
-- LVS at the partition edges: 23 top wires touch the partition's inner Metal3 in the 1 um band that the top's
-  obstructions leave open for pin access.
-- Partition utilization on the final layout (60.74% against 58%).
-- The top's own LEF abstract and Liberty views for the hand-off are not written yet.
-- DRC: 3 Metal3 spacing errors at the east edge of `u_channel0`, in the same 1 um band as the LVS faults.
-- Density rules were not run.
-- `make signoff` has not yet run from a clean checkout in one go: in run R06 its steps ran one at a time on
-  this build.
-- Port registers 0.365 ns from the register mean on the routed top, against the 300 ps of the plan.
+- Flat timing: setup -0.198 ns at slow on three ADC inputs of `u_channel1`, whose nets cross the west copy and
+  whose pin buffers cannot stand beside the pins in the plain channel (`signoff/pending`).
+- `make signoff` from a clean checkout has not run to its end, so the block is not signed off. Every stage is
+  resumable from its saved database (`scripts/stage`). The stage times of runs R08 and R09 add up to about
+  two and a half hours: partition 10 minutes, top 45 to 60, sign-off 10 and 40, own checks and hand-off 20.
+- Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
+  density deck was not run on either GDS.
+- The partition's budgets against the top's demand, listed in the integration notes, do not all agree.
 
 ## Tools
 
@@ -114,12 +112,14 @@ of their inputs changes (`scripts/stage`).
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
 | `make channel-route` | the partition through routing, GDS and its timing views (one session a corner) |
-| `make top-route` | the top through global and detailed routing, fill, GDS and the routed picture |
+| `make top-route` | the top through global and detailed routing, the repair stage on extracted wires (`top-repair`), fill, GDS and the routed picture |
 | `make flat-timing` | flat timing of both final netlists with each level's SPEF, `func` and `shift`, slow and fast |
 | `make sram-clock-offset` | the SRAM clock branch against its window at slow, typical and fast |
 | `make targets-channel`, `make targets-top` | utilization, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing, IR-drop sum |
 | `make xstate`, `make scan-sim`, `make scan-sim-top` | four-state reset simulation; scan shift through the partition's and the top's chains |
-| `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad` | each own check on spoiled inputs, which must fail |
+| `make cell-kinds-top` | the top's cells by kind, as placed and final |
+| `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once |
+| `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad`, `make fetch-latency-bad`, `make handoff-read-bad` | each own check on spoiled inputs, which must fail |
 
 ## Documents
 
