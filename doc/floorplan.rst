@@ -511,6 +511,13 @@ The route stages (``make top-route``) start from the clock tree database:
   passes, and up to three antenna rounds of 20 passes.
 * ECO (``eco_route.tcl``): every net that the router's last report marks loses its wires and is routed again
   alone, in up to three rounds.
+* Repair on the extracted wires (``eco_repair.tcl``): extraction at the sign-off's RC corners, with the
+  technology LEF's cut resistances and the capacitance scaled by 1.12 at slow and 0.88 at fast; up to three slow
+  passes of design, setup and hold repair and one fast pass of hold repair, each followed by legalization of the
+  new and resized cells alone and the routing of the changed nets. Every step is a session of its own with one
+  corner loaded, and no session that extracts routes or writes a database, since the router cannot read the
+  extractor's rewritten wires (``DRT-1010``, run R08). The repair at global route holds only on estimated wires:
+  extracted Metal5 buses carry 1.65 times the estimate's capacitance, mostly coupling (run R08).
 * Fill with plain fill cells, the final database, DEF, netlist and SPEF (``final.tcl``), and the GDS with the
   SRAMs' and the partition's layouts (``stream.py``).
 
