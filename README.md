@@ -106,7 +106,7 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; about 12 minutes of steps on a clean clone of 2c5e9ac, all 8 passed) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed in 742 s of steps on a clean clone of 18fdd9e with an empty HOME) |
 | `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
