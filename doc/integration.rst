@@ -6,10 +6,14 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-The block is not signed off. The misses that stand are listed at the end with what each means for the parent.
-Figures marked R06 come from run R06. The views and the figures marked *hand-off* were written by ``make
-handoff`` and read back by ``make handoff-read``, on the final top of run R06 and the partition as rebuilt at
-commit a537c33.
+The block is not signed off yet. Both levels pass their own sign-off in run R09 (SIGNOFF PASS): the partition with
++0.455 ns of setup slack at the slow corner and +0.104 ns of hold slack at the fast corner, the top with +0.033 ns
+and +0.080 ns. Flat timing across both levels still misses setup by 0.198 ns on three ADC inputs, the one row of
+the sign-off's pending list (see the open misses below).
+
+Figures marked R09 come from run R09, at commit 5ecf910, which records run R09 (layouts built at 43888b3). The views and the figures marked
+*hand-off* were written by ``make handoff`` and read back by ``make handoff-read`` on the final databases of that
+run: the top as built in it and the partition as rebuilt for it, with its outputs sized for 0.5 pF.
 
 Clocks
 ------
@@ -32,28 +36,28 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
      - ``clk`` to ``cfg_clk``, setup
      - ``clk`` to ``cfg_clk``, hold
    * - slow
-     - 1.849
-     - 0.678
-     - 0.193
-     - 0.468
+     - 1.540
+     - 0.644
+     - 0.577
+     - 1.203
    * - typical
-     - 3.876
-     - 0.433
-     - 3.100
-     - 0.213
+     - 3.735
+     - 0.289
+     - 2.990
+     - 0.846
    * - fast
-     - 4.994
-     - 0.238
-     - 4.689
-     - 0.066
+     - 4.909
+     - 0.089
+     - 4.305
+     - 0.544
 
-A ``cfg_clk`` edge that arrives late uses up the hold margin from ``clk`` to ``cfg_clk``. One that arrives early
-uses up the setup margin in the same direction and the hold margin from ``cfg_clk`` to ``clk``. The ``cfg_clk``
-edge must therefore reach its pin no more than 66 ps after and no more than 193 ps before the ``clk`` edge that
-it coincides with, at every corner. Beyond that a response bit of the AXI slave (``bresp_error`` at the fast
-corner), its read data (``s_axi_rdata`` at the slow corner) or a request flop on the bridge's ``clk`` side
-(``reg_read`` at the fast corner) is captured in the wrong cycle. The divider must run whenever either reset is
-released. A stopped or skipped
+A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
+from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
+setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 544 ps
+after and no more than 89 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
+set at the fast corner. Beyond the late one the AXI slave's read data (``s_axi_rdata[23]``) is captured in the
+wrong cycle, and beyond the early one a request flop on the bridge's ``clk`` side (``win_write``, with
+``reg_read`` 10 ps behind it). The divider must run whenever either reset is released. A stopped or skipped
 ``cfg_clk`` edge is covered neither by the timing nor by the testbench.
 
 The port budgets count from the clock arrival at the block's own registers, not from the pins. The parent's
@@ -65,32 +69,32 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R06)
+     - Mean of the top's registers (R09)
      - Register the budgets count from, late and early arrival (hand-off)
    * - ``clk``
      - slow
-     - 3.001
-     - ``u_read_engine/entry_data[3][24]``, 3.151 and 2.851
+     - 3.244
+     - ``u_snapshot_north/data_out[45]``, 3.372 and 3.051
    * - ``clk``
      - typical
-     -
-     - ``u_bank1/read_data[56]``, 1.976 and 1.788
+     - 2.034
+     - ``u_snapshot_north/data_out[45]``, 2.099 and 1.899
    * - ``clk``
      - fast
-     - 1.262
-     - ``u_bank7/data_in[21]``, 1.319 and 1.194
+     - 1.365
+     - ``u_snapshot_north/data_out[69]``, 1.407 and 1.273
    * - ``cfg_clk``
      - slow
-     - 3.097
-     - ``u_axil_regs/s_axi_rdata[11]``, 3.415 and 3.090
+     - 3.327
+     - ``u_axil_regs/request_wdata[7]``, 3.494 and 3.162
    * - ``cfg_clk``
      - typical
-     -
-     - ``u_axil_regs/s_axi_rdata[11]``, 2.203 and 1.993
+     - 2.068
+     - ``u_axil_regs/request_wdata[7]``, 2.172 and 1.965
    * - ``cfg_clk``
      - fast
-     - 1.362
-     - ``u_axil_regs/address[4]``, 1.328 and 1.202
+     - 1.388
+     - ``u_axil_regs/request_channel``, 1.458 and 1.319
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -173,10 +177,12 @@ load.
      - asynchronous
      -
 
-The top does not meet every budget yet. Five inputs of ``adc1_data`` miss theirs by up to 1.150 ns on the way to
-``u_channel1`` (see the flat timing below), ``s_axi_rready`` needs 0.146 ns more hold than a minimum delay of 0
-gives, and some port registers sit 0.365 ns from the register mean instead of within 300 ps. The Liberty views
-show the real setup and hold requirements at every port.
+The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and its port
+registers sit within 137 ps of the register mean at the slow corner (R09), inside the 300 ps that the budgets
+allow for. Timed flat, three inputs of ``adc1_data`` miss theirs by up to 0.198 ns on the way to ``u_channel1``
+(see the flat timing below), where timing with the partitions' views gives them +0.132 ns. The Liberty views
+show the setup and hold requirements at every port, but at those three inputs they ask 0.33 ns less setup time
+than flat timing finds.
 
 Pin order
 ---------
@@ -215,7 +221,7 @@ whole top, in the LEF abstract.
      - 1608.48 to 1836.96
    * - ``rec_data``, ``rec_valid``, ``rec_last``, ``rec_ready``
      - east
-     - 1954.68 to 2065.56
+     - 1958.46 to 2069.34
 
 The snapshot bus thus runs straight north through the block. The partition's pins matter only to a parent that
 places ``rpk_channel`` itself. ``pins/rpk_channel_pins.txt`` lists them in order along each edge.
@@ -259,21 +265,21 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R06)
+.. list-table:: Static IR drop (R09)
    :header-rows: 1
 
    * - Level
      - ``VDD``
      - ``VSS``
    * - ``rpk_channel``
-     - 0.125%
-     - 0.108%
-   * - ``rpk_top``
-     - 0.126%
+     - 0.113%
      - 0.122%
+   * - ``rpk_top``
+     - 0.160%
+     - 0.170%
    * - Sum
-     - 0.251%
-     - 0.229%
+     - 0.274%
+     - 0.292%
 
 Scan
 ----
@@ -330,78 +336,81 @@ mode and corner.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 7.592 (``u_channel1``)
-     - 6.148
-     - -1.444
+     - 7.116 (``u_channel1``)
+     - 6.143
+     - -0.974
    * - ``adc_data``
      - min, slow / fast
-     - 1.068 / 0.421
-     - 1.451 / 0.647
-     - -0.382 / -0.226
+     - 1.287 / 0.543
+     - 1.446 / 0.645
+     - -0.158 / -0.102
    * - band outputs
      - max, slow
-     - 0.205 (``u_channel2``)
-     - -0.248
-     - -0.454
+     - 0.541 (``u_channel0``)
+     - -0.243
+     - -0.784
    * - band outputs
      - min, slow / fast
-     - -1.150 / -0.524
-     - -1.551 / -0.747
-     - +0.401 / +0.223
+     - -1.356 / -0.672
+     - -1.546 / -0.745
+     - +0.190 / +0.072
    * - ``band_enable``
      - max, slow
-     - 2.923
-     - 4.048
-     - +1.125
+     - 4.139 (``u_channel3``)
+     - 4.043
+     - -0.096
    * - ``band_enable``
      - min, slow / fast
-     - 1.669 / 0.763
-     - 1.601 / 0.797
-     - +0.068 / -0.034
+     - 2.648 / 1.146
+     - 1.596 / 0.795
+     - +1.052 / +0.351
    * - ``rst_n``
      - max, slow
-     - 3.965
-     - 5.048
-     - +1.083
+     - 4.896
+     - 5.043
+     - +0.147
    * - ``rst_n``
      - min, slow / fast
-     - 2.435 / 1.059
-     - 1.601 / 0.797
-     - +0.835 / +0.262
+     - 2.509 / 1.099
+     - 1.596 / 0.795
+     - +0.913 / +0.304
    * - register inputs
      - max, slow
-     - 4.632 (``u_channel2``)
-     - 4.048
-     - -0.584
+     - 5.553 (``u_channel2``)
+     - 4.043
+     - -1.510
    * - register inputs
      - min, slow / fast
-     - 1.701 / 0.721
-     - 1.651 / 0.847
-     - +0.050 / -0.126
+     - 2.435 / 1.083
+     - 1.646 / 0.845
+     - +0.790 / +0.238
    * - ``reg_rdata``
      - max, slow
-     - 2.518 (``u_channel2``)
-     - 0.652
-     - -1.866
+     - 3.291 (``u_channel2``)
+     - 0.657
+     - -2.634
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.322 / -0.294
-     - -1.301 / -0.497
-     - +0.978 / +0.203
+     - -0.364 / -0.239
+     - -1.296 / -0.495
+     - +0.931 / +0.256
 
-The partition was signed off with an ``sg13g2_buf_4`` driving each input and 10 fF on each output. At the top the
-ADC inputs are driven by ``sg13g2_buf_1`` port buffers through long wires and reach ``u_channel1`` with a 3.60 ns
-transition, the register inputs reach ``u_channel2`` with 4.05 ns, the band outputs drive up to 0.424 pF and
-``reg_rdata`` up to 0.598 pF. The budget files give each input its transition at the pin rather than a driving
-cell, since the wire sets it. The test inputs and ``scan_out`` are untimed in ``func`` mode. In ``shift`` mode the
-delays of the other pins are the same, and the scan pins arrive up to 12.5 ns after the clock pin, against the
-partition's 5.05 ns. The 40 ns shift period covers that.
+The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
+every partition signal pin has an ``sg13g2_buf_4`` of its own just outside it, except ``rst_n``, which a reset
+tree buffer drives. The inputs reach the partitions with transitions of up to 0.88 ns (``adc_data``), 0.95 ns
+(register inputs) and 1.11 ns (``rst_n``). The band outputs drive up to 0.443 pF, and ``reg_rdata`` up to 0.555
+pF on ``u_channel0``, 0.055 pF more than the partition was signed off with. The west copies' east pins face the
+plain channel inside the cluster, where no cell stands, so their nets reach a buffer only at the channel's end.
+The budget files give each input its transition at the pin rather than a driving cell, since the wire sets it.
+The test inputs and ``scan_out`` are untimed in ``func`` mode. In ``shift`` mode the delays of the other pins are
+the same, the scan inputs arrive up to 13.47 ns after the clock pin against the partition's 5.04 ns, and
+``scan_out`` is required up to 10.62 ns after it against 1.96 ns. The 40 ns shift period covers both.
 
 A budget miss is not yet a timing miss, because the partition's paths are shorter than its budgets allow. Timed
-with the budget files on its own netlist and SPEF, the partition gives -1.448 ns of setup slack at the slow
-corner on 7 endpoints in ``func`` mode, six behind ``adc_data`` and one at ``reg_rdata[12]``. It meets hold at
-both corners (+0.377 ns slow, +0.112 ns fast) and every check in ``shift`` mode. Flat timing finds five of the
-``adc_data`` paths failing, by up to 1.150 ns, and no output path. The budget files are the more pessimistic,
+with the budget files on its own netlist and SPEF, the partition gives -0.394 ns of setup slack at the slow
+corner on 5 endpoints in ``func`` mode, all of them ``adc_data`` bits into ``u_mixer/sample_in``. It meets hold at
+both corners (+0.353 ns slow, +0.108 ns fast) and every check in ``shift`` mode. Flat timing finds three of the
+``adc_data`` paths failing, by up to 0.198 ns, and no output path. The budget files are the more pessimistic,
 since each pin takes the worst copy, the worst edge and the worst transition.
 
 Views
@@ -456,19 +465,19 @@ reads each back once.
      - slow and fast
      - ``make flat-timing`` on the hand-off netlists and SPEF, with the paths that cross a partition edge
 
-The Liberty views hold only paths that reach a port. A path between two registers inside the block is not in them,
-so the block's own setup miss at the slow corner does not show at the parent. The SRAM has no view at -40 C, and
-its -55 C view stands in at the fast corner. The partition's Liberty views are the ones that its own flow writes
-for the top, in the same way (one session a corner, without the driving cell, with the corner's scaled SPEF). They
-are taken as they are, apart from the supply pins, which are written as ``pg_pin``. Each SPEF holds one level. The
-partition's is read once for each copy under the copy's instance name, and both use ``|`` as the divider, because
-the flat netlists have slashes in their names.
+The Liberty views hold only paths that reach a port. A path between two registers inside the block is not in
+them. The SRAM has no view at -40 C, and its -55 C view stands in at the fast corner. The partition's Liberty
+views are the ones that its own flow writes for the top, in the same way (one session a corner, without the
+driving cell, with the corner's scaled SPEF). They are taken as they are, apart from the supply pins, which are
+written as ``pg_pin``. Each SPEF holds one level. The partition's is read once for each copy under the copy's
+instance name, and both use ``|`` as the divider, because the flat netlists have slashes in their names.
 
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
-connected in the netlists with supplies, and both GDS files with their outline and macros drawn. The read-back
-was seen to fail on a copy of the views with six faults (``make handoff-read-bad``), each in the read that it
-concerns.
+connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
+run R09 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a copy
+of these views with six faults (``make handoff-read-bad``), each in the read that it concerns.
 
 Flat timing
 -----------
@@ -482,70 +491,50 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - -2.556
-     - -0.025
-     - -1.150 / +0.473
-     - +0.145 / +1.230
+     - -0.198
+     - +0.274
+     - -0.198 / +0.678
+     - +0.677 / +0.610
    * - ``func``, fast
-     - +1.810
-     - -0.146
-     - +1.912 / +0.130
-     - +4.663 / +0.446
+     - +1.278
+     - +0.080
+     - +1.963 / +0.234
+     - +4.353 / +0.115
    * - ``shift``, slow
-     - +26.903
-     - -0.025
-     - +27.230 / +0.417
-     - +26.903 / +1.230
+     - +26.417
+     - +0.273
+     - +26.417 / +0.450
+     - +26.507 / +0.609
    * - ``shift``, fast
-     - +28.515
-     - -0.146
-     - +28.832 / +0.059
-     - +28.515 / +0.446
+     - +28.315
+     - +0.080
+     - +28.315 / +0.109
+     - +28.326 / +0.115
 
-The worst paths are the top's own. The only paths across a partition edge that fail are the five from
-``adc1_data`` into ``u_channel1`` at the slow corner.
+Only three paths fail, all at the slow corner in ``func`` mode: ``adc1_data[5]``, ``[11]`` and ``[9]`` into
+``u_mixer/sample_in`` of ``u_channel1``, by 0.198, 0.170 and 0.047 ns (TNS -0.415 ns). The worst of them passes
+the top's ``sg13g2_buf_1`` port buffer (0.93 ns), the partition pin buffer (0.91 ns) and a hold delay cell at the
+partition's input (0.99 ns). The top's own worst path, inside the packer, has +0.033 ns.
 
 Open misses
 -----------
 
-Each of these stands in the sign-off's pending list.
+The sign-off's pending list holds one row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Miss
-     - Figure (R06)
+   * - Row
+     - Figure (R09)
      - Effect on the parent
-   * - Top setup at slow
-     - -2.556 ns, 204 endpoints, mostly write-bus nets
-     - the block does not run at 140 MHz at the slow corner. Most paths are inside the block and do not show in
-       the Liberty views. The ``adc1_data`` paths do, as larger setup arcs.
-   * - Top hold
-     - -0.146 ns at fast on ``s_axi_rready``, -0.025 ns at slow on a scan path
-     - ``s_axi_rready`` must be held 0.146 ns past the ``cfg_clk`` edge at the block's registers
-   * - Slew and capacitance
-     - 159 and 63 pins over at slow, worst 1.1 pF on ``reg_wdata[9]``
-     - included in every timing view, but the electrical limits of the kit are not met
-   * - Clock root fanout and ``cfg_clk`` slew
-     - fanout 16 on two bank taps, 414 ps at the AXI reset synchronizer
-     - none at the pins
-   * - Scan ports without port buffers
-     - ``scan_in[8]``, ``scan_in[11]``, ``scan_out[10]``, ``scan_out[11]``
-     - these pins load or drive a flop directly, as their Liberty capacitance shows
-   * - Macro abstracts
-     - the top's database reads the SRAM and partition abstracts without obstructions
-     - none on the hand-off abstract, which is written from the final database
-   * - LVS at the partition edges
-     - 23 top wires touch the partition's inner Metal3
-     - the merged GDS is not LVS clean, and chip LVS will show the same 23 faults
-   * - DRC
-     - 3 Metal3 spacing errors at x = 705.84 um
-     - chip DRC will show them
-   * - Flat timing
-     - as above
-     - as for the top's setup and hold
-   * - Port registers from the register mean
-     - 0.365 ns against 300 ps
-     - some port budgets are up to 65 ps tighter than stated, as the Liberty views show
+   * - Flat timing (``flat_timing``)
+     - -0.198 ns setup at slow in ``func`` mode on three ``adc1_data`` inputs into ``u_channel1``, every other
+       mode and corner met
+     - at the slow corner these three inputs need up to 0.198 ns more than their 3.6 ns budget allows, which the
+       Liberty views do not show
+
+The nets of the north-east copy's ADC inputs cross the north-west copy, and their pin buffers cannot stand
+beside the pins in the plain channel inside the cluster. Flat timing also derates the partition's own input path
+(the 0.99 ns hold delay cell), which the partition's timing view carries as a check.
 
 Density rules were not run on either level.

@@ -158,3 +158,12 @@ back to the pin. Flat timing derates the partition's input path, a hold delay ce
 the partition's timing view carries as a setup check, so the top's own sign-off sees 0.23 ns more slack on
 these paths. The next step is to leave out the pin buffers of pins that face a plain channel and to drive the
 east copies' ADC nets from strong port buffers, or to give the top's repair a margin on partition inputs.
+
+The run was repeated with the two rows removed (``-j 12 --record``, 34 minutes), on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make targets-top`` then passed its IR-drop sum: 0.1133% + 0.1603% = 0.2736% on VDD and 0.1222% + 0.1698% =
+0.2920% on VSS, against 3%.

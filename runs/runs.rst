@@ -162,7 +162,7 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0
      - 267,742 routed, without fill
-   * - R09, top with the repair stage, sign-off (every check passed; flat timing -0.198 ns)
+   * - R09, top with the repair stage, sign-off PASS (flat timing -0.198 ns)
      - 2026-12-25
      - 43888b3
      - rpk_top
