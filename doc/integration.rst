@@ -13,7 +13,8 @@ the sign-off's pending list (see the open misses below).
 
 Figures marked R09 come from run R09, at commit 5ecf910, which records run R09 (layouts built at 43888b3).
 The views and the figures marked *hand-off* were written by ``make handoff`` and read back by
-``make handoff-read`` on the final databases of that run: the top as built in it and the partition as rebuilt for it, with its outputs sized for 0.5 pF.
+``make handoff-read`` on the final databases of that run: the top as built in it and the partition as rebuilt
+for it, with its outputs sized for 0.5 pF.
 
 Clocks
 ------
