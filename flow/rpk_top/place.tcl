@@ -222,8 +222,19 @@ reset_tree cfg_core_rst_n
 # 3.5 ns (run R07). Each partition signal pin therefore gets a buffer of its own just outside it, which drives
 # the pin or is driven by it, so that every long wire hangs on a standard cell that repair can work on. Clock and
 # reset pins keep their designed trees.
+#
+# A pin that faces the plain channel between two partitions gets its buffer beyond the neighbour, on the pin's
+# own track, because the channel has no rows: legalized to the channel's end, the east copy's ADC buffers drove
+# 0.35 pF back to their pins and missed setup in flat timing by 0.2 ns (run R09). The wire then crosses the
+# neighbour straight on Metal5.
 set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set pin_buffers 0
+set beyond_neighbour 0
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rpk_channel"} { lappend partition_boxes [$inst getBBox] }
+}
+set plain_channel [ord::microns_to_dbu 25.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rpk_channel"} continue
   set box [$inst getBBox]
@@ -238,9 +249,25 @@ foreach inst [$block getInsts] {
     set gap [ord::microns_to_dbu 3.0]
     set outside [ord::microns_to_dbu 6.0]
     if {$x <= [$box xMin] + $gap} {
-      set x [expr {[$box xMin] - $outside - [$pin_buffer_master getWidth]}]
+      set edge [$box xMin]
+      foreach other $partition_boxes {
+        if {[$other xMax] < [$box xMin] && [$box xMin] - [$other xMax] <= $plain_channel
+            && $y > [$other yMin] && $y < [$other yMax]} {
+          set edge [$other xMin]
+          incr beyond_neighbour
+        }
+      }
+      set x [expr {$edge - $outside - [$pin_buffer_master getWidth]}]
     } elseif {$x >= [$box xMax] - $gap} {
-      set x [expr {[$box xMax] + $outside}]
+      set edge [$box xMax]
+      foreach other $partition_boxes {
+        if {[$other xMin] > [$box xMax] && [$other xMin] - [$box xMax] <= $plain_channel
+            && $y > [$other yMin] && $y < [$other yMax]} {
+          set edge [$other xMax]
+          incr beyond_neighbour
+        }
+      }
+      set x [expr {$edge + $outside}]
     } elseif {$y <= [$box yMin] + $gap} {
       set y [expr {[$box yMin] - $outside - [$pin_buffer_master getHeight]}]
     } else {
@@ -263,7 +290,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "place: $pin_buffers buffers at the partition pins"
+puts "place: $pin_buffers buffers at the partition pins, $beyond_neighbour of them beyond a neighbouring partition"
 
 # FIELD BUSES
 # The crossbar's write bus, bank addresses and bank selects reach up to eight pin channels across the field, and
