@@ -272,6 +272,11 @@ driven by it, so that every long wire on a partition net hangs on a standard cel
 net on a partition pin as it was: ``reg_wdata[31]`` reached all four partitions from one flop of the register
 bridge with 0.81 pF, and partition outputs reached the corridor with slews of 3.5 ns (run R07).
 
+The pins that face the plain channel inside the cluster (the east copies' ADC pins and the west copies' east
+pins) get their buffer beyond the neighbouring partition instead, on the pin's own track, because the channel
+has no rows. Legalized to the channel's end, the east copies' ADC buffers drove 0.35 pF back to their pins and
+missed flat timing by 0.198 ns (run R09). The wire now crosses the neighbour straight on Metal5.
+
 The crossbar's 120 nets into the bank pairs get designed trees, each rooted in a ``sg13g2_buf_8`` beside its
 driver:
 
@@ -523,7 +528,9 @@ The route stages (``make top-route``) start from the clock tree database:
 
 In run R06 global routing ended with no overflow, detailed routing with 8 markers, and the ECO with none. The
 routed wires of several write-bus and register-port nets came out far longer than their global routes, and
-the extracted top misses setup, hold and the slew and capacitance limits on them (``signoff/pending``).
+the extracted top missed setup, hold and the slew and capacitance limits on them. The designed field trees,
+the partition pin buffers and the repair stage on extracted wires closed them (runs R07 to R09). In run R10 the
+extracted top has +0.135 ns of setup slack at slow and +0.081 ns of hold slack at fast before sign-off.
 
 .. image:: images/rpk_top_routed.png
 

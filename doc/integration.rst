@@ -6,15 +6,13 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-The block is not signed off yet. Both levels pass their own sign-off in run R09 (SIGNOFF PASS): the partition with
-+0.455 ns of setup slack at the slow corner and +0.104 ns of hold slack at the fast corner, the top with +0.033 ns
-and +0.080 ns. Flat timing across both levels still misses setup by 0.198 ns on three ADC inputs, the one row of
-the sign-off's pending list (see the open misses below).
+The block is signed off in release 1.0. One ``make signoff`` from a clean checkout (run R10, commit 70dba8c)
+gave SIGNOFF PASS for both levels and passed every check of the project's own: the partition with +0.455 ns of
+setup slack at the slow corner and +0.104 ns of hold slack at the fast corner, the top with +0.135 ns and
++0.081 ns, and flat timing across both levels with +0.135 ns and +0.081 ns.
 
-Figures marked R09 come from run R09, at commit 5ecf910, which records run R09 (layouts built at 43888b3).
-The views and the figures marked *hand-off* were written by ``make handoff`` and read back by
-``make handoff-read`` on the final databases of that run: the top as built in it and the partition as rebuilt
-for it, with its outputs sized for 0.5 pF.
+Figures marked R10 come from run R10. The views and the figures marked *hand-off* were written by
+``make handoff`` and read back by ``make handoff-read`` on the final databases of that run.
 
 Clocks
 ------
@@ -37,28 +35,28 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
      - ``clk`` to ``cfg_clk``, setup
      - ``clk`` to ``cfg_clk``, hold
    * - slow
-     - 1.540
-     - 0.644
-     - 0.577
-     - 1.203
+     - 2.954
+     - 0.512
+     - 1.039
+     - 0.483
    * - typical
-     - 3.735
-     - 0.289
-     - 2.990
-     - 0.846
+     - 4.525
+     - 0.284
+     - 3.351
+     - 0.292
    * - fast
-     - 4.909
-     - 0.089
-     - 4.305
-     - 0.544
+     - 5.406
+     - 0.157
+     - 4.599
+     - 0.166
 
 A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
-setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 544 ps
-after and no more than 89 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
-set at the fast corner. Beyond the late one the AXI slave's read data (``s_axi_rdata[23]``) is captured in the
-wrong cycle, and beyond the early one a request flop on the bridge's ``clk`` side (``win_write``, with
-``reg_read`` 10 ps behind it). The divider must run whenever either reset is released. A stopped or skipped
+setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 166 ps
+after and no more than 157 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
+set at the fast corner. Beyond the late one the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready``
+beside it) take the bridge's answer in the wrong cycle, and beyond the early one the byte strobes of a window
+write on the bridge's ``clk`` side (``win_strb``). The divider must run whenever either reset is released. A stopped or skipped
 ``cfg_clk`` edge is covered neither by the timing nor by the testbench.
 
 The port budgets count from the clock arrival at the block's own registers, not from the pins. The parent's
@@ -70,32 +68,32 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R09)
+     - Mean of the top's registers (R10)
      - Register the budgets count from, late and early arrival (hand-off)
    * - ``clk``
      - slow
-     - 3.244
-     - ``u_snapshot_north/data_out[45]``, 3.372 and 3.051
+     - 3.116
+     - ``u_bank0/even_address[4]``, 3.272 and 2.960
    * - ``clk``
      - typical
-     - 2.034
-     - ``u_snapshot_north/data_out[45]``, 2.099 and 1.899
+     - 1.939
+     - ``u_bank0/data_in[44]``, 2.036 and 1.842
    * - ``clk``
      - fast
-     - 1.365
-     - ``u_snapshot_north/data_out[69]``, 1.407 and 1.273
+     - 1.291
+     - ``u_bank0/byte_mask[1]``, 1.356 and 1.227
    * - ``cfg_clk``
      - slow
-     - 3.327
-     - ``u_axil_regs/request_wdata[7]``, 3.494 and 3.162
+     - 3.282
+     - ``u_axil_regs/request_window``, 3.446 and 3.118
    * - ``cfg_clk``
      - typical
-     - 2.068
-     - ``u_axil_regs/request_wdata[7]``, 2.172 and 1.965
+     - 2.040
+     - ``u_axil_regs/address[10]``, 2.142 and 1.938
    * - ``cfg_clk``
      - fast
-     - 1.388
-     - ``u_axil_regs/request_channel``, 1.458 and 1.319
+     - 1.371
+     - ``u_axil_regs/request_wdata[7]``, 1.439 and 1.302
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -337,82 +335,83 @@ mode and corner.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 7.116 (``u_channel1``)
+     - 5.790 (``u_channel1``)
      - 6.143
-     - -0.974
+     - +0.353
    * - ``adc_data``
      - min, slow / fast
-     - 1.287 / 0.543
+     - 1.242 / 0.516
      - 1.446 / 0.645
-     - -0.158 / -0.102
+     - -0.204 / -0.129
    * - band outputs
      - max, slow
-     - 0.541 (``u_channel0``)
+     - 0.061 (``u_channel2``)
      - -0.243
-     - -0.784
+     - -0.303
    * - band outputs
      - min, slow / fast
-     - -1.356 / -0.672
+     - -1.081 / -0.489
      - -1.546 / -0.745
-     - +0.190 / +0.072
+     - +0.464 / +0.256
    * - ``band_enable``
      - max, slow
-     - 4.139 (``u_channel3``)
+     - 3.329 (``u_channel3``)
      - 4.043
-     - -0.096
+     - +0.714
    * - ``band_enable``
      - min, slow / fast
-     - 2.648 / 1.146
+     - 2.115 / 0.838
      - 1.596 / 0.795
-     - +1.052 / +0.351
+     - +0.519 / +0.044
    * - ``rst_n``
      - max, slow
-     - 4.896
+     - 4.831
      - 5.043
-     - +0.147
+     - +0.212
    * - ``rst_n``
      - min, slow / fast
-     - 2.509 / 1.099
+     - 2.398 / 0.978
      - 1.596 / 0.795
-     - +0.913 / +0.304
+     - +0.802 / +0.183
    * - register inputs
      - max, slow
-     - 5.553 (``u_channel2``)
+     - 5.148 (``u_channel2``)
      - 4.043
-     - -1.510
+     - -1.106
    * - register inputs
      - min, slow / fast
-     - 2.435 / 1.083
+     - 1.860 / 0.782
      - 1.646 / 0.845
-     - +0.790 / +0.238
+     - +0.214 / -0.063
    * - ``reg_rdata``
      - max, slow
-     - 3.291 (``u_channel2``)
+     - 2.491 (``u_channel0``)
      - 0.657
-     - -2.634
+     - -1.834
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.364 / -0.239
+     - -0.151 / -0.141
      - -1.296 / -0.495
-     - +0.931 / +0.256
+     - +1.145 / +0.353
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
-every partition signal pin has an ``sg13g2_buf_4`` of its own just outside it, except ``rst_n``, which a reset
-tree buffer drives. The inputs reach the partitions with transitions of up to 0.88 ns (``adc_data``), 0.95 ns
-(register inputs) and 1.11 ns (``rst_n``). The band outputs drive up to 0.443 pF, and ``reg_rdata`` up to 0.555
-pF on ``u_channel0``, 0.055 pF more than the partition was signed off with. The west copies' east pins face the
-plain channel inside the cluster, where no cell stands, so their nets reach a buffer only at the channel's end.
-The budget files give each input its transition at the pin rather than a driving cell, since the wire sets it.
-The test inputs and ``scan_out`` are untimed in ``func`` mode. In ``shift`` mode the delays of the other pins are
-the same, the scan inputs arrive up to 13.47 ns after the clock pin against the partition's 5.04 ns, and
-``scan_out`` is required up to 10.62 ns after it against 1.96 ns. The 40 ns shift period covers both.
+every partition signal pin has an ``sg13g2_buf_4`` of its own, except ``rst_n``, which a reset tree buffer
+drives. The buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster,
+beyond the neighbouring partition on the pin's own track. The inputs reach the partitions with transitions of up
+to 0.445 ns (``adc_data``), 1.155 ns (register inputs) and 1.006 ns (``rst_n``). The band outputs drive up to
+0.265 pF and ``reg_rdata`` up to 0.264 pF, inside the 0.5 pF that the partition was signed off with. The budget
+files give each input its transition at the pin rather than a driving cell, since the wire sets it. The test
+inputs and ``scan_out`` are untimed in ``func`` mode. In ``shift`` mode the delays of the other pins are the
+same, the scan inputs arrive up to 13.12 ns after the clock pin against the partition's 5.04 ns, and
+``scan_out`` is required up to 10.07 ns after it against 1.96 ns. The 40 ns shift period covers both.
 
-A budget miss is not yet a timing miss, because the partition's paths are shorter than its budgets allow. Timed
-with the budget files on its own netlist and SPEF, the partition gives -0.394 ns of setup slack at the slow
-corner on 5 endpoints in ``func`` mode, all of them ``adc_data`` bits into ``u_mixer/sample_in``. It meets hold at
-both corners (+0.353 ns slow, +0.108 ns fast) and every check in ``shift`` mode. Flat timing finds three of the
-``adc_data`` paths failing, by up to 0.198 ns, and no output path. The budget files are the more pessimistic,
-since each pin takes the worst copy, the worst edge and the worst transition.
+The top asks more than the partition's budgets on the band outputs, the register port and the minimum delays of
+``adc_data``. A budget miss is not a timing miss here, because the partition's paths are shorter than its
+budgets allow. Timed with the budget files on its own netlist and SPEF (``make handoff-read``), the partition
+meets setup and hold in both modes at both corners: +0.408 ns and +0.353 ns at slow, +2.516 ns and +0.108 ns at
+fast in ``func`` mode. Flat timing finds no failing path into or out of a partition. The budget files are the
+more pessimistic, since each pin takes the worst copy, the worst edge and the worst transition. A partition that
+is built again must be held to the budget files of the hand-off, not to the budgets in its own constraints.
 
 Views
 -----
@@ -476,7 +475,7 @@ instance name, and both use ``|`` as the divider, because the flat netlists have
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
 connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
-run R09 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+run R10 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
 partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a copy
 of these views with six faults (``make handoff-read-bad``), each in the read that it concerns.
 
@@ -492,50 +491,39 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - -0.198
-     - +0.274
-     - -0.198 / +0.678
-     - +0.677 / +0.610
+     - +0.135
+     - +0.210
+     - +0.517 / +0.683
+     - +2.136 / +0.829
    * - ``func``, fast
-     - +1.278
-     - +0.080
-     - +1.963 / +0.234
-     - +4.353 / +0.115
+     - +1.569
+     - +0.081
+     - +2.546 / +0.219
+     - +5.137 / +0.281
    * - ``shift``, slow
-     - +26.417
-     - +0.273
-     - +26.417 / +0.450
-     - +26.507 / +0.609
+     - +26.791
+     - +0.210
+     - +26.791 / +0.683
+     - +27.169 / +0.829
    * - ``shift``, fast
-     - +28.315
-     - +0.080
-     - +28.315 / +0.109
-     - +28.326 / +0.115
+     - +28.581
+     - +0.081
+     - +28.727 / +0.219
+     - +28.739 / +0.281
 
-Only three paths fail, all at the slow corner in ``func`` mode: ``adc1_data[5]``, ``[11]`` and ``[9]`` into
-``u_mixer/sample_in`` of ``u_channel1``, by 0.198, 0.170 and 0.047 ns (TNS -0.415 ns). The worst of them passes
-the top's ``sg13g2_buf_1`` port buffer (0.93 ns), the partition pin buffer (0.91 ns) and a hold delay cell at the
-partition's input (0.99 ns). The top's own worst path, inside the packer, has +0.033 ns.
+Every mode and corner passes. The worst setup path is the top's own, inside the packer (``u_packer/record_open``
+to ``u_packer/accumulator[60]``), and flat timing gives it the same +0.135 ns as the top's sign-off. The worst
+path into a partition keeps +0.517 ns, and the ADC inputs of ``u_channel1``, which failed by 0.198 ns in run R09,
+have +1.284 ns now that their pin buffers stand beyond the north-west copy.
 
 Open misses
 -----------
 
-The sign-off's pending list holds one row.
+The sign-off's pending list is empty. Two things stay open, and neither changes what the parent sees at the
+ports:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Figure (R09)
-     - Effect on the parent
-   * - Flat timing (``flat_timing``)
-     - -0.198 ns setup at slow in ``func`` mode on three ``adc1_data`` inputs into ``u_channel1``, every other
-       mode and corner met
-     - at the slow corner these three inputs need up to 0.198 ns more than their 3.6 ns budget allows, which the
-       Liberty views do not show
-
-The nets of the north-east copy's ADC inputs cross the north-west copy, and their pin buffers cannot stand
-beside the pins in the plain channel inside the cluster. Flat timing also derates the partition's own input path
-(the 0.99 ns hold delay cell), which the partition's timing view carries as a check.
-
-Density rules were not run on either level.
+* Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
+  metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.
+* The partition's own budgets disagree with what the top asks of it on the band outputs, the register port and
+  the minimum ``adc_data`` delays (see the partition budgets above). This matters only to a rebuild of the
+  partition.

@@ -18,16 +18,16 @@ rpk_top,bench_fetch_latency,5
 rpk_top,bench_read_latency,1
 rpk_top,bench_sample_gbps,4.48004
 rpk_top,bench_snapshot_latency,2
-rpk_top,cell_area_um2,346632
+rpk_top,cell_area_um2,342123
 rpk_top,core_area_um2,6.95251e+06
 rpk_top,die_area_um2,7.07072e+06
-rpk_top,excepted_endpoints,36
+rpk_top,excepted_endpoints,38
 rpk_top,exceptions,12
-rpk_top,hold_slack_ns,0.080122
+rpk_top,hold_slack_ns,0.080991
 rpk_top,max_delays_ns,2
 rpk_top,period_ns,7.1428
-rpk_top,power_mw,177.647
-rpk_top,setup_slack_ns,0.033279
+rpk_top,power_mw,176.637
+rpk_top,setup_slack_ns,0.134802
 rpk_top,synth_cells,11374
-rpk_top,timed_endpoints,16778
-rpk_top,wire_length_um,3.36082e+06
+rpk_top,timed_endpoints,16779
+rpk_top,wire_length_um,3.1146e+06
