@@ -23,12 +23,6 @@ foreach region [$block getRegions] {
 # The partition's abstract carries no antenna figures, so a net that crosses its edge can break the antenna rule
 # in the GDS while check_antennas passes. A diode goes beside every partition input pin, and beside every gate
 # input that a partition output drives. Each diode starts at its pin and is legalized with the rest.
-#
-# An input pin that faces the plain channel between two partitions gets its diode beside the net's driver, the
-# pin buffer beyond the neighbouring partition, since the channel has no rows. Legalized to the channel's end, such
-# a diode drew up to 546 um of Metal4 along the channel onto the partition's input gate, which it joined only
-# through Metal5, and the kit's antenna deck, with a diode counted only where it is joined at the layer in
-# question, read ratios of 399 to 1001 on seven input gates at the Metal4 step (run R10).
 set diode_count 0
 proc add_diode {net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "edge_diode$::diode_count"]
@@ -44,29 +38,6 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rpk_channel"} { lappend partition_boxes [$inst getBBox] }
-}
-set plain_channel [ord::microns_to_dbu 25.0]
-proc in_plain_channel {x y} {
-  foreach box $::partition_boxes {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
-  }
-  foreach box $::partition_boxes {
-    foreach other $::partition_boxes {
-      if {[$other xMin] > [$box xMax] && [$other xMin] - [$box xMax] <= $::plain_channel
-          && $x > [$box xMax] && $x < [$other xMin] && $y > max([$box yMin], [$other yMin])
-          && $y < min([$box yMax], [$other yMax])} { return 1 }
-      if {[$other yMin] > [$box yMax] && [$other yMin] - [$box yMax] <= $::plain_channel
-          && $y > [$box yMax] && $y < [$other yMin] && $x > max([$box xMin], [$other xMin])
-          && $x < min([$box xMax], [$other xMax])} { return 1 }
-    }
-  }
-  return 0
-}
-
-set beside_driver 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rpk_channel"} continue
   set box [$inst getBBox]
@@ -86,15 +57,6 @@ foreach inst [$block getInsts] {
       set y [expr {[$box yMax] + $gap}]
     }
     if {[$iterm isInputSignal]} {
-      if {[in_plain_channel $x $y]} {
-        set driver ""
-        foreach term [$net getITerms] {
-          if {[$term isOutputSignal]} { set driver $term }
-        }
-        if {$driver eq ""} { error "global_route: [$net getName] at a plain channel has no driver" }
-        lassign [pin_centre $driver] x y
-        incr beside_driver
-      }
       add_diode $net $x $y
       continue
     }
@@ -105,7 +67,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "global_route: $diode_count diodes at the partition edges, $beside_driver of them beside the driver"
+puts "global_route: $diode_count diodes at the partition edges"
 
 # SCAN ENABLE
 # The chains were stitched after placement, and every design repair since took the scan enable for a constant
