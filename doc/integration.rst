@@ -6,12 +6,12 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-The block is signed off in release 1.0. One ``make signoff`` from a clean checkout (run R10, commit 70dba8c)
+The block is signed off in release 1.0. One ``make signoff`` from a clean checkout (run R12, commit 844e0e2)
 gave SIGNOFF PASS for both levels and passed every check of the project's own: the partition with +0.455 ns of
 setup slack at the slow corner and +0.104 ns of hold slack at the fast corner, the top with +0.135 ns and
 +0.081 ns, and flat timing across both levels with +0.135 ns and +0.081 ns.
 
-Figures marked R10 come from run R10. The views and the figures marked *hand-off* were written by
+Figures marked R12 come from run R12. The views and the figures marked *hand-off* were written by
 ``make handoff`` and read back by ``make handoff-read`` on the final databases of that run.
 
 Clocks
@@ -68,7 +68,7 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R10)
+     - Mean of the top's registers (R12)
      - Register the budgets count from, late and early arrival (hand-off)
    * - ``clk``
      - slow
@@ -176,12 +176,9 @@ load.
      - asynchronous
      -
 
-The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and its port
-registers sit within 137 ps of the register mean at the slow corner (R09), inside the 300 ps that the budgets
-allow for. Timed flat, three inputs of ``adc1_data`` miss theirs by up to 0.198 ns on the way to ``u_channel1``
-(see the flat timing below), where timing with the partitions' views gives them +0.132 ns. The Liberty views
-show the setup and hold requirements at every port, but at those three inputs they ask 0.33 ns less setup time
-than flat timing finds.
+The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and in flat
+timing. Its port registers sit within 95 ps of the register mean at the slow corner, 64 ps at typical and 45 ps
+at fast (R12), inside the 300 ps that the budgets allow for.
 
 Pin order
 ---------
@@ -264,7 +261,7 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R09)
+.. list-table:: Static IR drop (R12)
    :header-rows: 1
 
    * - Level
@@ -274,11 +271,11 @@ The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1
      - 0.113%
      - 0.122%
    * - ``rpk_top``
-     - 0.160%
-     - 0.170%
+     - 0.106%
+     - 0.127%
    * - Sum
-     - 0.274%
-     - 0.292%
+     - 0.219%
+     - 0.250%
 
 Scan
 ----
@@ -475,7 +472,7 @@ instance name, and both use ``|`` as the divider, because the flat netlists have
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
 connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
-run R10 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+run R12 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
 partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a copy
 of these views with six faults (``make handoff-read-bad``), each in the read that it concerns.
 
@@ -519,9 +516,14 @@ have +1.284 ns now that their pin buffers stand beyond the north-west copy.
 Open misses
 -----------
 
-The sign-off's pending list is empty. Two things stay open, and neither changes what the parent sees at the
-ports:
+The sign-off's pending list is empty. Three things stay open, and none of them changes the block's ports or
+timing:
 
+* Antennas behind the partition pins are not checked by the sign-off command, since the partition's abstract
+  carries no antenna figures. The kit's antenna deck, with a diode counted only where it is joined at the layer
+  in question, finds seven partition input gates over the limit of 200 at the Metal4 step (ratios 399 to 1001,
+  R12), on pins that face the plain channel inside the cluster. The deck as shipped passes them. The parent's
+  own antenna run on the merged GDS must use the shipped deck or take these seven gates as known.
 * Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
   metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.
 * The partition's own budgets disagree with what the top asks of it on the band outputs, the register port and

@@ -173,3 +173,36 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC
      - 346,632 (17,456 cells)
+   * - R10, pin buffers beyond the neighbouring partition, first clean ``make signoff`` (14 of 14)
+     - 2026-12-26
+     - 70dba8c
+     - rpk_top
+     - GDS, sign-off PASS, flat timing met
+     - +0.135
+     - 0
+     - +0.081
+     - 0
+     - 0 router markers, 0 DRC
+     - 342,123 (17,281 cells)
+   * - R11, diodes beside the driver at plain-channel partition inputs (reverted)
+     - 2026-12-26
+     - b66e587
+     - rpk_top
+     - GDS, repair stage's own extraction (not signed off)
+     - +0.124
+     - 0
+     - +0.086
+     - 0
+     - 0 router markers, DRC not run, 1 fanout miss
+     - not measured
+   * - R12, clean ``make signoff`` (14 of 14) and ``--release`` on both levels, release 1.0
+     - 2026-12-26
+     - 844e0e2
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS, release PASS, flat timing met
+     - +0.455, +0.135
+     - 0
+     - +0.104, +0.081
+     - 0
+     - 0 router markers, 0 DRC
+     - 267,742 and 342,123 (17,806 and 17,281 cells)

@@ -1,5 +1,5 @@
-R10: pin buffers beyond the neighbouring partition, and the clean sign-off run of release 1.0
-=============================================================================================
+R10: pin buffers beyond the neighbouring partition, and a first clean sign-off run
+==================================================================================
 
 Run R09 missed flat timing by 0.198 ns on three ADC inputs of ``u_channel1``. The north-east copy's ADC pins
 face the plain channel inside the cluster, which has no rows, so their pin buffers were legalized to the
@@ -76,3 +76,64 @@ in R09 and the 0.5 pF that the partition was signed off with.
    * - Partition budget margin, ``reg_rdata`` max
      - -2.634
      - -1.834
+
+Clean sign-off run
+------------------
+
+``make signoff`` then ran from a clean clone of 70dba8c with ``build/`` an empty folder under /var/cache, in
+5,393 s (1 h 30 min), with the stage thread counts of the Makefile. It rebuilt both levels to the same
+databases as the working build (the netlists and DEF files are identical) and passed all 14 steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - ``channel-layout``
+     - GDS and timing views
+     - 503
+   * - ``top-layout``
+     - GDS and routed picture
+     - 2,005
+   * - ``signoff-channel``
+     - SIGNOFF PASS, 27 checks (lock not applicable outside the project's checkout)
+     - 342
+   * - ``signoff-top``
+     - SIGNOFF PASS, 29 checks (lock not applicable), DRC 1,877 s of it
+     - 1,880
+   * - ``xstate``, ``scan-channel``, ``scan-top``
+     - 34 of 34, 2 chains, 12 chains
+     - 5, 16, 232
+   * - ``flat-timing``
+     - PASS in both modes at slow and fast
+     - 31
+   * - ``sram-clock-offset``
+     - PASS, 1.048 to 1.119 ns at slow, 0.459 to 0.497 ns at fast
+     - 11
+   * - ``targets-channel``, ``targets-top``
+     - PASS, IR-drop sums 0.219% and 0.250%
+     - 1, 6
+   * - ``cell-kinds-top``, ``handoff``, ``handoff-read``
+     - PASS
+     - 12, 279, 69
+
+Antennas at the partition inputs
+--------------------------------
+
+The sign-off's antenna check notes that it cannot see behind the partition's input pins, whose abstract has no
+antenna figures. The kit's antenna deck, changed so that a diode counts only where it is joined at the layer in
+question (``antenna.drc`` with the diode term moved into each layer's ratio, run by hand on the top's GDS in
+8.5 minutes), found seven input gates of the partitions over the limit of 200 at the Metal4 step:
+
+.. code-block:: text
+
+   Ant.b_Metal4  u_channel3 hold2233 (adc_data[17])   m4_ratio 1000.6  has_diode 0  m5_ratio 0
+   Ant.b_Metal4  u_channel2 input1766 (reg_addr[2])  m4_ratio  466.1  has_diode 0
+   ... five more on reg_addr[3], reg_wdata[7], [14], [19] and [27] of u_channel0 and u_channel2, 399 to 456
+
+Each of these pins faces the plain channel inside the cluster, so its edge diode, placed at the global route
+stage, was legalized to the channel's end. The router reached it with a Metal4 run along the channel (546 um
+for ``adc_data[17]`` of ``u_channel3``), joined to the diode only through Metal5, so at the Metal4 step the
+input gate carries the whole run without a diode. The kit's deck as shipped passes these nets, because it
+counts a diode joined by any layer. Run R11 moved these diodes beside the net's driver and was reverted.

@@ -1,0 +1,145 @@
+Release 1.0
+===========
+
+Release 1.0 of Sandhill-RPK is the commit whose README names this version. Its layouts and figures come from
+run R12: one ``make signoff`` from a clean clone of commit 844e0e2, with ``build/`` an empty folder under
+/var/cache, followed by ``signoff run --release`` on each level on the same build. The commits after 844e0e2
+change only documents and run records, so every stage of the flow rebuilds the same databases from the release
+commit. The figures that run R12 recorded equal those in ``runs/signoff.csv``.
+
+Verdict
+-------
+
+Both levels are signed off, and every check of the project's own passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - ``make signoff`` (R12)
+     - ``signoff run --release`` (R12)
+   * - ``rpk_channel``
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
+     - SIGNOFF PASS, 29 checks passed (the record among them), 5 not applicable
+   * - ``rpk_top``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - SIGNOFF PASS, 31 checks passed (the record among them), 3 not applicable
+   * - Flat timing, ``func`` and ``shift``, slow and fast
+     - PASS
+     -
+   * - SRAM clock window, slow, typical and fast
+     - PASS
+     -
+   * - Scan shift, 2 partition chains and 12 top chains
+     - PASS
+     -
+   * - Four-state reset simulation, 34 outputs and cases
+     - PASS
+     -
+   * - Layout targets of both levels, cell kinds of the top
+     - PASS
+     -
+   * - Hand-off views written and read back
+     - PASS
+     -
+
+``make signoff`` took 1 h 30 min (5,416 s) and passed 14 of 14 steps. The partition's layout took 9 minutes,
+the top's 32, the sign-off command 6 minutes on the partition and 33 on the top (DRC 33 of them), and the own
+checks and hand-off views 11 minutes together. The release runs took 7 and 9.5 minutes.
+
+.. list-table:: Worst slack (ns), setup / hold
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``rpk_channel``
+     - ``rpk_top`` (partitions by their views)
+     - Flat, both levels extracted
+   * - ``func``, slow
+     - +0.455 / +0.353
+     - +0.135 / +0.210
+     - +0.135 / +0.210
+   * - ``func``, fast
+     - +1.815 / +0.104
+     - +1.569 / +0.081
+     - +1.569 / +0.081
+   * - ``shift``, slow
+     - +33.312 / +0.353
+     - +26.942 / +0.210
+     - +26.791 / +0.210
+   * - ``shift``, fast
+     - +34.672 / +0.104
+     - +28.581 / +0.081
+     - +28.581 / +0.081
+
+Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
+antenna check of the sign-off command are clean at both levels. The static IR drop adds up to 0.219% on ``VDD``
+and 0.250% on ``VSS`` over both levels, against 3%. The top draws 176.6 mW at the slow corner in the sustained
+four-band workload, each partition counted with the 31.3 mW of its own run.
+
+Contents
+--------
+
+The repository holds the RTL and its testbench, the specification, interface description, design review and
+protocol models, the constraints of each mode, the flow scripts of both levels from synthesis to GDS with the
+post-route repair stage, the sign-off configurations, the project's own checks, and the run records. The
+hand-off views are not committed. ``make handoff`` builds them from the final databases into
+``build/handoff``, and ``make handoff-read`` reads each back once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS
+     - ``gds/rpk_channel.gds``, ``gds/rpk_top.gds`` (SRAM and partition layouts merged in)
+   * - LEF abstracts
+     - ``lef/rpk_channel.lef`` (the one the top was laid out with), ``lef/rpk_top.lef``
+   * - Liberty, one session a corner
+     - ``lib/LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+   * - Netlists
+     - ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``
+   * - SPEF
+     - ``spef/LEVEL_max.spef``, ``_nominal``, ``_min``
+   * - SDC, standalone
+     - ``sdc/LEVEL_MODE_CORNER.sdc`` for ``func`` and ``shift`` at each corner
+   * - Partition budgets
+     - ``budgets/rpk_channel_budgets_MODE_CORNER.sdc``, ``budgets/rpk_channel_budgets.txt``
+   * - Pin orders
+     - ``pins/rpk_channel_pins.txt``, ``pins/rpk_top_snapshot_pins.txt``
+   * - Flat timing
+     - ``flat/`` with the worst paths that cross a partition edge
+
+The integration notes describe each view, the corner it was written at and what was read back.
+
+Open items
+----------
+
+The sign-off's pending list is empty. These items stay open, and none of them is judged by the sign-off command
+or the project's own checks:
+
+* Antennas behind the partition pins. The sign-off command notes that it cannot check the partition's input
+  gates, since the abstract carries no antenna figures. The kit's antenna deck, changed so that a diode counts
+  only where it is joined at the layer in question and run by hand on the top's GDS, finds seven input gates
+  over the limit of 200 at the Metal4 step, with ratios of 399 to 1001: ``adc_data[17]`` of ``u_channel3``,
+  ``reg_addr[2]``, ``reg_addr[3]``, ``reg_wdata[7]``, ``[14]``, ``[19]`` and ``[27]`` of ``u_channel0`` and
+  ``u_channel2``. Each pin faces the plain channel inside the cluster, and its edge diode, legalized to the
+  channel's end, joins the net only through Metal5 while a Metal4 run along the channel already reaches the
+  gate. The deck as shipped passes these nets, because it counts a diode joined by any layer. A fix that put
+  these diodes beside the net's driver cleared them, but left one net over the fanout limit after the post-route
+  repair, and was reverted (run R11).
+* Density rules were not run. The sign-off command leaves them out, and the kit's density deck was not run on
+  either GDS. The block carries no metal fill beyond its filler cells.
+* The partition's own budgets disagree with what the top asks of it: by up to 1.834 ns on ``reg_rdata``,
+  1.106 ns on the register inputs and 0.303 ns on the band outputs (maximum delays at slow), and by 0.204 ns
+  on the minimum ``adc_data`` delay. Timed with the top's budgets, the partition meets setup and hold in both
+  modes at both corners, and flat timing passes. A rebuild of the partition must be held to the budget files
+  of the hand-off.
+* Surviving mutants, which the sign-off's bars allow but no test kills yet: at the top, ``window_last`` of
+  ``u_agc`` left without reset; in the partition, ``enable_run`` and ``band_valid`` left without reset, bit 13
+  of the AGC's high threshold stuck at 0, the reset term of the datapath clock gate's enable stuck at 1, and
+  the register port's ``write_pending`` stuck at 0.
+* Lines and branches not covered: in the partition's bench, the default branch of the channel register decoder
+  and two branches of the AGC loop; in the top's bench, one branch each of the AGC loop, the read engine and
+  the reset synchronizer.
+* The release runs leave out the kit's extra DRC rules at the top, as the sign-off command does for a release of
+  over 10,000 cells. The ``make signoff`` run includes them, and both passed.
