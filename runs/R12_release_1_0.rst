@@ -52,6 +52,22 @@ The netlists and DEF files of both levels are identical to those of the working 
 pinned thread counts make them, and the figures that the run recorded equal those in runs/signoff.csv from run
 R10, so the file is unchanged. The hand-off views carry the label R10, the run whose layouts they are.
 
+The worst setup path at slow, the same in the top's sign-off and in flat timing, runs inside the packer
+(``make flat-timing``, ``func`` slow):
+
+.. code-block:: text
+
+   Startpoint: u_packer/record_open$_DFFE_PN0P_        clock arrival 3.301
+      0.447    3.748 ^ u_packer/record_open$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+      ...      fanout buffers and the instant-count decode, 18 cells
+      1.230    9.059 v u_packer/_2043_/Y (sg13g2_nand3_1)        0.109 pF, slew 1.485
+      0.415    9.474 ^ u_packer/_2044_/Y (sg13g2_o21ai_1)
+      0.215    9.689 ^ u_packer/rebuffer7168/X (sg13g2_buf_1)
+   Endpoint: u_packer/accumulator[60]$_DFF_P_                 slack +0.135
+
+A ``nand3_1`` drives 0.109 pF there, within its limits, and takes 1.23 ns of the path, so a later build that
+needs margin on this path has it in one cell.
+
 Release runs
 ------------
 
