@@ -469,7 +469,8 @@ the bench drove. Its runs, each under a few seconds, are:
    * - ``resets``
      - each reset alone and both together, in mid-traffic, at the minimum lengths, in every cycle of a transfer
        between the clocks, with an access in the first cycle after each reset ends, and the core reset landing
-       at each of 17 offsets around an AGC window end
+       at each of 17 offsets around an AGC window end; then one full-scale AGC window (``AGC_LEVEL`` 0) with
+       high limits of 8192 and 16383, with the loop off, and at the reset limits
 
 The band latency is the cycle of the bank write that holds a band's instant, known from the record that carries
 it and the 16-cycle write latency, less the cycle of the ADC pair. The spread is the largest difference between

@@ -3205,6 +3205,42 @@ module rpk_top_tb;
     expect_response(OKAY, "first access after rst_n");
   endtask
 
+  // At AGC_LEVEL 0 every value of a window is above the level, so above is 8192, the window size. The gain must
+  // hold when AGC_HIGH is 8192 or more (channels 0 and 1) and when LOOP_EN is 0 (channel 2), and step down at the
+  // reset limits (channel 3).
+  task automatic agc_full_scale_window();
+    logic [31:0] limits [4] = '{32'h2000_2000, 32'h3FFF_0000, 32'h00F6_0052, 32'h00F6_0052};
+    bit loop [4] = '{1'b1, 1'b1, 1'b0, 1'b1};
+    int gain_before [4];
+
+    for (int b = 0; b < 4; b++) begin
+      channel_read(b, 2);
+      gain_before[b] = int'(axi_last_data[9:0]);
+      channel_write(b, 3, limits[b]);
+      channel_write(b, 1, 32'(loop[b]));
+      channel_read(b, 3);
+      expect_data(limits[b], $sformatf("AGC_LIMITS of channel %0d", b));
+      channel_read(b, 1);
+      expect_data(32'(loop[b]), $sformatf("AGC_CTRL of channel %0d", b));
+    end
+    wait_agc_count(3, 2 * 4096 + 48);
+    read_agc_results();
+
+    for (int b = 0; b < 4; b++) begin
+      int step;
+      int expected;
+      step = gain_before[b] >> 4;
+      if (step < 1) step = 1;
+      expected = gain_before[b];
+      if (b == 3) expected = gain_before[b] - step < 1 ? 1 : gain_before[b] - step;
+      channel_read(b, 5);
+      expect_data(32'h0001_2000, $sformatf("AGC_STATUS of channel %0d after a window at AGC_LEVEL 0", b));
+      channel_read(b, 2);
+      expect_data(32'(expected), $sformatf("AGC_GAIN of channel %0d after a window at AGC_LEVEL 0 from gain %0d", b,
+                                           gain_before[b]));
+    end
+  endtask
+
   task automatic run_resets();
     watchdog_cycles = 125000;
     record_mixed_traffic();
@@ -3329,8 +3365,7 @@ module rpk_top_tb;
     read_agc_status();
     wait_agc_count(3, 4096 + 48);
     read_agc_results();
-    wait_agc_count(3, 2 * 4096 + 48);
-    read_agc_results();
+    agc_full_scale_window();
     finish_run();
   endtask
 
