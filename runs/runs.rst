@@ -206,3 +206,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC
      - 267,742 and 342,123 (17,806 and 17,281 cells)
+   * - R13, bench case for surviving mutants (bench, gate-level simulation, coverage, mutants only)
+     - 2026-12-26
+     - 5168288
+     - rpk_channel, rpk_top
+     - bench on the layouts of R12
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - unchanged

@@ -96,8 +96,9 @@ Open:
 - The partition's own budgets disagree with what the top asks of it on the band outputs, the register port and
   the minimum `adc_data` delays. The partition meets timing under the top's budgets (`make handoff-read`), and
   flat timing passes; the figures are in the integration notes.
-- Surviving mutants: one at the top (`window_last` never reset) and five in the partition, listed in
-  `doc/release.rst`.
+- Surviving mutants: one at the top (`window_last` never reset) and three in the partition. A bench case added
+  after the release killed two of the partition's five (run R13, partition mutants 96.7%, control 90%); the four
+  left cannot be seen at the top's ports under the specification's stimulus, for the reasons in runs/R13.
 
 ## Tools
 
