@@ -14,7 +14,9 @@ partition `rpk_channel` and placed four times in the top level `rpk_top`.
 `build/` an empty folder under /var/cache (run R12, 1 h 30 min), gave SIGNOFF PASS for `rpk_channel` and
 `rpk_top`, and every check of the project's own passed, flat timing across both levels among them. `signoff run
 --release` then passed on both levels. The figures below come from run R12 at 844e0e2 unless a row names
-another run. What the release contains and leaves open is in `doc/release.rst`.
+another run. What the release contains and leaves open is in `doc/release.rst`. The release is commit 4a67169;
+the commits after it add run records and one bench case (run R13), and change no RTL, constraint or flow
+script.
 
 ## Targets and results
 
