@@ -6,6 +6,7 @@ CHANNEL_HB_COEFFS ?=
 CHANNEL_RTL ?= $(addprefix rtl/,rpk_tables_pkg.sv rpk_clock_gate.sv rpk_nco.sv rpk_mixer.sv rpk_halfband.sv \
 	rpk_agc.sv rpk_requant.sv rpk_channel_regs.sv rpk_channel.sv)
 CHANNEL_SDC ?= constraints/rpk_channel.sdc
+CHANNEL_BUDGETS ?= constraints/rpk_channel_budgets.tcl
 
 CHANNEL_FLOW = flow/rpk_channel
 CHANNEL_STAMPS = $(CHANNEL_BUILD)/stamps
@@ -16,7 +17,7 @@ CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CHANNEL_ROOT=$(CURDIR) CHANNEL_RTL="$(abspath $(CHANNEL_RTL))" HB_COEFFS=$(CHANNEL_HB_COEFFS) \
 	NUM_CORES=$(CHANNEL_THREADS)
 CHANNEL_ORFS_RESULTS = $(CHANNEL_BUILD)/orfs/results/ihp-sg13g2/rpk_channel/base
-CHANNEL_COMMON = $(CHANNEL_FLOW)/common.tcl $(CHANNEL_SDC)
+CHANNEL_COMMON = $(CHANNEL_FLOW)/common.tcl $(CHANNEL_SDC) $(CHANNEL_BUDGETS)
 
 .PHONY: channel-synth channel-floorplan channel-scan-replace channel-pdn channel-global-place channel-scan-stitch \
 	channel-detail-place channel-repair channel-place channel-views channel-image channel-check channel-ci \
@@ -103,6 +104,9 @@ channel-views: channel-final
 			$(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) -- env CHANNEL_CORNER=$$corner \
 			$(CHANNEL_OPENROAD) $(CHANNEL_BUILD)/logs/views_$$corner.log $(CHANNEL_FLOW)/views.tcl || exit 1; \
 	done
+	scripts/stage $(CHANNEL_STAMPS)/abstract $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/views/rpk_channel_shapes.lef \
+		$(CHANNEL_FLOW)/abstract_antenna.py -- $(CHANNEL_ENV) openroad -python -no_init -exit \
+		$(CHANNEL_FLOW)/abstract_antenna.py
 
 channel-image: channel-place
 	scripts/stage $(CHANNEL_STAMPS)/image $(CHANNEL_BUILD)/3_6_place_repair.def $(CHANNEL_FLOW)/image.py \

@@ -97,7 +97,7 @@ if {$::env(CHANNEL_CORNER) eq "slow_1p08V_125C"} {
   set whole_file $build/views/rpk_channel_whole.lef
   write_abstract_lef -bloat_occupied_layers $whole_file
   set whole [open $whole_file]
-  set abstract [open $build/views/rpk_channel.lef w]
+  set abstract [open $build/views/rpk_channel_shapes.lef w]
   set layer ""
   set in_obstruction 0
   set replaced {}

@@ -19,55 +19,30 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# DIODES AT THE PARTITION EDGES
-# The partition's abstract carries no antenna figures, so a net that crosses its edge can break the antenna rule
-# in the GDS while check_antennas passes. A diode goes beside every partition input pin, and beside every gate
-# input that a partition output drives. Each diode starts at its pin and is legalized with the rest.
+# DIODES AT THE PARTITION OUTPUTS
+# The partition protects its own inputs with a diode beside each pin, and its abstract gives every pin's gate
+# and diffusion area, so check_antennas and the repair below judge the nets that cross its edge. The driver's
+# diffusion inside the partition is joined to a top net only at the pin's layer, though, so a gate that a
+# partition output drives gets a diode beside it as well. Each diode starts at its gate and is legalized
+# with the rest.
 set diode_count 0
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "edge_diode$::diode_count"]
-  incr ::diode_count
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rpk_channel"} continue
-  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    lassign [pin_centre $iterm] x y
-    # The diode starts just outside the edge that the pin lies on.
-    set gap [ord::microns_to_dbu 3.0]
-    if {$x <= [$box xMin] + $gap} {
-      set x [expr {[$box xMin] - 2 * $gap}]
-    } elseif {$x >= [$box xMax] - $gap} {
-      set x [expr {[$box xMax] + $gap}]
-    } elseif {$y <= [$box yMin] + $gap} {
-      set y [expr {[$box yMin] - 2 * $gap}]
-    } else {
-      set y [expr {[$box yMax] + $gap}]
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $net $x $y
-      continue
-    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
     foreach load [$net getITerms] {
       if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-      lassign [pin_centre $load] x y
-      add_diode $net $x $y
+      set box [$load getBBox]
+      set diode [odb::dbInst_create $block $diode_master "edge_diode$diode_count"]
+      incr diode_count
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
     }
   }
 }
-puts "global_route: $diode_count diodes at the partition edges"
+puts "global_route: $diode_count diodes beside gates that the partitions drive"
 
 # SCAN ENABLE
 # The chains were stitched after placement, and every design repair since took the scan enable for a constant
