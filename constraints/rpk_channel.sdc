@@ -47,31 +47,38 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# ADC INPUTS
-set_input_delay {*}$outside -max 4.60 [get_ports {adc_data[*]}]
-set_input_delay {*}$outside -min 0.05 [get_ports {adc_data[*]}]
+# PORT BUDGETS
+# Every pin that the top times takes the budget that the top gives it, from a file that the hand-off's budget
+# script generates (make channel-budgets). The integration notes say how a change at the top derives it again.
+# Synthesis reads a copy of this file from its results, so the generated file is looked for beside this one
+# and then in the project's constraints.
+set budget_file [file join [file dirname [info script]] rpk_channel_budgets.tcl]
+if {![file exists $budget_file] && [info exists ::env(CHANNEL_ROOT)]} {
+  set budget_file [file join $::env(CHANNEL_ROOT) constraints rpk_channel_budgets.tcl]
+}
+source $budget_file
+foreach {name budget} $own_budgets($mode) {
+  lassign $budget direction high low
+  set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
+  if {$high ne "none"} {
+    $command {*}$outside -max $high [get_ports $name]
+  }
+  if {$low ne "none"} {
+    $command {*}$outside -min $low [get_ports $name]
+  }
+}
 
-# BAND OUTPUTS
-set band_outputs [get_ports {band_i4[*] band_q4[*] band_i2[*] band_q2[*] band_valid}]
-set_output_delay {*}$outside -max 1.30 $band_outputs
-set_output_delay {*}$outside -min -0.15 $band_outputs
-
-# BAND ENABLE AND RESET
-set_input_delay {*}$outside -max 2.50 [get_ports band_enable]
-set_input_delay {*}$outside -min 0.20 [get_ports band_enable]
-set_input_delay {*}$outside -max 3.50 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.20 [get_ports rst_n]
-
-# REGISTER PORT
-set register_inputs [get_ports {reg_addr[*] reg_wdata[*] reg_write reg_read}]
-set_input_delay {*}$outside -max 2.50 $register_inputs
-set_input_delay {*}$outside -min 0.25 $register_inputs
-set_output_delay {*}$outside -max 2.20 [get_ports {reg_rdata[*]}]
-set_output_delay {*}$outside -min 0.10 [get_ports {reg_rdata[*]}]
-
-# TEST PORTS
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 3.50 $test_inputs
-set_input_delay {*}$outside -min 0.20 $test_inputs
-set_output_delay {*}$outside -max 3.50 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
+# UNTIMED AT THE TOP
+# The test ports in func and the reset in shift are held by case analysis at the top, or reach no timed path
+# there. They keep budgets as wire from the test pins in the south of the top.
+foreach {pattern direction high low} {
+  {scan_en test_mode scan_in[*] rst_n} input 3.50 0.20
+  {scan_out[*]} output 3.50 0.00
+} {
+  set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
+  foreach port [get_ports $pattern] {
+    if {[dict exists $own_budgets($mode) [get_full_name $port]]} continue
+    $command {*}$outside -max $high $port
+    $command {*}$outside -min $low $port
+  }
+}

@@ -48,12 +48,12 @@ HANDOFF_STA = sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_COMMON = flow/handoff/common.tcl
 HANDOFF_TOP_SDC = constraints/rpk_top.sdc constraints/rpk_top_func.sdc constraints/rpk_top_shift.sdc \
 	constraints/rpk_top_interface.sdc
-handoff_sdc_rpk_channel = constraints/rpk_channel.sdc
+handoff_sdc_rpk_channel = constraints/rpk_channel.sdc constraints/rpk_channel_budgets.tcl
 handoff_sdc_rpk_top = $(HANDOFF_TOP_SDC)
 HANDOFF_CHANNEL_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/lib/rpk_channel_$(corner).lib)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-verilog handoff-spef handoff-channel-lib handoff-lib handoff-sdc \
-	handoff-budgets handoff-pins handoff-flat handoff-read handoff-read-bad
+	handoff-budgets handoff-pins handoff-flat handoff-read handoff-read-bad channel-budgets
 
 handoff: handoff-gds handoff-lef handoff-verilog handoff-spef handoff-lib handoff-sdc handoff-budgets handoff-pins \
 	handoff-flat
@@ -156,6 +156,17 @@ handoff-budgets: handoff-channel-lib handoff-spef handoff-sdc
 		$(HANDOFF_BUILD)/sdc/rpk_channel_$(mode)_$(corner).sdc)) -- \
 		$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
 		--run $(HANDOFF_RUN) --sources "$(HANDOFF_TOP_DB) with its max and min SPEF" --out $(HANDOFF_BUILD)/budgets
+
+# PARTITION'S OWN BUDGETS
+# The partition's constraints take the budgets that the top gives each pin. After a change at the top, make
+# handoff-budgets times the top again, and this target writes the budgets from it into the partition's
+# constraints. It is run by hand, since the partition is then rebuilt under them.
+CHANNEL_BUDGET_MARGIN ?= 0.15
+
+channel-budgets:
+	$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
+		--run $(HANDOFF_RUN) --sources "the top's final database and its max and min SPEF" \
+		--margin $(CHANNEL_BUDGET_MARGIN) --own-budgets constraints/rpk_channel_budgets.tcl
 
 # PIN ORDERS
 handoff-pins: $(HANDOFF_UPSTREAM)

@@ -28,40 +28,40 @@ sdc = ["constraints/rpk_channel.sdc"]
 name = "shift"
 sdc = ["constraints/rpk_channel.sdc"]
 
-# Partition budgets, derived from the top floorplan in the partition notes: maximum delays from the farthest
-# copy, minimum delays from the nearest.
+# Partition budgets. The constraints take each group's budget from the top's timing (generated with make
+# channel-budgets); each bound below is the loosest of its group in either mode, where the ports that the top
+# leaves untimed keep the constraints' own budgets.
 [[timing.port]]
 name = ["adc_data*"]
-input_ns = [0.05, 4.6]
+input_ns = [-0.305, 4.398]
 
 [[timing.port]]
 name = ["band_i4*", "band_q4*", "band_i2*", "band_q2*", "band_valid"]
-output_ns = [-0.15, 1.3]
+output_ns = [-0.045, 1.754]
 
 [[timing.port]]
 name = ["band_enable"]
-input_ns = [0.2, 2.5]
+input_ns = [0.093, 1.936]
 
 [[timing.port]]
 name = ["reg_addr*", "reg_wdata*", "reg_write", "reg_read"]
-input_ns = [0.25, 2.5]
+input_ns = [0.037, 3.756]
 
 [[timing.port]]
 name = ["reg_rdata*"]
-output_ns = [0.1, 2.2]
+output_ns = [0.303, 4.184]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.2, 3.5]
+input_ns = [0.233, 3.439]
 
-# Test ports are budgeted in both modes as wire from the test pins in the south of the top.
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
 input_ns = [0.2, 3.5]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 3.5]
+output_ns = [0.112, 3.5]
 
 [[timing.port]]
 name = "*"
