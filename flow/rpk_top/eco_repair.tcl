@@ -137,6 +137,19 @@ proc marked_nets {report} {
 # its limit on its Steiner estimate however its extracted wire reads, so such nets kept their capacitance and
 # slew misses through two passes (run R08). The driver of every net over its limit on the extracted wires is
 # therefore sized up one step first, where its cell comes in a larger size.
+#
+# A cell inside its limits can still drive a long wire at a slow edge on a path that repair_timing leaves alone:
+# the worst path of run R12 had a nand3_1 driving 0.109 pF at 1.485 ns of slew, and that of run R14 an o21ai_1
+# driving 0.091 pF at 1.382 ns, 1.12 ns of the path, at +0.097 ns where the estimate that repair judged read
+# +0.127 ns, above its margin. In run R14 the packer's band_enable[3] register also drove 0.181 pF at 0.934 ns
+# towards u_channel3, 0.42 ns later at the partition pin than in run R12. So every driver whose output edge at
+# the slow corner is slower than slow_edge on a path within near_slack of failing is sized up one step as well.
+# Neither gate comes in a larger size, so a driver without one gets an sg13g2_buf_4 beside it for its loads
+# beyond far_load, or for all of them.
+set slow_edge 0.8
+set near_slack 0.5
+set far_load 50.0
+
 proc size_up_drivers {} {
   tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
   set drivers {}
@@ -150,7 +163,26 @@ proc size_up_drivers {} {
       if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
     }
   }
+  set over_limits [dict size $drivers]
+
+  set slow 0
+  set slow_drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction==output" *] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::slow_edge} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::near_slack} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set inst [$iterm getInst]
+    dict set slow_drivers [$inst getName] $iterm
+    if {![dict exists $drivers [$inst getName]]} {
+      dict set drivers [$inst getName] $inst
+      incr slow
+    }
+  }
   set sized 0
+  set buffers {}
   dict for {name inst} $drivers {
     set master [$inst getMaster]
     if {[$master isBlock] || ![regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> family size]} continue
@@ -161,11 +193,69 @@ proc size_up_drivers {} {
         if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> other] && $other > $size} { lappend larger [list $other $candidate] }
       }
     }
-    if {![llength $larger]} continue
-    replace_cell [sta::find_instance $name] [[lindex [lsort -integer -index 0 $larger] 0 1] getName]
-    incr sized
+    if {[llength $larger]} {
+      replace_cell [sta::find_instance $name] [[lindex [lsort -integer -index 0 $larger] 0 1] getName]
+      incr sized
+      continue
+    }
+    if {![dict exists $slow_drivers $name]} continue
+    set driver [dict get $slow_drivers $name]
+    lassign [$inst getLocation] x y
+    set near {}
+    set far {}
+    foreach load [[$driver getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set distance [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+      # Database names keep their brackets escaped, as get_pins wants them.
+      lappend [expr {$distance > $::far_load ? "far" : "near"}] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+    if {![llength $far]} { set far $near }
+    lappend buffers [list $far [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  puts "eco_repair: [dict size $drivers] drivers of nets over their limits, $sized sized up"
+
+  # insert_buffer stops with EST-0104 on the SPEF that the timing above was read from, so the buffers go in on
+  # placement estimates, and the caller sets the parasitics up afresh.
+  if {[llength $buffers]} { estimate_parasitics -placement }
+  foreach buffer $buffers {
+    lassign $buffer loads x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name slow_edge_buffer
+  }
+  puts "eco_repair: $over_limits drivers of nets over their limits and $slow slow drivers on near-critical paths, $sized sized up, [llength $buffers] buffered"
+}
+
+# DIODES OVER THE FANOUT LIMIT
+# A diode counts as a load, and every antenna round puts one beside each gate that needed it on the wires of
+# that round, so a net can end over its fanout limit with diodes that its final wires no longer need: net7108
+# of run R14 carried 6 loads and 6 diodes, and check_antennas passed it with none of them. On each net over its
+# limit, diodes are taken out one at a time, each only while check_antennas still passes the net, until the net
+# is back at its limit. The names of the nets that lost a diode are returned.
+proc prune_diodes {} {
+  tee -variable checks -quiet {report_check_types -max_fanout -violators}
+  set pruned {}
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit fanout]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set excess [expr {$fanout - $limit}]
+    foreach iterm [$net getITerms] {
+      if {$excess <= 0} break
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+      $iterm disconnect
+      if {[check_antennas -net [$net getName]]} {
+        $iterm connect $net
+        continue
+      }
+      odb::dbInst_destroy $inst
+      incr excess -1
+      dict set pruned [$net getName] 1
+    }
+  }
+  return [dict keys $pruned]
 }
 
 # STEPS
@@ -303,6 +393,37 @@ switch $step {
       repair_antennas sg13g2_antennanp -ratio_margin 10
       detailed_route -or_seed 1 -verbose 1 -output_drc $work/${label}_antenna_drc.rpt -droute_end_iter 20
     }
+
+    # The kit's antenna deck, with a diode counted only where it is joined at the layer in question, read one
+    # gate of run R14 at 208 against the limit of 200, which check_antennas passed. The last session therefore
+    # adds the diodes that a margin of 20% asks for, whether or not check_antennas fails.
+    if {$::env(ECO_LAST)} {
+      set cells [llength [$block getInsts]]
+      repair_antennas sg13g2_antennanp -ratio_margin 20
+      puts "eco_repair: [expr {[llength [$block getInsts]] - $cells}] diodes for the antenna margin"
+      if {[llength [$block getInsts]] > $cells} {
+        set report $work/${label}_margin_drc.rpt
+        detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+        if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+      }
+    }
+
+    # The last session takes the spare diodes off and routes the nets that lost one again without its branch.
+    # The slow passes leave their diodes, since the next pass's repair_design mends the fanout.
+    set pruned {}
+    if {$::env(ECO_LAST)} { set pruned [prune_diodes] }
+    puts "eco_repair: diodes taken off [llength $pruned] nets over their fanout limit"
+    if {[llength $pruned]} {
+      global_route -start_incremental
+      foreach name $pruned {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      global_route -end_incremental
+      set report $work/${label}_pruned_drc.rpt
+      detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+      if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+    }
     check_antennas -report_file $work/${label}_antennas.rpt
     global_connect
     check_placement -verbose
@@ -356,7 +477,7 @@ switch $step {
     set last {}
     for {set pass 1} {$pass <= 3} {incr pass} {
       run_step slow_pass_$pass repair ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow ECO_LABEL=slow_pass_$pass \
-        ECO_OUT=$work/5_4_slow_$pass.odb SIGNOFF_MODE=func
+        ECO_OUT=$work/5_4_slow_$pass.odb SIGNOFF_MODE=func ECO_LAST=0
       set db $work/5_4_slow_$pass.odb
       set spef $work/slow_$pass
       run_step extract_slow_$pass extract ECO_DB=$db ECO_SPEF=$spef
@@ -377,7 +498,7 @@ switch $step {
     # FAST CORNER: HOLD
     set output $build/5_4_repair.odb
     run_step fast_pass repair ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=fast ECO_LABEL=fast_pass ECO_OUT=$output \
-      SIGNOFF_MODE=func
+      SIGNOFF_MODE=func ECO_LAST=1
     run_step extract_after extract ECO_DB=$output ECO_SPEF=$work/after
     report_all after $output $work/after
 
