@@ -10,17 +10,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # CASE ANALYSIS
 # Functional mode runs with scan shifting and the test bypasses off.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode runs with scan shifting and the test bypasses off.
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # INTERFACES
 source [file join [file dirname [info script]] rpk_top_interface.sdc]
 
 # TEST PORTS
-# With scan_en held at 0 no register takes scan_in, and nothing outside the block reads scan_out in functional mode.
-# The shift budgets still stand on these ports but cannot be met at the functional period.
+# With scan_en held at 0 no register takes scan_in. The shift budgets still stand on the test ports but cannot be
+# met at the functional period.
 set_false_path -from [get_ports {scan_in[*]}]
-# With scan_en held at 0 no register takes scan_in, and nothing outside the block reads scan_out in functional mode.
-# The shift budgets still stand on these ports but cannot be met at the functional period.
+# Nothing outside the block reads scan_out in functional mode.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -59,13 +59,8 @@ set_output_delay {*}$register_outside -max 10.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[11]}]
 
 # RESETS
-# rst_n is asynchronous and reaches only the clk reset synchronizer. The bound keeps its wire short, and the
-# synchronizer, not a hold check, protects the release.
-set_max_delay -ignore_clock_latency 2.0 -from [get_ports rst_n]
-# rst_n is asynchronous and reaches only the clk reset synchronizer. The bound keeps its wire short, and the
-# synchronizer, not a hold check, protects the release.
-set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n is asynchronous and reaches only the cfg_clk reset synchronizer, bounded and released as rst_n is.
-set_max_delay -ignore_clock_latency 2.0 -from [get_ports cfg_rst_n]
-# cfg_rst_n is asynchronous and reaches only the cfg_clk reset synchronizer, bounded and released as rst_n is.
-set_false_path -hold -from [get_ports cfg_rst_n]
+# Both resets are asynchronous, and each reaches only the reset synchronizer of its own clock. The bound keeps
+# their wires short.
+set_max_delay -ignore_clock_latency 2.0 -from [get_ports {rst_n cfg_rst_n}]
+# The synchronizers, not a hold check, protect the release.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
