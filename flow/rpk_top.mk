@@ -14,8 +14,8 @@ TOP_THREADS := 6
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) CHANNEL_VIEWS=$(CHANNEL_VIEWS) THREADS=$(TOP_THREADS) \
   openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-cts top-global-route \
-  top-detail-route top-eco top-repair top-final top-gds top-route top-routed-image
+.PHONY: top-synth top-synth-run top-floorplan top-place top-check top-image top-unit-image top-cts \
+  top-global-route top-detail-route top-eco top-repair top-final top-gds top-route top-routed-image
 
 # SYNTHESIS
 # In the full build the partition's views come from its own flow first.
@@ -114,7 +114,7 @@ top-routed-image: top-gds
 	  klayout -zz -rd gds_file=$(TOP_BUILD)/6_final.gds -rd image_file=doc/images/rpk_top_routed.png \
 	  -r flow/rpk_top/routed_image.py
 
-top-route: top-gds top-routed-image
+top-route: top-gds top-routed-image top-unit-image
 
 # CHECKS AND PICTURE
 top-check: top-place
@@ -123,3 +123,12 @@ top-check: top-place
 
 top-image: top-place
 	cp $(TOP_BUILD)/reports/rpk_top_placed.png doc/images/rpk_top_placed.png
+
+# Standard cells coloured by unit, on the placed database with its clock tree. TOP_UNIT_DB draws another placed
+# database of the top, without running the flow up to the tree first.
+TOP_UNIT_DB ?=
+top-unit-image: $(if $(TOP_UNIT_DB),,top-cts)
+	scripts/stage $(TOP_BUILD)/6_unit_image.stamp $(or $(TOP_UNIT_DB),$(TOP_BUILD)/5_cts.odb) flow/rpk_top/load.tcl \
+	  flow/rpk_top/unit_image.tcl flow/rpk_top/unit_image.py $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  env UNIT_DB=$(or $(TOP_UNIT_DB),$(TOP_BUILD)/5_cts.odb) UNIT_IMAGE=doc/images/rpk_top_units.png \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_unit_image.log flow/rpk_top/unit_image.tcl
