@@ -19,6 +19,8 @@ all: channel-place top-place
 -include tests/xstate/xstate.mk
 -include tests/scan/scan.mk
 -include tests/fetch/fetch.mk
+-include tests/formal/formal.mk
+-include tests/faults/faults.mk
 -include flow/targets.mk
 -include flow/flat.mk
 -include flow/handoff.mk

@@ -50,6 +50,9 @@ step sram-clock-offset make sram-clock-offset
 step targets-channel make targets-channel
 step targets-top make targets-top
 step cell-kinds-top make cell-kinds-top
+step mutant-proofs make mutant-proofs
+# A known fault of the frozen RTL, listed in signoff/pending: this step fails until the RTL is corrected.
+step bench-boundary-return make bench-boundary-return
 
 # HAND-OFF VIEWS
 step handoff make handoff

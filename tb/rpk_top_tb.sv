@@ -2631,6 +2631,34 @@ module rpk_top_tb;
     finish_run();
   endtask
 
+  task automatic run_boundary_return();
+    logic [31:0] fcw [4] = '{32'h0800_0000, 32'h1357_9BDF, 32'h2468_ACE0, 32'h4000_0003};
+    watchdog_cycles = 16000;
+    adc_amplitude = '{400, 400, 511, 300};
+    for (int b = 0; b < 4; b++) configure_band(b, fcw[b], 40 + 10 * b, 2 + b, 1'b1);
+    axi_write(A_MODES, 32'h37);
+    axi_write(A_CTRL, 32'h1);
+    dma_mode = DMA_READY;
+    wait_cycles(2 * hb_coeffs + 40);
+    for (int offset = -4; offset <= 4; offset++) begin
+      longint boundary;
+      while (!in_record) @(drive_event);
+      boundary = next_boundary_edge();
+      if (boundary - edge_count < 80) begin
+        while (edge_count <= boundary) @(drive_event);
+        while (!in_record) @(drive_event);
+        boundary = next_boundary_edge();
+      end
+      axi_write(A_MODES, 32'h07);
+      write_at(A_MODES, 32'h37, boundary - 1 + offset);
+      note($sformatf("band 2 cleared in the record and set again, effect %0d cycles from the boundary evaluation",
+                     axi_last_accept + 1 - boundary));
+      while (edge_count <= boundary + 2) @(drive_event);
+      wait_records(2);
+    end
+    finish_run();
+  endtask
+
   task automatic run_no_band();
     logic [31:0] fcw [4] = '{32'h1111_1111, 32'h2222_2222, 32'h0444_4444, 32'h0888_8888};
     watchdog_cycles = 12000;
@@ -3484,6 +3512,7 @@ module rpk_top_tb;
       "workload": run_workload();
       "modes": run_modes();
       "band_enable": run_band_enable();
+      "boundary_return": run_boundary_return();
       "no_band": run_no_band();
       "overflow": run_overflow();
       "pull_dma": run_pull_dma();
