@@ -162,11 +162,13 @@ handoff-budgets: handoff-channel-lib handoff-spef handoff-sdc
 # handoff-budgets times the top again, and this target writes the budgets from it into the partition's
 # constraints. It is run by hand, since the partition is then rebuilt under them.
 CHANNEL_BUDGET_MARGIN ?= 0.15
+CHANNEL_BUDGET_SHIFT_MAX_MARGIN ?= 1.0
 
 channel-budgets:
 	$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
 		--run $(HANDOFF_RUN) --sources "the top's final database and its max and min SPEF" \
-		--margin $(CHANNEL_BUDGET_MARGIN) --own-budgets constraints/rpk_channel_budgets.tcl
+		--margin $(CHANNEL_BUDGET_MARGIN) --shift-max-margin $(CHANNEL_BUDGET_SHIFT_MAX_MARGIN) \
+		--own-budgets constraints/rpk_channel_budgets.tcl
 
 # PIN ORDERS
 handoff-pins: $(HANDOFF_UPSTREAM)

@@ -41,7 +41,7 @@ output_ns = [-0.045, 1.754]
 
 [[timing.port]]
 name = ["band_enable"]
-input_ns = [0.093, 1.936]
+input_ns = [0.093, 1.937]
 
 [[timing.port]]
 name = ["reg_addr*", "reg_wdata*", "reg_write", "reg_read"]
