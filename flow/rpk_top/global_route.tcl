@@ -19,6 +19,65 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# TIE CELLS AT THE SRAM PINS
+# The floorplan lets eight test pins of one SRAM share a tie cell in the netlist's order, so a tie net could run
+# along hundreds of microns of the strip's pin row. The kit's antenna deck counts no tie cell as a diode, and
+# read an SRAM input gate on such a net at 216 over Metal2 (run R14), where check_antennas, which counts the tie
+# cell's diffusion, passed it. Before routing, the tie pins of each SRAM are shared out again eight at a time in
+# their order along the strip, and each tie cell moves to the middle of its new pins. No other cell moves.
+set moved_ties 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+  foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set ties {}
+    set pins {}
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach driver [$net getITerms] {
+        if {[[[$driver getInst] getMaster] getName] ne $master_name} continue
+        dict set ties [[$driver getInst] getName] $driver
+        set box [$iterm getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+      }
+    }
+    if {![llength $pins]} continue
+    # Each of these tie cells serves this SRAM alone.
+    foreach {name driver} $ties {
+      foreach load [[$driver getNet] getITerms] {
+        if {$load ne $driver && [$load getInst] ne $sram} { error "global_route: tie cell $name serves more than [$sram getName]" }
+      }
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set drivers [dict values $ties]
+    if {[llength $drivers] != (([llength $pins] + 7) / 8)} {
+      error "global_route: [llength $drivers] $master_name cells for [llength $pins] pins of [$sram getName]"
+    }
+    for {set index 0} {$index < [llength $drivers]} {incr index} {
+      set driver [lindex $drivers $index]
+      set group [lrange $pins [expr {8 * $index}] [expr {8 * $index + 7}]]
+      foreach pin $group {
+        set iterm [lindex $pin 1]
+        $iterm disconnect
+        $iterm connect [$driver getNet]
+      }
+      set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+      set tie [$driver getInst]
+      $tie setLocation $x [lindex [$tie getLocation] 1]
+      incr moved_ties
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "global_route: $moved_ties tie cells at the SRAM pins shared out again along their strips"
+
 # DIODES AT THE PARTITION OUTPUTS
 # The partition protects its own inputs with a diode beside each pin, and its abstract gives every pin's gate
 # and diffusion area, so check_antennas and the repair below judge the nets that cross its edge. The driver's
