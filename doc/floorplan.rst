@@ -504,14 +504,18 @@ keeps the global routes. The router's Metal5 resources over the partitions are 5
 
 The route stages (``make top-route``) start from the clock tree database:
 
-* Global route (``flow/rpk_top/global_route.tcl``). The fences are removed first, since the placement is
-  done. A diode goes beside every partition input pin and beside every gate input that a partition output
-  drives, because the partition's abstract has no antenna figures (448 diodes). The scan enable is repaired
-  with the test controls free, on placement parasitics, so that it no longer hangs on one buffer. Every Metal4
-  gap that runs an SRAM strip's full height between its obstruction stripes and supply pins is closed by an
-  obstruction of its own, since the strips must not be crossed below Metal5. Then global routing with 30
-  rip-up passes, design, setup and hold repair (hold with the test controls free, so that the shift paths are
-  repaired too), and antenna repair.
+* Global route (``flow/rpk_top/global_route.tcl``). The fences are removed first, since the placement is done.
+  Each SRAM's tied test pins then share their tie cells again eight at a time in their order along the strip,
+  each tie cell moving to the middle of its pins, so that no tie net runs far along a pin row (up to 783 um
+  before, run R14). The partition protects its own inputs with a diode beside each pin, and its abstract
+  states every pin's gate and diffusion area, so the top's antenna checks and repair judge the nets that cross
+  its edge. A gate that a partition output drives still gets a diode beside it, because the driver's diffusion
+  joins a top net only at the pin's layer. The scan enable is repaired with the test controls free, on
+  placement parasitics, so that it no longer hangs on one buffer. Every Metal4 gap that runs an SRAM strip's
+  full height between its obstruction stripes and supply pins is closed by an obstruction of its own, since
+  the strips must not be crossed below Metal5. Then global routing with 30 rip-up passes, design, setup and
+  hold repair (hold with the test controls free, so that the shift paths are repaired too), and antenna
+  repair.
 * Detailed route (``detail_route.tcl``), after the swap to the true abstracts, on Metal2 to Metal5, at most 30
   passes, and up to three antenna rounds of 20 passes.
 * ECO (``eco_route.tcl``): every net that the router's last report marks loses its wires and is routed again
@@ -523,6 +527,15 @@ The route stages (``make top-route``) start from the clock tree database:
   corner loaded, and no session that extracts routes or writes a database, since the router cannot read the
   extractor's rewritten wires (``DRT-1010``, run R08). The repair at global route holds only on estimated wires:
   extracted Metal5 buses carry 1.65 times the estimate's capacitance, mostly coupling (run R08).
+  Each slow pass first sizes up the driver of every net over its limits on the extracted wires, and every
+  driver whose output edge is slower than 0.8 ns at slow on a path within 0.5 ns of failing. Such a driver
+  without a larger size (``o21ai_1``, ``nand3_1``) gets an ``sg13g2_buf_4`` beside it for its loads more than
+  50 um away. The worst path of runs R12 and R14 ran through one such gate driving a long wire at over 1.3 ns
+  of slew, and a register driving a long wire at 0.93 ns put ``band_enable`` of ``u_channel3`` 0.42 ns later
+  in run R14 than in run R12. The last session, the fast pass, adds the diodes that an antenna margin of 20%
+  asks for, since the kit's deck read one gate of run R14 at 208 where ``check_antennas`` passed it. It then
+  takes off the diodes that put a net over its fanout limit, one at a time and each only while
+  ``check_antennas`` still passes the net, and routes those nets again (run R14).
 * Fill with plain fill cells, the final database, DEF, netlist and SPEF (``final.tcl``), and the GDS with the
   SRAMs' and the partition's layouts (``stream.py``).
 

@@ -81,6 +81,28 @@ partition's clock pin early by the partition's own insertion delay, so the parti
 balanced group share that mean. Maximum delays are taken from the copy that is farthest from the other end
 of the path, and minimum delays from the nearest copy.
 
+Budgets from the top
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints take each pin's budget from the top's final timing, so that the partition is built and signed
+off against exactly what the top gives it. ``make handoff-budgets`` times the top with the partitions as their
+Liberty views, and ``make channel-budgets`` writes ``constraints/rpk_channel_budgets.tcl`` from it, which
+``rpk_channel.sdc`` reads. For every pin and mode the file holds the worst of the four copies and of the pins
+of its group (the ADC inputs, the band outputs, ``band_enable``, ``rst_n``, the register inputs,
+``reg_rdata``, the test inputs and ``scan_out``): the maximum delay at the slow corner, and the minimum delay
+over the slow and fast corners. The pins of a group share a budget because the top's routing moves single bits
+between builds. From run R12 to run R14 ``reg_wdata[8]`` came 1.5 ns later, while the worst of the register
+inputs moved by 0.05 ns. The hand-off's budgets count
+from the ``clk`` pin, and the script moves them to the mean arrival by the partition's own latency at each
+corner, as its hand-off SDC states it. That latency cancels when the partition is rebuilt, because the top's
+tap moves with it. A margin of 0.15 ns for the top's variation is added to every maximum and taken from every
+minimum (``CHANNEL_BUDGET_MARGIN``), and the hand-off's budget table checks after every build of the top that
+the margin was enough. The file of release 1.1 comes from the top of run R12.
+
+Ports that the top leaves untimed in a mode (the test ports in ``func``, which case analysis holds, and
+``rst_n`` in ``shift``) keep the budgets of the derivation below, which was the first estimate from the
+floorplan and served up to release 1.0.
+
 Geometry
 ~~~~~~~~
 
@@ -164,11 +186,12 @@ Derivation
 
 Every maximum is rounded up and every minimum down, so the margin stays with the top. The specification
 gives no budget for the top's test ports, so the test budgets count only the top's wire and port buffer.
-They are the same in both modes, which leaves the top 36.5 ns of the 40 ns shift period. The ADC inputs leave
-the partition about 2.1 ns at the slow corner, enough for an input buffer and the first register.
+In ``shift`` mode the scan ports take the top's budgets instead (up to 11.73 ns on ``scan_in``), well inside
+the 40 ns shift period.
 
-The signoff configuration must carry the same numbers as ``[[timing.port]]`` entries, with the driver and
-load of the top's ports:
+The signoff configuration carries each group's budget as a ``[[timing.port]]`` entry, with the driver and
+load of the top's ports. Where the top leaves a group untimed in one mode, the bound is the looser of the two
+modes' budgets:
 
 .. list-table::
    :header-rows: 1
@@ -177,29 +200,29 @@ load of the top's ports:
      - ``input_ns``
      - ``output_ns``
    * - ``adc_data*``
-     - [0.05, 4.6]
+     - [-0.305, 4.398]
      -
    * - ``band_i4*``, ``band_q4*``, ``band_i2*``, ``band_q2*``, ``band_valid``
      -
-     - [-0.15, 1.3]
+     - [-0.045, 1.754]
    * - ``band_enable``
-     - [0.2, 2.5]
+     - [0.093, 1.937]
      -
    * - ``rst_n``
-     - [0.2, 3.5]
+     - [0.233, 3.439]
      -
    * - ``reg_addr*``, ``reg_wdata*``, ``reg_write``, ``reg_read``
-     - [0.25, 2.5]
+     - [0.037, 3.756]
      -
    * - ``reg_rdata*``
      -
-     - [0.1, 2.2]
+     - [0.303, 4.184]
    * - ``scan_en``, ``test_mode``, ``scan_in*``
      - [0.2, 3.5]
      -
    * - ``scan_out*``
      -
-     - [0.0, 3.5]
+     - [0.112, 3.5]
 
 Flow
 ----
@@ -259,7 +282,7 @@ stage only when the content of its inputs changes.
    * - ``channel-global-route``
      - ``global_route.tcl``
      - ``5_1_global_route.odb``
-     - global route, repair on routed parasitics, antenna diodes
+     - global route, repair on routed parasitics, a diode at every input pin, antenna diodes
    * - ``channel-detail-route``
      - ``detail_route.tcl``
      - ``5_2_route.odb``
@@ -275,7 +298,8 @@ stage only when the content of its inputs changes.
    * - ``channel-views``
      - ``views.tcl``
      - ``views/``
-     - LEF abstract and Liberty models at slow, typical and fast, from the routed database
+     - LEF abstract with each pin's antenna figures, and Liberty models at slow, typical and fast, from the
+       routed database
    * - ``channel-image``
      - ``image.py``
      - ``doc/images/rpk_channel_placed.png``
@@ -327,8 +351,12 @@ Routing
 Signals are routed on Metal2 to Metal4 and reach the cells' Metal1 pins by vias, so nothing crosses Metal5
 and the top is free to route Metal5 over the partition. Global routing reduces Metal2 by 65% and Metal3 and
 Metal4 by 15%, which keeps pin access on Metal2 uncrowded. After global routing, nets and timing are repaired
-once more on the routed parasitics, and ``sg13g2_antennanp`` diodes are added where the antenna ratio, with
-a margin of 30%, needs them. Detailed routing is followed by up to three rounds of antenna repair.
+once more on the routed parasitics. Every input pin then gets an ``sg13g2_antennanp`` diode on the core's
+edge straight behind it, after the repairs so that no buffer comes between pin and diode. Detailed routing
+joins the diode to the pin within a few microns, on the pin's layer or below, so the partition's input gates
+are protected against any wire of the top, wherever the top places its own cells. ``sg13g2_antennanp`` diodes
+are then added where the antenna ratio of the partition's own wires, with a margin of 30%, needs them, and
+detailed routing is followed by up to three rounds of antenna repair.
 
 The top routes up to the partition's edge and joins its pins there, so the partition keeps the edge for its
 pins. The global route stage lengthens every signal pin from 0.72 um to 2 um into the partition, and the detailed
@@ -390,6 +418,14 @@ the top can route Metal5 between them. ``write_abstract_lef`` either bloats thes
 straps or blocks a whole layer, so the stage takes the exact shapes from a second, unbloated abstract, written
 with the edge band's routing blockages taken out. The supply pins are the TopMetal1 straps over their whole
 length. The top is laid out and signed off with this abstract as it is.
+
+Every signal pin of the abstract carries its antenna figures, which ``flow/rpk_channel/abstract_antenna.py``
+reads off the routed database and writes after the pin's ``USE`` line: ``ANTENNAGATEAREA``, the gate area of
+every input that the pin's net reaches inside the partition, and ``ANTENNADIFFAREA``, the diffusion of the
+diodes and the driver on the net, both in um2 as the cells' LEF gives them. The script stops when a signal pin
+has no diffusion on its net, so an input without its diode or an undriven output cannot reach the top. With
+the figures in, the top's ``check_antennas`` and ``repair_antennas`` and the sign-off's antenna check judge
+every partition pin.
 
 Results
 -------

@@ -22,9 +22,10 @@ foreach region [$block getRegions] {
 # TIE CELLS AT THE SRAM PINS
 # The floorplan lets eight test pins of one SRAM share a tie cell in the netlist's order, so a tie net could run
 # along hundreds of microns of the strip's pin row. The kit's antenna deck counts no tie cell as a diode, and
-# read an SRAM input gate on such a net at 216 over Metal2 (run R14), where check_antennas, which counts the tie
-# cell's diffusion, passed it. Before routing, the tie pins of each SRAM are shared out again eight at a time in
-# their order along the strip, and each tie cell moves to the middle of its new pins. No other cell moves.
+# read an SRAM input gate beside the tied address test pins at 216 over Metal2 (run R14), where check_antennas,
+# which counts the tie cell's diffusion, passed the pins. Before routing, the tie pins of each SRAM are shared
+# out again eight at a time in their order along the strip, and each tie cell moves to the middle of its new
+# pins. No other cell moves.
 set moved_ties 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
