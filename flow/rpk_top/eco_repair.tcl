@@ -423,8 +423,19 @@ switch $step {
       set report $work/${label}_pruned_drc.rpt
       detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
       if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+
+      # A net routed again without a diode can break the rule on its new wires, as u_bank_xbar/net7097 did at
+      # 346 over Metal2 in run R16, so the antenna rounds run once more, and a gate that needs a diode gets it.
+      for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        set report $work/${label}_pruned_antenna_drc.rpt
+        detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+        if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+      }
     }
-    check_antennas -report_file $work/${label}_antennas.rpt
+    if {[check_antennas -report_file $work/${label}_antennas.rpt]} {
+      error "eco_repair: antenna violations left, see $work/${label}_antennas.rpt"
+    }
     global_connect
     check_placement -verbose
     write_db $::env(ECO_OUT)
