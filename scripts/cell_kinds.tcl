@@ -26,11 +26,12 @@ set kinds [list \
   "field bus trees"                  {^CORE sg13g2_buf_\d+ field_tree\d+$} \
   "partition pin buffers"            {^CORE sg13g2_buf_\d+ partition_pin\d+$} \
   "repair after routing"             {^CORE sg13g2_(buf|inv)_\d+ (\S+/)?(eco\S*|split|clone)\d+$} \
+  "repair after routing, slow edges" {^CORE sg13g2_buf_\d+ (\S+/)?slow_edge_buffer\d+$} \
   "clock tree, designed"             {^CORE sg13g2_buf_\d+ (clock_branch|clock_delay|cfg_clock_delay|partition_delay|tap_delay|sram_delay)\d+$} \
   "clock tree, synthesized"          {^CORE sg13g2_buf_\d+ clkbuf_\S+$} \
   "clock tree, dummy loads"          {^CORE sg13g2_(buf|inv)_\d+ clkload\d+$} \
   "hold buffers"                     {^CORE sg13g2_(dlygate\S+|buf_\d+) (\S+/)?hold\d+$} \
-  "antenna diodes, partition edges"  {^CORE_ANTENNACELL sg13g2_antennanp edge_diode\d+$} \
+  "antenna diodes, partition outputs" {^CORE_ANTENNACELL sg13g2_antennanp edge_diode\d+$} \
   "antenna diodes, router repair"    {^CORE_ANTENNACELL sg13g2_antennanp ANTENNA_\d+$} \
   "tie cells"                        {^CORE sg13g2_tie(hi|lo) } \
   partitions                         {^BLOCK rpk_channel } \
