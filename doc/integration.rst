@@ -6,13 +6,15 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-The block is signed off in release 1.0. One ``make signoff`` from a clean checkout (run R12, commit 844e0e2)
-gave SIGNOFF PASS for both levels and passed every check of the project's own: the partition with +0.455 ns of
-setup slack at the slow corner and +0.104 ns of hold slack at the fast corner, the top with +0.135 ns and
-+0.081 ns, and flat timing across both levels with +0.135 ns and +0.081 ns.
+Release 1.1 comes from run R17, one ``make signoff`` from a clean checkout of commit 73a7a6f. Both levels
+passed the sign-off command: the partition with +0.400 ns of setup slack at the slow corner and
++0.085 ns of hold slack at the fast corner, the top with +0.035 ns and +0.083 ns, and flat timing
+across both levels with +0.035 ns and +0.083 ns. One run of the testbench shows a fault of the
+frozen RTL in the packer (see the open misses below), so the block is not signed off as a whole.
 
-Figures marked R12 come from run R12. The views and the figures marked *hand-off* were written by
-``make handoff`` and read back by ``make handoff-read`` on the final databases of that run.
+Figures marked R17 come from run R17, and the views and the figures marked *hand-off* were written by
+``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R12 come from the
+run of release 1.0 and were not measured again.
 
 Clocks
 ------
@@ -26,7 +28,7 @@ match the mean ``clk`` arrival at the top's registers.
 The margins on the paths between the two clocks set how far the pins may drift apart. They already include the
 constraints' uncertainty of 200 ps for setup and 50 ps for hold.
 
-.. list-table:: Worst slack between the clocks in ``func`` mode (ns, hand-off)
+.. list-table:: Worst slack between the clocks in ``func`` mode (ns, hand-off of run R12)
    :header-rows: 1
 
    * - Corner
@@ -54,7 +56,7 @@ A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` t
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
 setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 166 ps
 after and no more than 157 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
-set at the fast corner. Beyond the late one the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready``
+set at the fast corner. They come from run R12 and were not measured again on the layouts of release 1.1. Beyond the late one the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready``
 beside it) take the bridge's answer in the wrong cycle, and beyond the early one the byte strobes of a window
 write on the bridge's ``clk`` side (``win_strb``). The divider must run whenever either reset is released. A stopped or skipped
 ``cfg_clk`` edge is covered neither by the timing nor by the testbench.
@@ -68,32 +70,32 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R12)
+     - Mean of the top's registers (R17)
      - Register the budgets count from, late and early arrival (hand-off)
    * - ``clk``
      - slow
-     - 3.116
-     - ``u_bank0/even_address[4]``, 3.272 and 2.960
+     - 3.104
+     - ``u_read_engine/entry_data[6][15]``, 3.260 and 2.949
    * - ``clk``
      - typical
-     - 1.939
-     - ``u_bank0/data_in[44]``, 2.036 and 1.842
+     - 1.933
+     - ``u_read_engine/entry_data[6][57]``, 2.030 and 1.836
    * - ``clk``
      - fast
-     - 1.291
-     - ``u_bank0/byte_mask[1]``, 1.356 and 1.227
+     - 1.289
+     - ``u_read_engine/entry_data[5][58]``, 1.353 and 1.224
    * - ``cfg_clk``
      - slow
-     - 3.282
-     - ``u_axil_regs/request_window``, 3.446 and 3.118
+     - 3.245
+     - ``u_axil_regs/request_channel``, 3.408 and 3.083
    * - ``cfg_clk``
      - typical
-     - 2.040
-     - ``u_axil_regs/address[10]``, 2.142 and 1.938
+     - 2.014
+     - ``u_axil_regs/request_wdata[5]``, 2.115 and 1.914
    * - ``cfg_clk``
      - fast
-     - 1.371
-     - ``u_axil_regs/request_wdata[7]``, 1.439 and 1.302
+     - 1.354
+     - ``u_axil_regs/request_wdata[20]``, 1.421 and 1.286
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -177,8 +179,8 @@ load.
      -
 
 The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and in flat
-timing. Its port registers sit within 95 ps of the register mean at the slow corner, 64 ps at typical and 45 ps
-at fast (R12), inside the 300 ps that the budgets allow for.
+timing. Its port registers sit within 134 ps of the register mean at the slow corner, 79 ps at typical and 56 ps
+at fast (R17), inside the 300 ps that the budgets allow for.
 
 Pin order
 ---------
@@ -188,7 +190,7 @@ Metal3. Offsets run from the block's south-west corner, along x on the north and
 west and east edges. The hand-off holds every position in ``pins/rpk_top_snapshot_pins.txt`` and, for the
 whole top, in the LEF abstract.
 
-.. list-table:: Top pins (hand-off)
+.. list-table:: Top pins (hand-off of run R12)
    :header-rows: 1
 
    * - Pins
@@ -222,7 +224,7 @@ whole top, in the LEF abstract.
 The snapshot bus thus runs straight north through the block. The partition's pins matter only to a parent that
 places ``rpk_channel`` itself. ``pins/rpk_channel_pins.txt`` lists them in order along each edge.
 
-.. list-table:: Partition pins (hand-off)
+.. list-table:: Partition pins (hand-off of run R12)
    :header-rows: 1
 
    * - Pins
@@ -261,21 +263,21 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R12)
+.. list-table:: Static IR drop (R17)
    :header-rows: 1
 
    * - Level
      - ``VDD``
      - ``VSS``
    * - ``rpk_channel``
-     - 0.113%
-     - 0.122%
+     - 0.116%
+     - 0.102%
    * - ``rpk_top``
-     - 0.106%
-     - 0.127%
+     - 0.111%
+     - 0.133%
    * - Sum
-     - 0.219%
-     - 0.250%
+     - 0.227%
+     - 0.234%
 
 Scan
 ----
@@ -315,14 +317,28 @@ Partition budgets
 -----------------
 
 We read the budgets that the top gives each partition pin off the top's final timing, with the partitions as
-their Liberty views. Each pin gets the worst of the four copies. Delays count from the ``clk`` edge at the
-partition's ``clk`` pin. An input counts from the pin's early clock arrival for its maximum delay and from its
-late one for its minimum, an output the other way round, so the top's clock pessimism stays in. The table
-compares them with the partition's own budgets in the same frame, and a negative margin means that the top
-asks more than the partition was signed off for. The hand-off holds the full table and one SDC file for each
-mode and corner.
+their Liberty views (``make handoff-budgets``). Each pin gets the worst of the four copies. Delays count from
+the ``clk`` edge at the partition's ``clk`` pin. An input counts from the pin's early clock arrival for its
+maximum delay and from its late one for its minimum, an output the other way round, so the top's clock pessimism
+stays in. The hand-off holds the full table and one SDC file for each mode and corner.
 
-.. list-table:: Partition budgets in ``func`` mode (ns, hand-off)
+The partition's own constraints take these budgets. ``make channel-budgets`` moves each to the partition's mean
+register arrival by the partition's latency at that corner, gives every pin of a group the group's worst, and
+writes ``constraints/rpk_channel_budgets.tcl``, which ``constraints/rpk_channel.sdc`` reads. The margin for the
+top's variation is 0.15 ns on every functional delay and on the minimum delays of ``shift``, and 1 ns on the
+maximum delays of ``shift`` (``CHANNEL_BUDGET_MARGIN``, ``CHANNEL_BUDGET_SHIFT_MAX_MARGIN``). From run R12 to run
+R14 the worst of a group moved by up to 0.42 ns at the top (``band_enable``, since mended at the top) and single
+bits by up to 1.5 ns, which is why the pins of a group share its worst. Release 1.1 takes its budgets from the top
+of run R12.
+
+After a change at the top, the budgets are derived again in this order: ``make handoff-budgets`` on the new top,
+``make channel-budgets`` to write the file, the bounds in ``signoff/rpk_channel.toml`` set to the groups' new
+values, the partition rebuilt and signed off under them, then the top rebuilt on the partition's new views and
+``make handoff-budgets`` once more. The table of the last step must show no negative margin. A group that the
+top cannot meet is mended at the top, where its pin buffers and the units that face the pin stand, and its budget
+is not loosened.
+
+.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R17)
    :header-rows: 1
 
    * - Pins
@@ -332,83 +348,79 @@ mode and corner.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 5.790 (``u_channel1``)
-     - 6.143
-     - +0.353
+     - 5.803 (``u_channel1``)
+     - 5.951
+     - +0.148
    * - ``adc_data``
      - min, slow / fast
-     - 1.242 / 0.516
-     - 1.446 / 0.645
-     - -0.204 / -0.129
+     - 1.200 / 0.499
+     - 1.100 / 0.293
+     - +0.099 / +0.207
    * - band outputs
      - max, slow
-     - 0.061 (``u_channel2``)
-     - -0.243
-     - -0.303
+     - 0.005 (``u_channel2``)
+     - 0.201
+     - +0.196
    * - band outputs
      - min, slow / fast
-     - -1.081 / -0.489
-     - -1.546 / -0.745
-     - +0.464 / +0.256
+     - -1.177 / -0.527
+     - -1.450 / -0.643
+     - +0.273 / +0.115
    * - ``band_enable``
      - max, slow
-     - 3.329 (``u_channel3``)
-     - 4.043
-     - +0.714
+     - 3.724 (``u_channel3``)
+     - 3.490
+     - -0.233
    * - ``band_enable``
      - min, slow / fast
-     - 2.115 / 0.838
-     - 1.596 / 0.795
-     - +0.519 / +0.044
+     - 2.167 / 0.871
+     - 1.498 / 0.691
+     - +0.669 / +0.181
    * - ``rst_n``
      - max, slow
-     - 4.831
-     - 5.043
-     - +0.212
+     - 4.559 (``u_channel0``)
+     - 4.992
+     - +0.433
    * - ``rst_n``
      - min, slow / fast
-     - 2.398 / 0.978
-     - 1.596 / 0.795
-     - +0.802 / +0.183
+     - 2.485 / 1.012
+     - 1.638 / 0.831
+     - +0.847 / +0.182
    * - register inputs
      - max, slow
-     - 5.148 (``u_channel2``)
-     - 4.043
-     - -1.106
+     - 4.782 (``u_channel2``)
+     - 5.309
+     - +0.528
    * - register inputs
      - min, slow / fast
-     - 1.860 / 0.782
-     - 1.646 / 0.845
-     - +0.214 / -0.063
+     - 2.327 / 0.933
+     - 1.442 / 0.635
+     - +0.885 / +0.298
    * - ``reg_rdata``
      - max, slow
-     - 2.491 (``u_channel0``)
-     - 0.657
-     - -1.834
+     - 2.024 (``u_channel2``)
+     - 2.631
+     - +0.607
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.151 / -0.141
-     - -1.296 / -0.495
-     - +1.145 / +0.353
+     - -0.170 / -0.150
+     - -1.102 / -0.295
+     - +0.932 / +0.145
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
 every partition signal pin has an ``sg13g2_buf_4`` of its own, except ``rst_n``, which a reset tree buffer
 drives. The buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster,
 beyond the neighbouring partition on the pin's own track. The inputs reach the partitions with transitions of up
-to 0.445 ns (``adc_data``), 1.155 ns (register inputs) and 1.006 ns (``rst_n``). The band outputs drive up to
-0.265 pF and ``reg_rdata`` up to 0.264 pF, inside the 0.5 pF that the partition was signed off with. The budget
-files give each input its transition at the pin rather than a driving cell, since the wire sets it. The test
-inputs and ``scan_out`` are untimed in ``func`` mode. In ``shift`` mode the delays of the other pins are the
-same, the scan inputs arrive up to 13.12 ns after the clock pin against the partition's 5.04 ns, and
-``scan_out`` is required up to 10.07 ns after it against 1.96 ns. The 40 ns shift period covers both.
+to 0.258 ns (``adc_data``), 0.492 ns (register inputs) and 0.526 ns (``rst_n``). The band outputs drive up to
+0.217 pF and ``reg_rdata`` up to 0.265 pF, inside the 0.5 pF that the partition was signed off with (R17). The
+budget files give each input its transition at the pin rather than a driving cell, since the wire sets it. The
+test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in ``shift`` mode.
 
-The top asks more than the partition's budgets on the band outputs, the register port and the minimum delays of
-``adc_data``. A budget miss is not a timing miss here, because the partition's paths are shorter than its
-budgets allow. Timed with the budget files on its own netlist and SPEF (``make handoff-read``), the partition
-meets setup and hold in both modes at both corners: +0.408 ns and +0.353 ns at slow, +2.516 ns and +0.108 ns at
-fast in ``func`` mode. Flat timing finds no failing path into or out of a partition. The budget files are the
-more pessimistic, since each pin takes the worst copy, the worst edge and the worst transition. A partition that
-is built again must be held to the budget files of the hand-off, not to the budgets in its own constraints.
+Every margin but one is positive. The top gives ``band_enable`` of ``u_channel3`` 0.233 ns more than the
+partition's budget: the packer's ``band_enable[3]`` register, an ``sdfrbpq_1``, drives 0.189 pF at 1.19 ns of
+slew, and the repair stage's rule for slow drivers passes it over, since the top's own path, timed against the
+partition's view, keeps more than 0.5 ns. The partition's own path from that pin keeps +0.538 ns under its
+budget, and flat timing, which times the partition's paths as they are, passes.
 
 Views
 -----
@@ -479,7 +491,7 @@ of these views with six faults (``make handoff-read-bad``), each in the read tha
 Flat timing
 -----------
 
-.. list-table:: Flat timing with both levels' SPEF (ns, hand-off)
+.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R17)
    :header-rows: 1
 
    * - Mode, corner
@@ -488,44 +500,54 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - +0.135
-     - +0.210
-     - +0.517 / +0.683
-     - +2.136 / +0.829
+     - +0.035
+     - +0.257
+     - +0.244 / +1.208
+     - +2.513 / +0.652
    * - ``func``, fast
-     - +1.569
-     - +0.081
-     - +2.546 / +0.219
-     - +5.137 / +0.281
+     - +1.579
+     - +0.083
+     - +2.278 / +0.452
+     - +5.287 / +0.214
    * - ``shift``, slow
-     - +26.791
-     - +0.210
-     - +26.791 / +0.683
-     - +27.169 / +0.829
+     - +26.660
+     - +0.257
+     - +26.660 / +1.099
+     - +26.875 / +0.652
    * - ``shift``, fast
-     - +28.581
-     - +0.081
-     - +28.727 / +0.219
-     - +28.739 / +0.281
+     - +28.639
+     - +0.083
+     - +28.639 / +0.285
+     - +28.689 / +0.214
 
 Every mode and corner passes. The worst setup path is the top's own, inside the packer (``u_packer/record_open``
-to ``u_packer/accumulator[60]``), and flat timing gives it the same +0.135 ns as the top's sign-off. The worst
-path into a partition keeps +0.517 ns, and the ADC inputs of ``u_channel1``, which failed by 0.198 ns in run R09,
-have +1.284 ns now that their pin buffers stand beyond the north-west copy.
+to ``u_packer/write_data[46]``), and flat timing gives it the same +0.035 ns as the top's sign-off. The worst
+path into a partition keeps +0.244 ns.
 
 Open misses
 -----------
 
-The sign-off's pending list is empty. Three things stay open, and none of them changes the block's ports or
-timing:
+The sign-off's pending list holds one row of the project's own, a fault of the frozen RTL:
 
-* Antennas behind the partition pins are not checked by the sign-off command, since the partition's abstract
-  carries no antenna figures. The kit's antenna deck, with a diode counted only where it is joined at the layer
-  in question, finds seven partition input gates over the limit of 200 at the Metal4 step (ratios 399 to 1001,
-  R12), on pins that face the plain channel inside the cluster. The deck as shipped passes them. The parent's
-  own antenna run on the merged GDS must use the shipped deck or take these seven gates as known.
+* The packer lets a band into a record with samples that the channel marks invalid. When software clears a
+  band's enable bit inside a record and sets it again so that it takes effect in the first cycle of the next
+  record, the packer's ``band_enable`` to the channel falls for that one cycle, the channel restarts its
+  validity count, and the band still joins the new record. About 2K + 11 instants of the band are then written
+  with invalid samples. ``make bench-boundary-return`` shows it (record 9, word 1 of its run), and
+  ``make mutant-proof-91`` finds the same case formally (run R15). The correction needs a revision of the RTL.
+  No workaround in software has been verified.
+
+These stay open as well, and no check of the sign-off command fails on them:
+
+* Antennas behind two partition pins. The kit's antenna deck, with a diode counted only where it is joined at
+  the layer in question, finds the hold buffer behind ``reg_write`` of ``u_channel3`` at 314.5 and of
+  ``u_channel1`` at 202.7, against a limit of 200 (R17). The pin's diode was legalized 37 um from the pin and is
+  joined above Metal3. The deck as shipped and the sign-off command's antenna check pass them. The parent's own
+  antenna run on the merged GDS must take these two gates as known.
+* The partition's ``band_enable`` budget is 0.233 ns short of what the top gives ``u_channel3`` (see the
+  partition budgets above). Flat timing passes. A partition rebuilt from its own constraints keeps this margin
+  on that path only through its slack.
+* ``u_bank_xbar/slow_edge_buffer7097`` drives eight gates and an antenna diode, one over Liberty's fanout limit
+  of 8 if the diode is counted. The sign-off's electrical check leaves diodes out and passes it.
 * Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
   metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.
-* The partition's own budgets disagree with what the top asks of it on the band outputs, the register port and
-  the minimum ``adc_data`` delays (see the partition budgets above). This matters only to a rebuild of the
-  partition.

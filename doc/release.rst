@@ -1,5 +1,141 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit whose README names this version. Its layouts and figures come from run R17: one
+``make signoff`` from a clean clone of commit 73a7a6f, with ``build/`` an empty folder under /var/cache,
+followed by ``signoff run --release`` on each level of the same build. The commits after 73a7a6f change only
+documents, run records and the classification of the cell-kinds check (1724dee).
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* The partition protects its own input pins with a diode each, placed behind the pin after the repairs, and its
+  abstract gives every signal pin its ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, read off the routed database.
+  The sign-off command's antenna check now judges the partition's pins at the top, and its note on them is gone.
+  The top places no diode for a partition input any more.
+* The partition's constraints take the budgets that the top gives each group of pins, from the hand-off's
+  budget script (``make channel-budgets``), with 0.15 ns of margin (1 ns on the shift mode's maximum delays).
+* The top's repair stage sizes up or buffers slow drivers on near-critical paths, adds the diodes of a 20%
+  antenna margin, takes spare diodes off nets over their fanout limit, repeats the antenna rounds after such a
+  net is routed again, and stops on an antenna violation left.
+* The top's global route stage shares each SRAM's tie cells out along the strip, so that no tie net runs far
+  along a pin row.
+* Each reason in the top's constraints is stated once.
+* A placed picture of the top with its cells coloured by unit (``make top-unit-image``).
+* Mutants 6, 99 and 100 are proved equal to the RTL at the level's ports (``make mutant-proofs``), and the proof
+  for mutant 91 found a fault of the packer, now a bench run (``make bench-boundary-return``) and a row of
+  ``signoff/pending``.
+
+The RTL is unchanged (frozen at 3155dd0).
+
+Verdict
+~~~~~~~
+
+Both levels pass the sign-off command and its release runs. The block is not signed off as a whole, because one
+testbench run shows a fault of the frozen RTL, listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - ``make signoff`` (R17)
+     - ``signoff run --release`` (R17)
+   * - ``rpk_channel``
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
+     - SIGNOFF PASS, 29 checks passed (the record among them), 5 not applicable
+   * - ``rpk_top``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - SIGNOFF PASS, 31 checks passed (the record among them), 3 not applicable
+   * - Flat timing, ``func`` and ``shift``, slow and fast
+     - PASS
+     -
+   * - SRAM clock window, slow, typical and fast
+     - PASS
+     -
+   * - Scan shift, 2 partition chains and 12 top chains
+     - PASS
+     -
+   * - Four-state reset simulation
+     - PASS
+     -
+   * - Layout targets of both levels
+     - PASS
+     -
+   * - Cell kinds of the top
+     - FAIL in the run (69 cells of a new kind); PASS on the same build with 1724dee
+     -
+   * - Mutant proofs (6, 99, 100)
+     - PASS, 10 of 10 SBY runs as expected
+     -
+   * - ``bench-boundary-return``
+     - FAIL, the packer fault
+     -
+   * - Hand-off views written and read back
+     - PASS
+     -
+
+``make signoff`` took 1 h 51 min (6,647 s). The partition's layout took 11 minutes, the top's 37, the sign-off
+command 7 minutes on the partition and 39 on the top, and the own checks and hand-off views 16 minutes together.
+
+.. list-table:: Worst slack (ns), setup / hold
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``rpk_channel``
+     - ``rpk_top`` (partitions by their views)
+     - Flat, both levels extracted
+   * - ``func``, slow
+     - +0.400 / +0.291
+     - +0.035 / +0.257
+     - +0.035 / +0.257
+   * - ``func``, fast
+     - +1.744 / +0.085
+     - +1.579 / +0.083
+     - +1.579 / +0.083
+   * - ``shift``, slow
+     - +24.710 / +0.291
+     - +26.841 / +0.257
+     - +26.660 / +0.257
+   * - ``shift``, fast
+     - +26.199 / +0.085
+     - +28.681 / +0.083
+     - +28.639 / +0.083
+
+Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
+antenna check of the sign-off command are clean at both levels, the partition's pins judged at the top. The
+static IR drop adds up to 0.227% on ``VDD`` and 0.234% on ``VSS`` over both levels, against 3%. The top draws
+176.5 mW at the slow corner in the sustained four-band workload. The hand-off holds the same views as in
+release 1.0 (listed below), written from this run's databases.
+
+Open items
+~~~~~~~~~~
+
+* The packer fault (``signoff/pending``): a band cleared inside a record and set again for the next record's
+  first cycle joins that record with samples that the channel marks invalid, since ``band_enable`` falls for the
+  boundary cycle. ``make bench-boundary-return`` fails on it, and the proof for mutant 91 finds it (run R15). The
+  correction needs a revision of the RTL, and mutant 91 survives until then.
+* Antennas by the kit's deck with a diode counted only where it is joined at the layer in question: two partition
+  gates over 200, the hold buffer behind ``reg_write`` of ``u_channel3`` at 314.5 and of ``u_channel1`` at 202.7
+  (release 1.0: seven gates, up to 1000.6). Their pin diode was legalized 37 um from the pin (runs R16, R17).
+* The partition's ``band_enable`` budget is 0.233 ns short of what the top gives ``u_channel3``, behind a packer
+  register that drives a long wire and that the repair stage's slow-driver rule passes over. Every other row of
+  the budget table is positive, the smallest +0.099 ns. Flat timing passes.
+* One net over Liberty's fanout limit if an antenna diode is counted: ``u_bank_xbar/slow_edge_buffer7097``, eight
+  gates and a diode. The sign-off command leaves diodes out of the fanout.
+* Density rules were not run at either level.
+* Survivors of the sign-off's mutant check: 99 at the top, 6, 91 and 100 in the partition. 6, 99 and 100 are
+  proved to change no port under the specification's resets and stimulus (run R15); 91 is the packer fault.
+* Lines and branches not covered: in the partition's bench, the default branch of the channel register decoder
+  and two branches of the AGC loop; in the top's bench, one branch each of the AGC loop, the read engine and the
+  reset synchronizer.
+* The release runs leave out the kit's extra DRC rules at the top, as the sign-off command does for a release of
+  over 10,000 cells. The ``make signoff`` run includes them, and both passed.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Sandhill-RPK is the commit whose README names this version. Its layouts and figures come from
 run R12: one ``make signoff`` from a clean clone of commit 844e0e2, with ``build/`` an empty folder under
@@ -8,7 +144,7 @@ change only documents and run records, so every stage of the flow rebuilds the s
 commit. The figures that run R12 recorded equal those in ``runs/signoff.csv``.
 
 Verdict
--------
+~~~~~~~
 
 Both levels are signed off, and every check of the project's own passes.
 
@@ -77,7 +213,7 @@ and 0.250% on ``VSS`` over both levels, against 3%. The top draws 176.6 mW at th
 four-band workload, each partition counted with the 31.3 mW of its own run.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL and its testbench, the specification, interface description, design review and
 protocol models, the constraints of each mode, the flow scripts of both levels from synthesis to GDS with the
@@ -112,7 +248,7 @@ hand-off views are not committed. ``make handoff`` builds them from the final da
 The integration notes describe each view, the corner it was written at and what was read back.
 
 Open items
-----------
+~~~~~~~~~~
 
 The sign-off's pending list is empty. These items stay open, and none of them is judged by the sign-off command
 or the project's own checks:

@@ -217,3 +217,58 @@ standard-cell areas as placed, without SRAMs and partitions.
      - not rerun
      - not rerun
      - unchanged
+   * - R14a, diodes at the partition's inputs, antenna figures in its abstract, per-pin budgets from R12
+     - 2026-12-26
+     - working tree before d5130d1 (per-pin budgets, not committed)
+     - rpk_channel, rpk_top
+     - GDS, partition sign-off PASS, top sign-off on 20 checks PASS
+     - +0.406, +0.097
+     - 0
+     - +0.097, +0.081
+     - 0
+     - 0 router markers, DRC not run; stricter antenna deck: one SRAM gate at 208.5
+     - 268,510 and 340,360
+   * - R14b, group budgets, slow drivers sized or buffered, 20% antenna margin
+     - 2026-12-26
+     - 07d1e32
+     - rpk_channel, rpk_top
+     - GDS, partition sign-off PASS, top sign-off on 20 checks PASS, flat timing met
+     - +0.400, +0.129
+     - 0
+     - +0.085, +0.083
+     - 0
+     - 0 router markers, DRC not run; stricter antenna deck: one SRAM gate at 224.8, one top gate at 200.18
+     - 269,100 and 342,350
+   * - R15, mutant proofs (SBY) and the packer fault behind mutant 91
+     - 2026-12-26
+     - 1b16942
+     - rpk_channel, rpk_top
+     - formal proofs and one bench run, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged
+   * - R16, first clean ``make signoff`` for release 1.1 (top antenna check failed, stopped at ``scan-top``)
+     - 2026-12-26
+     - 779fc93
+     - rpk_channel, rpk_top
+     - GDS, partition sign-off PASS and release PASS, top sign-off FAIL (antenna, 1 net)
+     - +0.400, +0.035
+     - 0
+     - +0.085, +0.083
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: three gates, up to 346.2
+     - 269,105 and 341,383
+   * - R17, clean ``make signoff`` (14 of 16, two own steps failed) and ``--release`` on both levels, release 1.1
+     - 2026-12-26
+     - 73a7a6f
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS and release PASS at both levels, flat timing met
+     - +0.400, +0.035
+     - 0
+     - +0.085, +0.083
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: two partition gates, up to 314.5
+     - 269,105 and 341,388 (17,950 and 17,011 cells)

@@ -8,50 +8,55 @@ crossbar until a storage DMA drains them through a 64-bit valid/ready port. Conf
 neighbour's 81-bit snapshot bus passes through in exactly two cycles. The channel is hardened once as the
 partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
-![rpk_top routed (run R12): the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png)
+| Routed (run R17) | Placed, cells by unit (run R17) |
+|---|---|
+| ![rpk_top routed: the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png) | ![rpk_top placed, standard cells coloured by unit, with the partition and SRAM outlines](doc/images/rpk_top_units.png) |
 
-**Version 1.0. The block is signed off.** One `make signoff` from a clean checkout of commit 844e0e2, with
-`build/` an empty folder under /var/cache (run R12, 1 h 30 min), gave SIGNOFF PASS for `rpk_channel` and
-`rpk_top`, and every check of the project's own passed, flat timing across both levels among them. `signoff run
---release` then passed on both levels. The figures below come from run R12 at 844e0e2 unless a row names
-another run. What the release contains and leaves open is in `doc/release.rst`. The release is commit 4a67169;
-the commits after it add run records and one bench case (run R13), and change no RTL, constraint or flow
-script.
+**Version 1.1. Both levels pass the sign-off command; the block is not signed off as a whole.** One `make
+signoff` from a clean checkout of commit 73a7a6f, with `build/` an empty folder under /var/cache (run R17,
+6,647 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and `signoff run --release` then passed on both
+levels. Two steps of the project's own failed: `bench-boundary-return`, a testbench run that shows a fault of the
+frozen RTL in the packer (see Open, and `signoff/pending`), and `cell-kinds-top`, whose classification did not
+yet know the repair stage's new buffers; with that fixed (1724dee) it passed on the same build. The figures below
+come from run R17 at 73a7a6f unless a row names another run. Release 1.1 is the commit that names this version
+here; the commits after 73a7a6f change only documents, run records and the cell-kinds classification. What
+changed since release 1.0 (commit 4a67169, which still builds it) and what stays open is in `doc/release.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R12, 844e0e2 (top sign-off bench) |
-| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R12, 844e0e2 |
-| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R12, 844e0e2 |
-| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R12, 844e0e2 |
-| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R12, 844e0e2 |
-| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,282 placed, 17,806 final at HB_COEFFS 7 | R12, 844e0e2 |
-| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,782 placed, 17,281 final | R12, 844e0e2 (`cell-kinds-top`) |
-| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.19% placed (60.76% final, reported) | R12, 844e0e2 (`targets-channel`) |
-| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.90% final, reported) | R12, 844e0e2 (`targets-top`) |
-| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R12, 844e0e2 (`targets-top`) |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | R12, 844e0e2 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS; `--release` PASS | R12, 844e0e2 |
-| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R12, 844e0e2 |
-| Setup, slow corner with 5% OCV | met | partition +0.455 ns; top +0.135 ns; flat +0.135 ns | R12, 844e0e2 |
-| Hold, slow and fast | met | partition +0.104 ns (fast); top and flat +0.081 ns (fast), +0.210 ns (slow) | R12, 844e0e2 |
-| Port registers from the register mean | within 300 ps | 0.095 ns slow, 0.064 ns typical, 0.045 ns fast (sign-off's `port_skew`) | R12, 844e0e2 |
-| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.048 to 1.119 ns slow, 0.665 to 0.714 ns typical, 0.459 to 0.497 ns fast, inside the window | R12, 844e0e2 (`sram-clock-offset`) |
-| Clock slew | at most 150 ps | met at every corner and mode (sign-off's `clocks`) | R12, 844e0e2 |
-| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.113% VDD, 0.122% VSS; top 0.106% VDD, 0.127% VSS; sums 0.219% and 0.250% | R12, 844e0e2 (`targets-top`) |
-| Global route overflow, router markers | 0 | 0 and 0 at both levels | R12, 844e0e2 |
-| DRC, LVS, antennas | clean | clean at both levels by the sign-off command; density rules not run; see the antenna note below | R12, 844e0e2 |
-| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract, as they are (sign-off's `macros`) | R12, 844e0e2 |
-| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R12, 844e0e2 (`targets-*`) |
-| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R12, 844e0e2 (`scan-sim`, `scan-sim-top`) |
-| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 100%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 93.3%, control 85% | R12, 844e0e2 |
+| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R17 (top sign-off bench) |
+| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R17 |
+| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R17 |
+| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R17 |
+| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R17 |
+| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,282 placed, 17,950 final at HB_COEFFS 7 | R17 (`targets-channel`) |
+| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,782 placed, 17,011 final | R17 (`cell-kinds-top`) |
+| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.19% placed (61.07% final, reported) | R17 (`targets-channel`) |
+| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.89% final, reported) | R17 (`targets-top`) |
+| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R17 (`targets-top`) |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R17 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R17 |
+| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R17 |
+| Setup, slow corner with 5% OCV | met | partition +0.400 ns; top +0.035 ns; flat +0.035 ns | R17 |
+| Hold, slow and fast | met | partition +0.085 ns (fast), +0.291 ns (slow); top and flat +0.083 ns (fast), +0.257 ns (slow) | R17 |
+| Port registers from the register mean | within 300 ps | 0.134 ns slow, 0.079 ns typical, 0.056 ns fast (sign-off's `port_skew`) | R17 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.088 to 1.178 ns slow, 0.687 to 0.750 ns typical, 0.471 to 0.519 ns fast, inside the window | R17 (`sram-clock-offset`) |
+| Clock slew | at most 150 ps | 49 ps at typical, met at every corner and mode (sign-off's `clocks`) | R17 |
+| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.116% VDD, 0.102% VSS; top 0.111% VDD, 0.133% VSS; sums 0.227% and 0.234% | R17 (`targets-top`) |
+| Global route overflow, router markers | 0 | 0 and 0 at both levels | R17 |
+| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R17 |
+| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted per layer finds two partition gates over 200 (see Open) | R17 |
+| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R17 |
+| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R17 (`targets-*`) |
+| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R17 (`scan-sim`, `scan-sim-top`) |
+| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 100%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; survivors 6, 99 and 100 proved equivalent at the ports, 91 behind the packer fault | R17, R15 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3155dd0: no file under `rtl/` has changed since, and runs R05 to R12 needed no RTL
-change. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 3155dd0: no file under `rtl/` has changed since. Run R15 found a fault in the packer
+that needs an RTL change (see Open); the change waits for a revision of the RTL.
 
 Outlines measured at freeze (`make targets-channel`, `make targets-top`):
 
@@ -67,40 +72,53 @@ Closed:
 - Specification, interface description, design review table and Murphi models of the record buffer, bank
   crossbar and read engine (`make model`), with the protocol decisions they forced.
 - Bit-exact reference model agreeing with the RTL cycle by cycle (`make model-check`).
-- RTL at full size, frozen at 3155dd0; self-checking testbench of 12 runs, the fetch latency of every bank
-  among them, with coverage and mutants in CI.
+- RTL at full size, frozen at 3155dd0; self-checking testbench of 12 sign-off runs, the fetch latency of every
+  bank among them, with coverage and mutants in CI.
 - The partition from RTL to GDS, signed off, with a 1 um band along its edge kept for its pins, outputs sized
-  for the top's loads, and its timing views written one corner a session at the sign-off's RC corners.
-- The top from RTL to GDS on the true abstracts (global routing on working copies, whose guides the true
-  database keeps), with designed trees for the crossbar's buses, a buffer at each partition pin (beyond the
-  neighbouring partition where the pin faces a plain channel), shared tie cells, designed clock taps read again
-  after legalization, and a post-route repair stage on the extracted wires, signed off.
-- Flat timing across both levels in both modes at slow and fast (run R10 closed the last miss, 0.198 ns on
-  three ADC inputs of `u_channel1`).
-- The project's own checks, each seen to fail on a bad input (runs/R00 and the `-bad` targets): flat timing,
-  the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout targets
-  (utilization as placed, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing,
-  IR-drop sum), the cell kinds, and the fetch latency against a slower read pipeline.
-- Hand-off views by `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per RC corner, standalone SDC,
-  partition budgets, pin orders, flat timing), read back by `make handoff-read`, and the integration notes.
-- Release 1.0 (`doc/release.rst`).
+  for the top's loads, a diode behind every input pin, antenna figures for every pin in its abstract, and its
+  timing views written one corner a session at the sign-off's RC corners.
+- The partition's budgets taken from the top's timing (`make channel-budgets`, 0.15 ns of margin, 1 ns on the
+  shift mode's maximum delays), one budget for each group of pins; the partition is rebuilt and signed off under
+  them (one miss at the top, see Open).
+- The top from RTL to GDS on the true abstracts, with designed trees for the crossbar's buses, a buffer at each
+  partition pin, tie cells shared along each SRAM strip, designed clock taps, and a post-route repair stage on
+  the extracted wires that also mends slow drivers on near-critical paths and takes spare diodes off nets over
+  their fanout limit, signed off. The sign-off command's antenna check now judges the partition's pins.
+- Flat timing across both levels in both modes at slow and fast.
+- Mutants 6, 99 and 100, which no test can kill, proved equal to the RTL at the level's ports under the
+  specification's resets and stimulus (`make mutant-proofs`, run R15).
+- The project's own checks, each seen to fail on a bad input (runs/R00, R14, R15 and the `-bad` targets): flat
+  timing, the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout
+  targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs and the abstract's
+  antenna figures.
+- Hand-off views by `make handoff`, read back by `make handoff-read`, and the integration notes.
+- Releases 1.0 and 1.1 (`doc/release.rst`).
 
 Open:
 
-- Antennas behind the partition pins. The sign-off command cannot see the partition's input gates, since its
-  abstract carries no antenna figures. The kit's antenna deck, changed so that a diode counts only where it is
-  joined at the layer in question and run by hand on the top's GDS, finds seven input gates on pins that face
-  the plain channel inside the cluster over the limit of 200 at the Metal4 step (ratios 399 to 1001, runs R10
-  and R12). The deck as shipped passes them. A first fix, with these diodes beside the net's driver, cleared them
-  but left a net over the fanout limit after repair, and was reverted (run R11).
+- A fault of the frozen RTL (`signoff/pending`). The packer lets a band into a record with samples that the
+  channel marks invalid when software clears the band's enable bit inside a record and sets it again for the
+  first cycle of the next record: `band_enable` falls for that one cycle. `make bench-boundary-return` fails on
+  it (record 9, word 1), and the formal proof for mutant 91 finds the same case (`make mutant-proof-91`, run
+  R15). The sign-off bench never reaches it, so mutant 91 survives. The correction needs a revision of the RTL.
+- Antennas by the kit's deck with a diode counted only where it is joined at the layer in question, run by hand
+  on the top's GDS (R17): two partition gates over the limit of 200, the hold buffer behind the `reg_write` pin
+  of `u_channel3` at 314.5 and of `u_channel1` at 202.7 (release 1.0: seven gates, up to 1000.6). The pin's
+  diode was legalized 37 um from the pin, since the hold buffer stood in its place, and is joined above Metal3.
+  59 of the 65 pin diodes stand more than 15 um from their pin, and the deck flags only `reg_write`. Next step:
+  keep each diode's place behind its pin free, or fix the diode there, before the cells around it are
+  legalized.
+- The partition budget of `band_enable` (func, maximum): the top gives 3.724 ns at `u_channel3` against the
+  partition's 3.490 ns, -0.233 ns (hand-off table of R17; every other row is positive, the smallest +0.099 ns).
+  The packer's `band_enable[3]` register (`sdfrbpq_1`) drives 0.189 pF at 1.19 ns of slew, and the repair
+  stage's slow-driver rule passes it over because the top's own path, timed against the partition's view, has
+  more than 0.5 ns of slack. Flat timing passes. Next step: judge the drivers of partition pins against the
+  partition's budgets in the repair stage.
+- One net over Liberty's fanout limit after the repair stage: `u_bank_xbar/slow_edge_buffer7097/X` drives eight
+  gates and an antenna diode, which the sign-off's electrical check leaves out of the fanout. The diode went back
+  in after the net was routed again without it (run R16's antenna miss).
 - Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
   density deck was not run on either GDS. The block carries no metal fill beyond its filler cells.
-- The partition's own budgets disagree with what the top asks of it on the band outputs, the register port and
-  the minimum `adc_data` delays. The partition meets timing under the top's budgets (`make handoff-read`), and
-  flat timing passes; the figures are in the integration notes.
-- Surviving mutants: one at the top (`window_last` never reset) and three in the partition. A bench case added
-  after the release killed two of the partition's five (run R13, partition mutants 96.7%, control 90%); the four
-  left cannot be seen at the top's ports under the specification's stimulus, for the reasons in runs/R13.
 
 ## Tools
 
@@ -115,8 +133,8 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 12 min 36 s in all, on a clean clone of 844e0e2 with an empty HOME) |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 30 min from a clean checkout in run R12) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 16 min 11 s in all, on a clean clone of 73a7a6f with an empty HOME) |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 51 min from a clean checkout in run R17) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
@@ -127,6 +145,10 @@ of their inputs changes (`scripts/stage`).
 | `make targets-channel`, `make targets-top` | utilization, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing, IR-drop sum |
 | `make xstate`, `make scan-sim`, `make scan-sim-top` | four-state reset simulation; scan shift through the partition's and the top's chains |
 | `make cell-kinds-top` | the top's cells by kind, as placed and final |
+| `make mutant-proofs`, `make mutant-proof-91` | SBY proofs that mutants 6, 99 and 100 change no port under the specification's stimulus, each with a run that must fail; the packer's proof for mutant 91, which fails on the packer fault |
+| `make bench-boundary-return` | the testbench run that shows the packer fault; fails until the RTL is corrected |
+| `make channel-budgets` | the partition's budgets from the top's timing in the hand-off (run after `make handoff-budgets`) |
+| `make top-unit-image` | the placed picture of the top with its cells coloured by unit |
 | `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once |
 | `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad`, `make fetch-latency-bad`, `make handoff-read-bad` | each own check on spoiled inputs, which must fail |
 
@@ -140,6 +162,7 @@ of their inputs changes (`scripts/stage`).
 - `doc/integration.rst`: what the parent must provide: clock alignment, resets, budgets, pin order, scan.
 - `doc/flat_timing.rst`, `doc/targets.rst`, `doc/scan.rst`: the project's own checks beside `signoff`.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `doc/release.rst`: the contents, verdicts and open items of release 1.0.
-- `signoff/pending`: every check that is not met yet, with its figure and cause (empty at release 1.0).
-- `doc/images/`: the placed and routed layouts of both levels (`rpk_top_routed.png`, `rpk_channel_routed.png`).
+- `doc/release.rst`: the contents, verdicts, changes and open items of releases 1.1 and 1.0.
+- `signoff/pending`: every check that is not met yet, with its figure and cause (one row at release 1.1).
+- `doc/images/`: the placed and routed layouts of both levels, and the top's cells by unit
+  (`rpk_top_units.png`).
