@@ -197,4 +197,4 @@ What failed or went unchecked
   shorter reset.
 * No proof covers ``shift`` mode or a ``test_mode`` of 1, which R13 already named as outside the
   specification for 99.
-* The sign-off command's mutant check was not rerun for this record. Release 1.1 (run R16) reruns it.
+* The sign-off command's mutant check was not rerun for this record. Run R17, the build of release 1.1, reran it: partition 96.7% (control 90%, survivors 6, 91, 100), top 100% (control 95%, survivor 99).
