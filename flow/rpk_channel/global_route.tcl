@@ -65,29 +65,23 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 # DIODES AT THE INPUT PINS
 # The partition protects its own input gates, so that no wire of the top on Metal1 to Metal5 can break the
-# antenna rule at them, wherever the top places its cells. Each input gets a diode on the edge of the core
-# straight behind its pin, which detailed routing joins to the pin by a few microns on the pin's layer or
-# below. They go in after the repairs, which would otherwise put buffers between pin and diode.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode_master getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
+# antenna rule at them, wherever the top places its cells. Each input has a diode fixed beside its pin since the
+# floorplan, which detailed routing joins to the pin by a few microns on the pin's layer or below. They join
+# their nets only now, after the repairs, which would otherwise put buffers between pin and diode.
 set pin_diodes 0
 global_route -start_incremental
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $diode_width)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
-  set diode [odb::dbInst_create $block $diode_master "pin_diode_$pin_diodes"]
+foreach diode [$block getInsts] {
+  if {![string match pin_diode_* [$diode getName]]} continue
+  set pin [odb::dbStringProperty_find $diode pin]
+  if {$pin eq "NULL"} { error "global_route: [$diode getName] names no pin" }
+  set bterm [$block findBTerm [$pin getValue]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "global_route: no net at pin [$pin getValue]" }
   [$diode findITerm A] connect [$bterm getNet]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
   incr pin_diodes
 }
-detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_pin_diodes.rpt
-puts "global_route: $pin_diodes diodes at the input pins"
+puts "global_route: $pin_diodes diodes joined to the input pins"
+if {$pin_diodes == 0} { error "global_route: no diodes at the input pins" }
 
 # ANTENNAS
 # Diodes go in at global route, so that detailed routing connects them in its first pass.

@@ -45,6 +45,25 @@ write_timing_model -library_name rpk_channel_$::env(CHANNEL_CORNER) -cell_name r
   $build/views/rpk_channel_$::env(CHANNEL_CORNER).lib
 report_clock_latency -clock clk > $build/reports/views_clock_latency_$::env(CHANNEL_CORNER).rpt
 
+# BUDGET REFERENCE
+# The partition's port delays count from the clock arrival at one reference register, which the constraints
+# choose. Its late and early arrival at this corner is written beside the view, so that the top's repair can
+# judge its arrivals at the partition's pins against the partition's budgets.
+set constraints_file $build/views/rpk_channel_$::env(CHANNEL_CORNER).written.sdc
+write_sdc -no_timestamp $constraints_file
+set written [open $constraints_file]
+set constraints [read $written]
+close $written
+file delete $constraints_file
+if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints -> reference]} {
+  error "views: no reference pin in the port delays"
+}
+set reference_pin [get_pins $reference]
+set reference_file [open $build/views/rpk_channel_$::env(CHANNEL_CORNER).reference w]
+puts $reference_file [format "%s %.6f %.6f" $reference [get_property $reference_pin arrival_max_rise] \
+  [get_property $reference_pin arrival_min_rise]]
+close $reference_file
+
 # ABSTRACT
 # The abstract states the partition's shapes as the top's routers must see them. Metal1 to Metal4 are blocked
 # inside a 1 um band along the edge, which the partition's own wires leave free apart from the pins (see the
