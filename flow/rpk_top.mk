@@ -89,10 +89,12 @@ top-eco: top-detail-route
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/logs/7_3_eco.log flow/rpk_top/eco_route.tcl
 
 # Repair on the extracted wires at the sign-off's RC corners, one corner a session, with the changed nets routed
-# again. Each step is a session of its own that the stage starts.
+# again. Each step is a session of its own that the stage starts. The partition's inputs are judged against its
+# budgets, which count from its reference register.
 top-repair: top-eco
 	scripts/stage $(TOP_BUILD)/7_4_repair.stamp $(TOP_BUILD)/5_3_eco.odb flow/rpk_top/load.tcl \
-	  flow/rpk_top/eco_repair.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) -- \
+	  flow/rpk_top/eco_repair.tcl $(TOP_SDC) $(CHANNEL_VIEW_FILES) constraints/rpk_channel_budgets.tcl \
+	  $(CHANNEL_VIEWS)/rpk_channel_slow_1p08V_125C.reference -- \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_4_repair.log flow/rpk_top/eco_repair.tcl
 
 top-final: top-repair

@@ -88,7 +88,15 @@ proc report_line {label} {
     regexp {^max (slew|capacitance|fanout)\s*$} $check -> section
     if {$section ne "" && [string match "*(VIOLATED)*" $check]} { dict incr counts $section }
   }
-  puts "$line; [dict get $counts slew] slew, [dict get $counts capacitance] capacitance, [dict get $counts fanout] fanout misses"
+  set budgets ""
+  if {$::eco_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func"} {
+    set late [late_partition_inputs 0.0]
+    set budgets "; [llength $late] partition inputs over their budgets"
+    foreach entry [lrange [lsort -real -index 1 $late] 0 2] {
+      append budgets [format " (%s by %.3f ns)" [get_full_name [lindex $entry 0]] [expr {-[lindex $entry 1]}]]
+    }
+  }
+  puts "$line; [dict get $counts slew] slew, [dict get $counts capacitance] capacitance, [dict get $counts fanout] fanout misses$budgets"
 }
 
 proc report_files {base} {
@@ -150,6 +158,39 @@ set slow_edge 0.8
 set near_slack 0.5
 set far_load 50.0
 
+# PARTITION BUDGETS
+# The top's slack at a partition input counts the partition's timing view, and can read more room than the
+# budget that the partition was built to. In run R17 band_enable of u_channel3 arrived 0.233 ns after its
+# budget, the packer's band_enable[3] register drove 0.189 pF at 1.19 ns of slew on its way, and the rule above
+# passed that register over for a top slack of over 0.5 ns. So the slow drivers on the worst path into any
+# partition input that arrives later than its budget less budget_margin are taken as well. A budget counts from
+# the partition's reference register, whose clock arrival its view states, and is judged as the hand-off's
+# budget table judges it, from the early clock arrival at the partition's clk pin.
+set budget_margin 0.1
+
+proc late_partition_inputs {required_margin} {
+  source constraints/rpk_channel_budgets.tcl
+  set reference [open $::channel_views/rpk_channel_slow_1p08V_125C.reference]
+  lassign [gets $reference] - latency
+  close $reference
+  if {![string is double -strict $latency]} { error "eco_repair: no reference arrival in the partition's view" }
+  set late {}
+  foreach inst [get_cells -filter "ref_name == rpk_channel" *] {
+    set clock_early [get_property [get_pins [get_full_name $inst]/clk] arrival_min_rise]
+    foreach pin [get_pins -of_objects $inst] {
+      set name [get_property $pin lib_pin_name]
+      if {![dict exists $own_budgets(func) $name]} continue
+      lassign [dict get $own_budgets(func) $name] direction high
+      if {$direction ne "input" || $high eq "none"} continue
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$arrival > 1e3} continue
+      set margin [expr {$high + $latency - ($arrival - $clock_early)}]
+      if {$margin < $required_margin} { lappend late [list $pin $margin] }
+    }
+  }
+  return $late
+}
+
 proc size_up_drivers {} {
   tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
   set drivers {}
@@ -181,6 +222,30 @@ proc size_up_drivers {} {
       incr slow
     }
   }
+  set late [late_partition_inputs $::budget_margin]
+  set budget_drivers 0
+  foreach entry $late {
+    lassign $entry pin margin
+    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path_end eq ""} continue
+    foreach point [get_property $path_end points] {
+      set driver_pin [get_property $point pin]
+      if {[get_property $driver_pin direction] ne "output"} continue
+      set slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
+      if {$slew <= $::slow_edge} continue
+      set iterm [sta::sta_to_db_pin $driver_pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      dict set slow_drivers [$inst getName] $iterm
+      if {![dict exists $drivers [$inst getName]]} {
+        dict set drivers [$inst getName] $inst
+        incr budget_drivers
+      }
+    }
+  }
+  puts "eco_repair: [llength $late] partition inputs within $::budget_margin ns of their budgets or over,\
+ $budget_drivers slow drivers on their paths"
+
   set sized 0
   set buffers {}
   dict for {name inst} $drivers {
@@ -256,6 +321,70 @@ proc prune_diodes {} {
     }
   }
   return [dict keys $pruned]
+}
+
+# NETS STILL OVER THE FANOUT LIMIT
+# A net can need every diode that it has and still be over its limit: u_bank_xbar/net7097 of run R17 drove four
+# nor2 gates in two groups 700 um apart and five diodes, one of them from the antenna round after pruning, whose
+# new route ran 370 times the gate area on Metal2. Such a net is split. The half of its gates farthest from the
+# driver, each with the diodes nearest to it, move behind an sg13g2_buf_4 that stands at the farthest gate that
+# stays, so that the long wire hangs on the new buffer's output, whose diffusion protects it too. The names of
+# the nets that were split are returned.
+proc split_over_fanout {} {
+  tee -variable checks -quiet {report_check_types -max_fanout -violators}
+  set splits {}
+  foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit fanout]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} continue
+    set driver [sta::sta_to_db_pin $pin]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL" || [[$driver getNet] getSigType] eq "CLOCK"} continue
+    set net [$driver getNet]
+    lassign [[$driver getInst] getLocation] x y
+    set gates {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] load_x load_y
+      # Database names keep their brackets escaped, as get_pins wants them.
+      set load [list "[$inst getName]/[[$iterm getMTerm] getName]" $load_x $load_y]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $load
+      } else {
+        lappend gates [list [expr {abs($load_x - $x) + abs($load_y - $y)}] {*}$load]
+      }
+    }
+    set stay [expr {[llength $gates] / 2}]
+    if {$stay == 0} continue
+    set gates [lsort -integer -index 0 $gates]
+    set moved {}
+    foreach gate [lrange $gates $stay end] { lappend moved [lindex $gate 1] }
+    set loads $moved
+    foreach diode $diodes {
+      lassign $diode diode_name diode_x diode_y
+      set nearest ""
+      set best ""
+      foreach gate $gates {
+        lassign $gate - gate_name gate_x gate_y
+        set distance [expr {abs($gate_x - $diode_x) + abs($gate_y - $diode_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $gate_name
+        }
+      }
+      if {$nearest in $moved} { lappend loads $diode_name }
+    }
+    lassign [lindex $gates [expr {$stay - 1}]] - - buffer_x buffer_y
+    lappend splits [list [$net getName] $loads [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+  }
+  if {[llength $splits]} { estimate_parasitics -placement }
+  foreach split $splits {
+    lassign $split - loads buffer_x buffer_y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list $buffer_x $buffer_y] \
+      -buffer_name fanout_split_buffer
+  }
+  return [lmap split $splits {lindex $split 0}]
 }
 
 # STEPS
@@ -433,6 +562,53 @@ switch $step {
         if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
       }
     }
+
+    # The last session splits the nets that are still over their fanout limit, and routes them again.
+    if {$::env(ECO_LAST)} {
+      set masters_before [cell_masters]
+      global_route -start_incremental
+      set split [split_over_fanout]
+      puts "eco_repair: [llength $split] nets over their fanout limit split: [join $split {, }]"
+      if {[llength $split]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+          if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before [$inst getName]]} continue
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        foreach name $split {
+          set wire [[$block findNet $name] getWire]
+          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+      }
+      global_route -end_incremental
+      if {[llength $split]} {
+        set report $work/${label}_split_drc.rpt
+        detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+        if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+        for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+          repair_antennas sg13g2_antennanp -ratio_margin 10
+          set report $work/${label}_split_antenna_drc.rpt
+          detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+          if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+        }
+      }
+      tee -variable checks -quiet {report_check_types -max_fanout -violators}
+      set over {}
+      foreach line [split $checks \n] {
+        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit fanout]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin]} {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        }
+        lappend over "$name ($fanout)"
+      }
+      puts "eco_repair: [llength $over] signal nets over their fanout limit left: [join $over {, }]"
+    }
+
     if {[check_antennas -report_file $work/${label}_antennas.rpt]} {
       error "eco_repair: antenna violations left, see $work/${label}_antennas.rpt"
     }
@@ -483,8 +659,8 @@ switch $step {
 
     # SLOW CORNER: DESIGN, SETUP AND HOLD
     # Each pass repairs on the wires that the one before routed. Another pass follows while setup misses and
-    # the pass before gained on it, or while the slew and capacitance misses fell. The fanout misses of the
-    # clock tree's root buffers are not repair's.
+    # the pass before gained on it, or while the slew and capacitance misses and the partition inputs over their
+    # budgets fell. The fanout misses of the clock tree's root buffers are not repair's.
     set last {}
     for {set pass 1} {$pass <= 3} {incr pass} {
       run_step slow_pass_$pass repair ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow ECO_LABEL=slow_pass_$pass \
@@ -494,10 +670,11 @@ switch $step {
       run_step extract_slow_$pass extract ECO_DB=$db ECO_SPEF=$spef
       set line [lindex [run_step slow_${pass}_func_slow report ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow \
         ECO_LABEL=slow_$pass SIGNOFF_MODE=func] 0]
-      if {![regexp {setup WNS (\S+) ns, TNS (\S+) ns.*; (\d+) slew, (\d+) capacitance} $line -> wns tns slews caps]} {
+      if {![regexp {setup WNS (\S+) ns, TNS (\S+) ns.*; (\d+) slew, (\d+) capacitance.*; (\d+) partition inputs over} \
+          $line -> wns tns slews caps budgets]} {
         error "eco_repair: no figures in the report of pass $pass"
       }
-      set misses [expr {$slews + $caps}]
+      set misses [expr {$slews + $caps + $budgets}]
       if {$wns >= 0 && $misses == 0} break
       if {[llength $last]} {
         lassign $last last_tns last_misses
