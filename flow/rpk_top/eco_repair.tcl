@@ -162,9 +162,11 @@ set far_load 50.0
 # The top's slack at a partition input counts the partition's timing view, and can read more room than the
 # budget that the partition was built to. In run R17 band_enable of u_channel3 arrived 0.233 ns after its
 # budget, the packer's band_enable[3] register drove 0.189 pF at 1.19 ns of slew on its way, and the rule above
-# passed that register over for a top slack of over 0.5 ns. So the slow drivers on the worst path into any
-# partition input that arrives later than its budget less budget_margin are taken as well. A budget counts from
-# the partition's reference register, whose clock arrival its view states, and is judged as the hand-off's
+# passed that register over for a top slack of over 0.5 ns. In the next build adc_data[16] of u_channel1 came
+# 0.066 ns late behind an input buffer sg13g2_buf_1 and a pin buffer sg13g2_buf_4 driving 0.141 pF, neither of
+# them slow. So every driver on the worst path into a partition input that arrives later than its budget less
+# budget_margin is sized up one step as well, and a slow one without a larger size is buffered. A budget counts
+# from the partition's reference register, whose clock arrival its view states, and is judged as the hand-off's
 # budget table judges it, from the early clock arrival at the partition's clk pin.
 set budget_margin 0.1
 
@@ -231,12 +233,11 @@ proc size_up_drivers {} {
     foreach point [get_property $path_end points] {
       set driver_pin [get_property $point pin]
       if {[get_property $driver_pin direction] ne "output"} continue
-      set slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
-      if {$slew <= $::slow_edge} continue
       set iterm [sta::sta_to_db_pin $driver_pin]
       if {$iterm eq "NULL"} continue
       set inst [$iterm getInst]
-      dict set slow_drivers [$inst getName] $iterm
+      set slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
+      if {$slew > $::slow_edge} { dict set slow_drivers [$inst getName] $iterm }
       if {![dict exists $drivers [$inst getName]]} {
         dict set drivers [$inst getName] $inst
         incr budget_drivers
@@ -244,7 +245,7 @@ proc size_up_drivers {} {
     }
   }
   puts "eco_repair: [llength $late] partition inputs within $::budget_margin ns of their budgets or over,\
- $budget_drivers slow drivers on their paths"
+ $budget_drivers more drivers on their paths"
 
   set sized 0
   set buffers {}
