@@ -388,6 +388,90 @@ proc split_over_fanout {} {
   return [lmap split $splits {lindex $split 0}]
 }
 
+# NEW CELLS ON ROUTED NETS
+# The cells that an edit added are legalized with every other cell locked, the nets that the edit changed lose
+# their wires, and the router and the antenna rounds follow. The caller starts the incremental global route
+# before the edit.
+proc route_edit {masters_before names label {cut 1}} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set report $::work/${label}_drc.rpt
+  detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+  if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+  antenna_rounds $label $cut
+}
+
+# Up to three rounds of diodes, each routed, and then the cut below for the gates that are still over the limit.
+proc antenna_rounds {label {cut 1}} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    set report $::work/${label}_antenna_drc.rpt
+    detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
+    if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
+  }
+  set report $::work/${label}_antennas_left.rpt
+  if {$cut && [check_antennas -report_file $report]} {
+    set masters_before [cell_masters]
+    global_route -start_incremental
+    set names [cut_antenna_nets $report]
+    puts "eco_repair: [llength $names] nets cut for their antennas: [join $names {, }]"
+    route_edit $masters_before $names ${label}_cut 0
+  }
+}
+
+# GATES THAT THE ANTENNA ROUNDS LEAVE OVER THE LIMIT
+# A diode protects a gate only if the router joins it below the layer in question, and the router joins it
+# wherever the net is nearest. In the first build with fixed pin diodes, reg_rdata0[19] ran 548 um from its pin
+# buffer to one gate of the register bridge, 256 times the gate area on Metal4, and three rounds that added 116
+# diodes in all left it over the limit. Each gate still over the limit after the rounds gets an sg13g2_buf_4
+# halfway between it and its driver, which halves the wire that the gate sees. The names of the nets that were
+# cut are returned.
+proc cut_antenna_nets {report} {
+  set block [ord::get_db_block]
+  set cuts {}
+  set file [open $report]
+  set net ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {![regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} continue
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} { set db_net [$block findNet [string map {\\ {}} $net]] }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$db_net eq "NULL" || $inst eq "NULL"} { error "eco_repair: no net $net or gate $inst_name in $report" }
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getBBox] }
+    }
+    foreach bterm [$db_net getBTerms] { set driver [$bterm getBBox] }
+    if {$driver eq ""} { error "eco_repair: net $net has no driver" }
+    set gate [[$inst findITerm $pin_name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$driver xMin] + [$driver xMax] + [$gate xMin] + [$gate xMax]) / 4}]]
+    set y [ord::dbu_to_microns [expr {([$driver yMin] + [$driver yMax] + [$gate yMin] + [$gate yMax]) / 4}]]
+    lappend cuts [list [$db_net getName] "[$inst getName]/$pin_name" $x $y]
+  }
+  close $file
+  if {[llength $cuts]} { estimate_parasitics -placement }
+  foreach cut $cuts {
+    lassign $cut - load x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $load] -location [list $x $y] \
+      -buffer_name antenna_cut_buffer
+  }
+  return [lsort -unique [lmap cut $cuts {lindex $cut 0}]]
+}
+
 # STEPS
 switch $step {
   extract {
@@ -519,10 +603,7 @@ switch $step {
     if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
 
     # ANTENNAS
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-      repair_antennas sg13g2_antennanp -ratio_margin 10
-      detailed_route -or_seed 1 -verbose 1 -output_drc $work/${label}_antenna_drc.rpt -droute_end_iter 20
-    }
+    antenna_rounds $label
 
     # The kit's antenna deck, with a diode counted only where it is joined at the layer in question, read one
     # gate of run R14 at 208 against the limit of 200, which check_antennas passed. The last session therefore
@@ -556,12 +637,7 @@ switch $step {
 
       # A net routed again without a diode can break the rule on its new wires, as u_bank_xbar/net7097 did at
       # 346 over Metal2 in run R16, so the antenna rounds run once more, and a gate that needs a diode gets it.
-      for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas sg13g2_antennanp -ratio_margin 10
-        set report $work/${label}_pruned_antenna_drc.rpt
-        detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
-        if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
-      }
+      antenna_rounds ${label}_pruned
     }
 
     # The last session splits the nets that are still over their fanout limit, and routes them again.
@@ -571,30 +647,9 @@ switch $step {
       set split [split_over_fanout]
       puts "eco_repair: [llength $split] nets over their fanout limit split: [join $split {, }]"
       if {[llength $split]} {
-        set locked {}
-        foreach inst [$block getInsts] {
-          if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before [$inst getName]]} continue
-          $inst setPlacementStatus LOCKED
-          lappend locked $inst
-        }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        foreach name $split {
-          set wire [[$block findNet $name] getWire]
-          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-      }
-      global_route -end_incremental
-      if {[llength $split]} {
-        set report $work/${label}_split_drc.rpt
-        detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
-        if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
-        for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-          repair_antennas sg13g2_antennanp -ratio_margin 10
-          set report $work/${label}_split_antenna_drc.rpt
-          detailed_route -or_seed 1 -verbose 1 -output_drc $report -droute_end_iter 20
-          if {[llength [marked_nets $report]]} { error "eco_repair: markers left in $report" }
-        }
+        route_edit $masters_before $split ${label}_split
+      } else {
+        global_route -end_incremental
       }
       tee -variable checks -quiet {report_check_types -max_fanout -violators}
       set over {}
@@ -610,8 +665,10 @@ switch $step {
       puts "eco_repair: [llength $over] signal nets over their fanout limit left: [join $over {, }]"
     }
 
+    # A slow pass may leave a violation, since every later session runs the antenna rounds again over every net.
     if {[check_antennas -report_file $work/${label}_antennas.rpt]} {
-      error "eco_repair: antenna violations left, see $work/${label}_antennas.rpt"
+      if {$::env(ECO_LAST)} { error "eco_repair: antenna violations left, see $work/${label}_antennas.rpt" }
+      puts "eco_repair: antenna violations left for the next pass, see $work/${label}_antennas.rpt"
     }
     global_connect
     check_placement -verbose
