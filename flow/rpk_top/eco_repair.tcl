@@ -577,6 +577,13 @@ switch $step {
     }
     puts "eco_repair: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets changed, $unrouted of them unrouted here"
     routing_resources
+
+    # Global routing takes the tracks of the routed wires out of its capacity, and the layer adjustments, which
+    # stand for wires that are still to come, would take them a second time. In the first build with fixed pin
+    # diodes that left no capacity in the corridor beside the packer, and six nets of the first slow pass, the
+    # packer's band_enable[3] among them, went round the west partitions through the cluster's plain channel,
+    # 2 mm longer than their 0.4 to 1.3 mm spans. The nets that are routed anew therefore see every free track.
+    foreach layer {Metal2 Metal3 Metal4 Metal5} { set_global_routing_layer_adjustment $layer 0 }
     global_route -congestion_iterations 30 -allow_congestion -verbose \
       -congestion_report_file $work/${label}_congestion.rpt
 
