@@ -523,7 +523,10 @@ The route stages (``make top-route``) start from the clock tree database:
 * Repair on the extracted wires (``eco_repair.tcl``): extraction at the sign-off's RC corners, with the
   technology LEF's cut resistances and the capacitance scaled by 1.12 at slow and 0.88 at fast; up to three slow
   passes of design, setup and hold repair and one fast pass of hold repair, each followed by legalization of the
-  new and resized cells alone and the routing of the changed nets. Every step is a session of its own with one
+  new and resized cells alone and the routing of the changed nets. Global routing already takes the routed
+  wires' tracks out of its capacity, so the changed nets are routed without the layer adjustments, which would
+  take them a second time: with them, six nets of a pass went round the west partitions, 2 mm longer than their
+  spans (run R18). Every step is a session of its own with one
   corner loaded, and no session that extracts routes or writes a database, since the router cannot read the
   extractor's rewritten wires (``DRT-1010``, run R08). The repair at global route holds only on estimated wires:
   extracted Metal5 buses carry 1.65 times the estimate's capacitance, mostly coupling (run R08).
@@ -532,10 +535,23 @@ The route stages (``make top-route``) start from the clock tree database:
   without a larger size (``o21ai_1``, ``nand3_1``) gets an ``sg13g2_buf_4`` beside it for its loads more than
   50 um away. The worst path of runs R12 and R14 ran through one such gate driving a long wire at over 1.3 ns
   of slew, and a register driving a long wire at 0.93 ns put ``band_enable`` of ``u_channel3`` 0.42 ns later
-  in run R14 than in run R12. The last session, the fast pass, adds the diodes that an antenna margin of 20%
-  asks for, since the kit's deck read one gate of run R14 at 208 where ``check_antennas`` passed it. It then
-  takes off the diodes that put a net over its fanout limit, one at a time and each only while
-  ``check_antennas`` still passes the net, and routes those nets again (run R14).
+  in run R14 than in run R12. Each slow pass also judges every partition input against the partition's own
+  budget, counted from the partition's reference register as the hand-off's budget table counts it, and sizes
+  up every driver on the worst path into an input within 0.1 ns of its budget. The top's own slack at such a
+  pin is timed against the partition's view and can read more room than the budget: ``band_enable`` of
+  ``u_channel3`` came 0.233 ns over its budget in run R17 at more than 0.5 ns of the top's own slack. Another
+  slow pass follows while the inputs over their budgets fall. The last session, the fast pass, adds the diodes
+  that an antenna margin of 20% asks for, since the kit's deck read one gate of run R14 at 208 where
+  ``check_antennas`` passed it. It then takes off the diodes that put a net over its fanout limit, one at a time
+  and each only while ``check_antennas`` still passes the net, and routes those nets again (run R14). A net
+  still over its limit, because the diodes that it keeps are needed, is split: the half of its gates farthest
+  from the driver, each with its nearest diodes, moves behind an ``sg13g2_buf_4`` at the farthest gate that
+  stays, so that the long wire hangs on the new buffer (run R18). Each session's antenna rounds end with a cut:
+  a gate that three rounds of diodes leave over the limit gets an ``sg13g2_buf_4`` halfway to its driver, which
+  halves the wire that it sees. The router joins a diode wherever the net is nearest, so a diode can stand
+  beside its gate and still join it only above the layer that breaks the rule: ``reg_rdata0[19]`` ran 548 um to
+  one gate at 256 times its area on Metal4, and 116 diodes in three rounds left it there (run R18). Only the
+  last session stops on a violation left, since every later session runs the rounds again over every net.
 * Fill with plain fill cells, the final database, DEF, netlist and SPEF (``final.tcl``), and the GDS with the
   SRAMs' and the partition's layouts (``stream.py``).
 

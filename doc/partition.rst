@@ -258,7 +258,8 @@ stage only when the content of its inputs changes.
    * - ``channel-global-place``
      - ``global_place.tcl``
      - ``3_3_place_gp.odb``
-     - placement without pins, pin placement, timing-driven global placement
+     - placement without pins, pin placement, a fixed diode place behind every input pin, timing-driven
+       global placement
    * - ``channel-scan-stitch``
      - ``scan_stitch.tcl``
      - ``3_4_scan_stitch.odb``
@@ -282,7 +283,7 @@ stage only when the content of its inputs changes.
    * - ``channel-global-route``
      - ``global_route.tcl``
      - ``5_1_global_route.odb``
-     - global route, repair on routed parasitics, a diode at every input pin, antenna diodes
+     - global route, repair on routed parasitics, the input pins' diodes joined, antenna diodes
    * - ``channel-detail-route``
      - ``detail_route.tcl``
      - ``5_2_route.odb``
@@ -351,10 +352,15 @@ Routing
 Signals are routed on Metal2 to Metal4 and reach the cells' Metal1 pins by vias, so nothing crosses Metal5
 and the top is free to route Metal5 over the partition. Global routing reduces Metal2 by 65% and Metal3 and
 Metal4 by 15%, which keeps pin access on Metal2 uncrowded. After global routing, nets and timing are repaired
-once more on the routed parasitics. Every input pin then gets an ``sg13g2_antennanp`` diode on the core's
-edge straight behind it, after the repairs so that no buffer comes between pin and diode. Detailed routing
-joins the diode to the pin within a few microns, on the pin's layer or below, so the partition's input gates
-are protected against any wire of the top, wherever the top places its own cells. ``sg13g2_antennanp`` diodes
+once more on the routed parasitics. Every input pin then has its ``sg13g2_antennanp`` diode joined to its
+net, after the repairs so that no buffer comes between pin and diode. The diode stands in the edge row
+straight behind its pin, in a site that the global placement stage takes and fixes as soon as the pins are
+placed, so that no other cell can take it. Detailed routing joins the diode to the pin within a few microns,
+on the pin's layer or below, so the partition's input gates are protected against any wire of the top,
+wherever the top places its own cells. Placed instead after the repairs and then legalized, 59 of the 65
+diodes ended more than 15 um from their pins, and the one behind ``reg_write`` 37 um away, joined only above
+Metal3 (run R17). With fixed places the farthest diode is 21.4 um from its pin's centre, 7.7 um of which is the
+margin between die and core, and the median is 9.8 um (run R18). ``sg13g2_antennanp`` diodes
 are then added where the antenna ratio of the partition's own wires, with a margin of 30%, needs them, and
 detailed routing is followed by up to three rounds of antenna repair.
 

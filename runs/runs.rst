@@ -261,7 +261,7 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC; stricter antenna deck: three gates, up to 346.2
      - 269,105 and 341,383
-   * - R17, clean ``make signoff`` (14 of 16, two own steps failed) and ``--release`` on both levels, release 1.1
+   * - R17, clean ``make signoff`` (14 of 16, two own steps failed) and ``--release`` on both levels, first build of release 1.1
      - 2026-12-26
      - 73a7a6f
      - rpk_channel, rpk_top
@@ -272,3 +272,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC; stricter antenna deck: two partition gates, up to 314.5
      - 269,105 and 341,388 (17,950 and 17,011 cells)
+   * - R18, fixed pin diodes, budgets and antenna cut in the repair stage, its routing without adjustments
+     - 2026-12-26
+     - 2e174c1 to 69d6391
+     - rpk_channel, rpk_top
+     - partition routed; top through the first slow pass of the repair stage
+     - +0.528, +0.124 (first slow pass, extracted)
+     - 0
+     - +0.079 (partition)
+     - 0
+     - 0 router markers
+     - not measured
