@@ -6,13 +6,13 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-Release 1.1 comes from run R17, one ``make signoff`` from a clean checkout of commit 73a7a6f. Both levels
-passed the sign-off command: the partition with +0.400 ns of setup slack at the slow corner and
-+0.085 ns of hold slack at the fast corner, the top with +0.035 ns and +0.083 ns, and flat timing
-across both levels with +0.035 ns and +0.083 ns. One run of the testbench shows a fault of the
+Release 1.1 comes from run R19, one ``make signoff`` from a clean checkout of commit 69d6391. Both levels
+passed the sign-off command: the partition with +0.371 ns of setup slack at the slow corner and
++0.077 ns of hold slack at the fast corner, the top with +0.125 ns and +0.080 ns, and flat timing
+across both levels with +0.125 ns and +0.080 ns. One run of the testbench shows a fault of the
 frozen RTL in the packer (see the open misses below), so the block is not signed off as a whole.
 
-Figures marked R17 come from run R17, and the views and the figures marked *hand-off* were written by
+Figures marked R19 come from run R19, and the views and the figures marked *hand-off* were written by
 ``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R12 come from the
 run of release 1.0 and were not measured again.
 
@@ -28,7 +28,7 @@ match the mean ``clk`` arrival at the top's registers.
 The margins on the paths between the two clocks set how far the pins may drift apart. They already include the
 constraints' uncertainty of 200 ps for setup and 50 ps for hold.
 
-.. list-table:: Worst slack between the clocks in ``func`` mode (ns, hand-off of run R12)
+.. list-table:: Worst slack between the clocks in ``func`` mode (ns, ``make handoff-read`` on the hand-off of run R19)
    :header-rows: 1
 
    * - Corner
@@ -37,29 +37,30 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
      - ``clk`` to ``cfg_clk``, setup
      - ``clk`` to ``cfg_clk``, hold
    * - slow
-     - 2.954
-     - 0.512
-     - 1.039
-     - 0.483
+     - 2.948
+     - 0.384
+     - 0.825
+     - 0.606
    * - typical
-     - 4.525
-     - 0.284
-     - 3.351
-     - 0.292
+     - 4.585
+     - 0.210
+     - 3.216
+     - 0.363
    * - fast
-     - 5.406
-     - 0.157
-     - 4.599
-     - 0.166
+     - 5.449
+     - 0.116
+     - 4.510
+     - 0.206
 
 A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
-setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 166 ps
-after and no more than 157 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
-set at the fast corner. They come from run R12 and were not measured again on the layouts of release 1.1. Beyond the late one the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready``
-beside it) take the bridge's answer in the wrong cycle, and beyond the early one the byte strobes of a window
-write on the bridge's ``clk`` side (``win_strb``). The divider must run whenever either reset is released. A stopped or skipped
-``cfg_clk`` edge is covered neither by the timing nor by the testbench.
+setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 206 ps
+after and no more than 116 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
+set at the fast corner (release 1.0: 166 ps and 157 ps). Beyond the late one the AXI slave's ready flops
+(``s_axi_arready``, with ``s_axi_wready`` beside it) take the bridge's answer in the wrong cycle, and beyond the
+early one the byte strobes of a window write on the bridge's ``clk`` side (``win_strb``). The divider must run
+whenever either reset is released. A stopped or skipped ``cfg_clk`` edge is covered neither by the timing nor
+by the testbench.
 
 The port budgets count from the clock arrival at the block's own registers, not from the pins. The parent's
 registers that meet the block's ports must therefore see their clock as late as the block's registers do. The
@@ -70,32 +71,32 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R17)
-     - Register the budgets count from, late and early arrival (hand-off)
+     - Mean of the top's registers (R19)
+     - Register the budgets count from, late and early arrival (hand-off of R19)
    * - ``clk``
      - slow
-     - 3.104
-     - ``u_read_engine/entry_data[6][15]``, 3.260 and 2.949
+     - 3.139
+     - ``u_bank_xbar/win_rdata[8]``, 3.300 and 2.985
    * - ``clk``
      - typical
-     - 1.933
-     - ``u_read_engine/entry_data[6][57]``, 2.030 and 1.836
+     - 1.952
+     - ``u_bank4/data_in[21]``, 2.042 and 1.847
    * - ``clk``
      - fast
-     - 1.289
-     - ``u_read_engine/entry_data[5][58]``, 1.353 and 1.224
+     - 1.300
+     - ``u_read_engine/issue_tag[0]``, 1.370 and 1.240
    * - ``cfg_clk``
      - slow
-     - 3.245
-     - ``u_axil_regs/request_channel``, 3.408 and 3.083
+     - 3.244
+     - ``u_axil_regs/request_wdata[20]``, 3.406 and 3.082
    * - ``cfg_clk``
      - typical
-     - 2.014
-     - ``u_axil_regs/request_wdata[5]``, 2.115 and 1.914
+     - 2.015
+     - ``u_axil_regs/request_strb[1]``, 2.115 and 1.914
    * - ``cfg_clk``
      - fast
      - 1.354
-     - ``u_axil_regs/request_wdata[20]``, 1.421 and 1.286
+     - ``u_axil_regs/address[15]``, 1.422 and 1.286
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -179,8 +180,8 @@ load.
      -
 
 The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and in flat
-timing. Its port registers sit within 134 ps of the register mean at the slow corner, 79 ps at typical and 56 ps
-at fast (R17), inside the 300 ps that the budgets allow for.
+timing. Its port registers sit within 96 ps of the register mean at the slow corner, 59 ps at typical and 44 ps
+at fast (R19), inside the 300 ps that the budgets allow for.
 
 Pin order
 ---------
@@ -190,7 +191,7 @@ Metal3. Offsets run from the block's south-west corner, along x on the north and
 west and east edges. The hand-off holds every position in ``pins/rpk_top_snapshot_pins.txt`` and, for the
 whole top, in the LEF abstract.
 
-.. list-table:: Top pins (hand-off of run R12)
+.. list-table:: Top pins (hand-off of run R12; the snapshot pin file of run R19 is the same)
    :header-rows: 1
 
    * - Pins
@@ -224,7 +225,7 @@ whole top, in the LEF abstract.
 The snapshot bus thus runs straight north through the block. The partition's pins matter only to a parent that
 places ``rpk_channel`` itself. ``pins/rpk_channel_pins.txt`` lists them in order along each edge.
 
-.. list-table:: Partition pins (hand-off of run R12)
+.. list-table:: Partition pins (hand-off of run R19, the same as run R12)
    :header-rows: 1
 
    * - Pins
@@ -263,21 +264,21 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R17)
+.. list-table:: Static IR drop (R19)
    :header-rows: 1
 
    * - Level
      - ``VDD``
      - ``VSS``
    * - ``rpk_channel``
+     - 0.105%
      - 0.116%
-     - 0.102%
    * - ``rpk_top``
-     - 0.111%
-     - 0.133%
+     - 0.120%
+     - 0.127%
    * - Sum
-     - 0.227%
-     - 0.234%
+     - 0.224%
+     - 0.244%
 
 Scan
 ----
@@ -338,7 +339,7 @@ values, the partition rebuilt and signed off under them, then the top rebuilt on
 top cannot meet is mended at the top, where its pin buffers and the units that face the pin stand, and its budget
 is not loosened.
 
-.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R17)
+.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R19)
    :header-rows: 1
 
    * - Pins
@@ -348,79 +349,78 @@ is not loosened.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 5.803 (``u_channel1``)
-     - 5.951
-     - +0.148
+     - 5.678 (``u_channel1``)
+     - 5.941
+     - +0.263
    * - ``adc_data``
      - min, slow / fast
-     - 1.200 / 0.499
-     - 1.100 / 0.293
-     - +0.099 / +0.207
+     - 1.275 / 0.533
+     - 1.091 / 0.292
+     - +0.184 / +0.241
    * - band outputs
      - max, slow
-     - 0.005 (``u_channel2``)
-     - 0.201
-     - +0.196
+     - 0.208 (``u_channel2``)
+     - 0.211
+     - +0.003
    * - band outputs
      - min, slow / fast
-     - -1.177 / -0.527
-     - -1.450 / -0.643
-     - +0.273 / +0.115
+     - -1.172 / -0.519
+     - -1.441 / -0.642
+     - +0.269 / +0.123
    * - ``band_enable``
      - max, slow
-     - 3.724 (``u_channel3``)
-     - 3.490
-     - -0.233
+     - 3.258 (``u_channel1``)
+     - 3.480
+     - +0.222
    * - ``band_enable``
      - min, slow / fast
-     - 2.167 / 0.871
-     - 1.498 / 0.691
-     - +0.669 / +0.181
+     - 2.203 / 0.881
+     - 1.489 / 0.690
+     - +0.714 / +0.191
    * - ``rst_n``
      - max, slow
-     - 4.559 (``u_channel0``)
-     - 4.992
-     - +0.433
+     - 4.527 (``u_channel0``)
+     - 4.982
+     - +0.455
    * - ``rst_n``
      - min, slow / fast
-     - 2.485 / 1.012
-     - 1.638 / 0.831
-     - +0.847 / +0.182
+     - 2.388 / 0.971
+     - 1.629 / 0.830
+     - +0.759 / +0.141
    * - register inputs
      - max, slow
-     - 4.782 (``u_channel2``)
-     - 5.309
-     - +0.528
+     - 4.720 (``u_channel0``)
+     - 5.299
+     - +0.579
    * - register inputs
      - min, slow / fast
-     - 2.327 / 0.933
-     - 1.442 / 0.635
-     - +0.885 / +0.298
+     - 2.005 / 0.829
+     - 1.433 / 0.634
+     - +0.572 / +0.195
    * - ``reg_rdata``
      - max, slow
-     - 2.024 (``u_channel2``)
-     - 2.631
-     - +0.607
+     - 1.988 (``u_channel2``)
+     - 2.641
+     - +0.653
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.170 / -0.150
-     - -1.102 / -0.295
-     - +0.932 / +0.145
+     - -0.141 / -0.144
+     - -1.093 / -0.294
+     - +0.952 / +0.150
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
-every partition signal pin has an ``sg13g2_buf_4`` of its own, except ``rst_n``, which a reset tree buffer
-drives. The buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster,
+every partition signal pin has an ``sg13g2_buf_4`` of its own, or an ``sg13g2_buf_8`` where the repair stage
+sized it up for a budget, except ``rst_n``, which a reset tree buffer drives. The buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster,
 beyond the neighbouring partition on the pin's own track. The inputs reach the partitions with transitions of up
-to 0.258 ns (``adc_data``), 0.492 ns (register inputs) and 0.526 ns (``rst_n``). The band outputs drive up to
-0.217 pF and ``reg_rdata`` up to 0.265 pF, inside the 0.5 pF that the partition was signed off with (R17). The
+to 0.258 ns (``adc_data``), 0.478 ns (register inputs) and 0.486 ns (``rst_n``). The band outputs drive up to
+0.271 pF and ``reg_rdata`` up to 0.267 pF, inside the 0.5 pF that the partition was signed off with (R19). The
 budget files give each input its transition at the pin rather than a driving cell, since the wire sets it. The
 test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in ``shift`` mode.
 
-Every margin but one is positive. The top gives ``band_enable`` of ``u_channel3`` 0.233 ns more than the
-partition's budget: the packer's ``band_enable[3]`` register, an ``sdfrbpq_1``, drives 0.189 pF at 1.19 ns of
-slew, and the repair stage's rule for slow drivers passes it over, since the top's own path, timed against the
-partition's view, keeps more than 0.5 ns. The partition's own path from that pin keeps +0.538 ns under its
-budget, and flat timing, which times the partition's paths as they are, passes.
+Every margin is positive. The top's repair stage judges each partition input against the partition's own
+budget, counted from the register that the budget counts from as the table does, and sizes up the drivers on the
+path into any input within 0.1 ns of it (run R18). It does not judge the outputs: the band outputs' maximum
+delay keeps +0.003 ns at ``u_channel2``, the smallest margin of the table.
 
 Views
 -----
@@ -484,14 +484,14 @@ instance name, and both use ``|`` as the divider, because the flat netlists have
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
 connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
-run R12 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+run R19 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
 partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a copy
 of these views with six faults (``make handoff-read-bad``), each in the read that it concerns.
 
 Flat timing
 -----------
 
-.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R17)
+.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R19)
    :header-rows: 1
 
    * - Mode, corner
@@ -500,29 +500,29 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - +0.035
-     - +0.257
-     - +0.244 / +1.208
-     - +2.513 / +0.652
+     - +0.125
+     - +0.297
+     - +0.750 / +1.268
+     - +2.524 / +0.658
    * - ``func``, fast
-     - +1.579
-     - +0.083
-     - +2.278 / +0.452
-     - +5.287 / +0.214
+     - +1.527
+     - +0.080
+     - +2.282 / +0.432
+     - +5.293 / +0.221
    * - ``shift``, slow
-     - +26.660
-     - +0.257
-     - +26.660 / +1.099
-     - +26.875 / +0.652
+     - +26.704
+     - +0.297
+     - +26.704 / +1.119
+     - +27.035 / +0.658
    * - ``shift``, fast
-     - +28.639
-     - +0.083
-     - +28.639 / +0.285
-     - +28.689 / +0.214
+     - +28.651
+     - +0.080
+     - +28.651 / +0.297
+     - +28.753 / +0.221
 
 Every mode and corner passes. The worst setup path is the top's own, inside the packer (``u_packer/record_open``
-to ``u_packer/write_data[46]``), and flat timing gives it the same +0.035 ns as the top's sign-off. The worst
-path into a partition keeps +0.244 ns.
+to ``u_packer/write_data[46]``), and flat timing gives it the same +0.125 ns as the top's sign-off. The worst
+path into a partition keeps +0.750 ns.
 
 Open misses
 -----------
@@ -539,15 +539,9 @@ The sign-off's pending list holds one row of the project's own, a fault of the f
 
 These stay open as well, and no check of the sign-off command fails on them:
 
-* Antennas behind two partition pins. The kit's antenna deck, with a diode counted only where it is joined at
-  the layer in question, finds the hold buffer behind ``reg_write`` of ``u_channel3`` at 314.5 and of
-  ``u_channel1`` at 202.7, against a limit of 200 (R17). The pin's diode was legalized 37 um from the pin and is
-  joined above Metal3. The deck as shipped and the sign-off command's antenna check pass them. The parent's own
-  antenna run on the merged GDS must take these two gates as known.
-* The partition's ``band_enable`` budget is 0.233 ns short of what the top gives ``u_channel3`` (see the
-  partition budgets above). Flat timing passes. A partition rebuilt from its own constraints keeps this margin
-  on that path only through its slack.
-* ``u_bank_xbar/slow_edge_buffer7097`` drives eight gates and an antenna diode, one over Liberty's fanout limit
-  of 8 if the diode is counted. The sign-off's electrical check leaves diodes out and passes it.
+* The band outputs' maximum delay keeps only +0.003 ns of margin against the partition's budget at
+  ``u_channel2`` (``band_valid``), since the repair stage judges the partition's inputs and not its outputs. A
+  change at the top that moves the band alignment registers away from the partition's east edge must be checked
+  against the budget table before the partition is rebuilt.
 * Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
   metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.

@@ -4,23 +4,30 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit whose README names this version. Its layouts and figures come from run R17: one
-``make signoff`` from a clean clone of commit 73a7a6f, with ``build/`` an empty folder under /var/cache,
-followed by ``signoff run --release`` on each level of the same build. The commits after 73a7a6f change only
-documents, run records and the classification of the cell-kinds check (1724dee).
+Release 1.1 is the commit whose README names this version. Its layouts and figures come from run R19: one
+``make signoff`` from a clean clone of commit 69d6391, with ``build/`` an empty folder under /var/cache,
+followed by ``signoff run --release`` on each level of the same build. The commits after 69d6391 change only
+documents and run records. A first build of this version from 73a7a6f (run R17) passed the sign-off command at
+both levels but left the stricter antenna deck with two partition gates over the limit, one partition budget
+0.233 ns short and one net over the fanout limit; the flow changes of run R18 close all three.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
 
-* The partition protects its own input pins with a diode each, placed behind the pin after the repairs, and its
-  abstract gives every signal pin its ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, read off the routed database.
-  The sign-off command's antenna check now judges the partition's pins at the top, and its note on them is gone.
-  The top places no diode for a partition input any more.
+* The partition protects its own input pins with a diode each, placed and fixed in the edge row behind the pin
+  before the cells are placed and joined to the pin's net after the repairs, and its abstract gives every signal
+  pin its ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, read off the routed database. The sign-off command's
+  antenna check now judges the partition's pins at the top, and its note on them is gone. The top places no
+  diode for a partition input any more.
 * The partition's constraints take the budgets that the top gives each group of pins, from the hand-off's
   budget script (``make channel-budgets``), with 0.15 ns of margin (1 ns on the shift mode's maximum delays).
-* The top's repair stage sizes up or buffers slow drivers on near-critical paths, adds the diodes of a 20%
-  antenna margin, takes spare diodes off nets over their fanout limit, repeats the antenna rounds after such a
-  net is routed again, and stops on an antenna violation left.
+  The partition's views state the clock arrival of the register that its budgets count from.
+* The top's repair stage sizes up or buffers slow drivers on near-critical paths, sizes up every driver on the
+  path into a partition input within 0.1 ns of its budget, cuts a net that three antenna rounds leave over the
+  limit with a buffer halfway to the gate, adds the diodes of a 20% antenna margin, takes spare diodes off nets
+  over their fanout limit, splits a net that stays over it, and stops on an antenna violation left after its
+  last session. It routes the nets that it changes without the layer adjustments, which took the routed wires'
+  tracks a second time.
 * The top's global route stage shares each SRAM's tie cells out along the strip, so that no tie net runs far
   along a pin row.
 * Each reason in the top's constraints is stated once.
@@ -41,8 +48,8 @@ testbench run shows a fault of the frozen RTL, listed in ``signoff/pending``.
    :header-rows: 1
 
    * - Level or check
-     - ``make signoff`` (R17)
-     - ``signoff run --release`` (R17)
+     - ``make signoff`` (R19)
+     - ``signoff run --release`` (R19)
    * - ``rpk_channel``
      - SIGNOFF PASS, 28 checks passed, 6 not applicable
      - SIGNOFF PASS, 29 checks passed (the record among them), 5 not applicable
@@ -65,7 +72,7 @@ testbench run shows a fault of the frozen RTL, listed in ``signoff/pending``.
      - PASS
      -
    * - Cell kinds of the top
-     - FAIL in the run (69 cells of a new kind); PASS on the same build with 1724dee
+     - PASS
      -
    * - Mutant proofs (6, 99, 100)
      - PASS, 10 of 10 SBY runs as expected
@@ -77,8 +84,9 @@ testbench run shows a fault of the frozen RTL, listed in ``signoff/pending``.
      - PASS
      -
 
-``make signoff`` took 1 h 51 min (6,647 s). The partition's layout took 11 minutes, the top's 37, the sign-off
-command 7 minutes on the partition and 39 on the top, and the own checks and hand-off views 16 minutes together.
+``make signoff`` took 1 h 35 min (5,689 s). The partition's layout took 10 minutes, the top's 31, the sign-off
+command 6 minutes on the partition and 35 on the top, and the own checks and hand-off views 14 minutes together.
+The release runs took about 8 and 10 minutes.
 
 .. list-table:: Worst slack (ns), setup / hold
    :header-rows: 1
@@ -88,27 +96,30 @@ command 7 minutes on the partition and 39 on the top, and the own checks and han
      - ``rpk_top`` (partitions by their views)
      - Flat, both levels extracted
    * - ``func``, slow
-     - +0.400 / +0.291
-     - +0.035 / +0.257
-     - +0.035 / +0.257
+     - +0.371 / +0.250
+     - +0.125 / +0.297
+     - +0.125 / +0.297
    * - ``func``, fast
-     - +1.744 / +0.085
-     - +1.579 / +0.083
-     - +1.579 / +0.083
+     - +1.731 / +0.077
+     - +1.527 / +0.080
+     - +1.527 / +0.080
    * - ``shift``, slow
-     - +24.710 / +0.291
-     - +26.841 / +0.257
-     - +26.660 / +0.257
+     - +24.797 / +0.250
+     - +26.884 / +0.297
+     - +26.704 / +0.297
    * - ``shift``, fast
-     - +26.199 / +0.085
-     - +28.681 / +0.083
-     - +28.639 / +0.083
+     - +26.236 / +0.077
+     - +28.696 / +0.080
+     - +28.651 / +0.080
 
 Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
 antenna check of the sign-off command are clean at both levels, the partition's pins judged at the top. The
-static IR drop adds up to 0.227% on ``VDD`` and 0.234% on ``VSS`` over both levels, against 3%. The top draws
-176.5 mW at the slow corner in the sustained four-band workload. The hand-off holds the same views as in
-release 1.0 (listed below), written from this run's databases.
+kit's antenna deck with a diode counted only where it is joined at the layer in question, run by hand on the
+top's GDS, finds no gate over the limit of 200. No net at the top is over Liberty's fanout limit after the
+repair stage, diodes counted, and every partition budget is met by the top, the smallest margin +0.003 ns. The
+static IR drop adds up to 0.224% on ``VDD`` and 0.244% on ``VSS`` over both levels, against 3%. The top draws 176.3 mW at the slow corner in the
+sustained four-band workload. The hand-off holds the same views as in release 1.0 (listed below), written from
+this run's databases.
 
 Open items
 ~~~~~~~~~~
@@ -117,14 +128,8 @@ Open items
   first cycle joins that record with samples that the channel marks invalid, since ``band_enable`` falls for the
   boundary cycle. ``make bench-boundary-return`` fails on it, and the proof for mutant 91 finds it (run R15). The
   correction needs a revision of the RTL, and mutant 91 survives until then.
-* Antennas by the kit's deck with a diode counted only where it is joined at the layer in question: two partition
-  gates over 200, the hold buffer behind ``reg_write`` of ``u_channel3`` at 314.5 and of ``u_channel1`` at 202.7
-  (release 1.0: seven gates, up to 1000.6). Their pin diode was legalized 37 um from the pin (runs R16, R17).
-* The partition's ``band_enable`` budget is 0.233 ns short of what the top gives ``u_channel3``, behind a packer
-  register that drives a long wire and that the repair stage's slow-driver rule passes over. Every other row of
-  the budget table is positive, the smallest +0.099 ns. Flat timing passes.
-* One net over Liberty's fanout limit if an antenna diode is counted: ``u_bank_xbar/slow_edge_buffer7097``, eight
-  gates and a diode. The sign-off command leaves diodes out of the fanout.
+* The repair stage judges the partition's inputs against their budgets, not its outputs. The band outputs'
+  maximum delay keeps +0.003 ns of margin at ``u_channel2`` (run R17: +0.196 ns).
 * Density rules were not run at either level.
 * Survivors of the sign-off's mutant check: 99 at the top, 6, 91 and 100 in the partition. 6, 99 and 100 are
   proved to change no port under the specification's resets and stimulus (run R15); 91 is the packer fault.
@@ -132,7 +137,7 @@ Open items
   and two branches of the AGC loop; in the top's bench, one branch each of the AGC loop, the read engine and the
   reset synchronizer.
 * The release runs leave out the kit's extra DRC rules at the top, as the sign-off command does for a release of
-  over 10,000 cells. The ``make signoff`` run includes them, and both passed.
+  over 10,000 cells. The ``make signoff`` run includes them.
 
 Release 1.0
 -----------

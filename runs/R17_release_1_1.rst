@@ -1,5 +1,5 @@
-R17: clean sign-off run and release 1.1
-=======================================
+R17: clean sign-off run, first build of release 1.1
+===================================================
 
 ``make signoff`` ran from a clean clone of 73a7a6f, beside the project's own checkout so that the lock check
 could run, with ``build/`` an empty folder under /var/cache and the thread counts of the Makefile. It took

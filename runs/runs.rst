@@ -283,3 +283,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers
      - not measured
+   * - R19, clean ``make signoff`` (15 of 16, ``bench-boundary-return`` by design) and ``--release`` on both levels, release 1.1
+     - 2026-12-26
+     - 69d6391
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS and release PASS at both levels, flat timing met
+     - +0.371, +0.125
+     - 0
+     - +0.077, +0.080
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: no gate over the limit
+     - 268,968 and 341,501 (17,930 and 17,001 cells)

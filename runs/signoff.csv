@@ -1,33 +1,33 @@
 name,figure,value
 rpk_channel,bench_sample_gbps,4.48004
 rpk_channel,bench_snapshot_latency,2
-rpk_channel,cell_area_um2,269105
+rpk_channel,cell_area_um2,268968
 rpk_channel,core_area_um2,440681
 rpk_channel,die_area_um2,461148
 rpk_channel,excepted_endpoints,0
 rpk_channel,exceptions,3
-rpk_channel,hold_slack_ns,0.085105
+rpk_channel,hold_slack_ns,0.076699
 rpk_channel,period_ns,7.1428
-rpk_channel,power_mw,31.2924
-rpk_channel,setup_slack_ns,0.40017
+rpk_channel,power_mw,31.253
+rpk_channel,setup_slack_ns,0.371421
 rpk_channel,synth_cells,16838
 rpk_channel,timed_endpoints,7901
-rpk_channel,wire_length_um,551273
+rpk_channel,wire_length_um,554422
 rpk_top,bench_band_latency_spread,0
 rpk_top,bench_fetch_latency,5
 rpk_top,bench_read_latency,1
 rpk_top,bench_sample_gbps,4.48004
 rpk_top,bench_snapshot_latency,2
-rpk_top,cell_area_um2,341388
+rpk_top,cell_area_um2,341501
 rpk_top,core_area_um2,6.95251e+06
 rpk_top,die_area_um2,7.07072e+06
 rpk_top,excepted_endpoints,38
 rpk_top,exceptions,7
-rpk_top,hold_slack_ns,0.083156
+rpk_top,hold_slack_ns,0.080244
 rpk_top,max_delays_ns,2
 rpk_top,period_ns,7.1428
-rpk_top,power_mw,176.508
-rpk_top,setup_slack_ns,0.034844
+rpk_top,power_mw,176.345
+rpk_top,setup_slack_ns,0.124798
 rpk_top,synth_cells,11374
 rpk_top,timed_endpoints,16779
-rpk_top,wire_length_um,2.95471e+06
+rpk_top,wire_length_um,2.9255e+06

@@ -8,50 +8,52 @@ crossbar until a storage DMA drains them through a 64-bit valid/ready port. Conf
 neighbour's 81-bit snapshot bus passes through in exactly two cycles. The channel is hardened once as the
 partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
-| Routed (run R17) | Placed, cells by unit (run R17) |
+| Routed (run R19) | Placed, cells by unit (run R19) |
 |---|---|
 | ![rpk_top routed: the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png) | ![rpk_top placed, standard cells coloured by unit, with the partition and SRAM outlines](doc/images/rpk_top_units.png) |
 
 **Version 1.1. Both levels pass the sign-off command; the block is not signed off as a whole.** One `make
-signoff` from a clean checkout of commit 73a7a6f, with `build/` an empty folder under /var/cache (run R17,
-6,647 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and `signoff run --release` then passed on both
-levels. Two steps of the project's own failed: `bench-boundary-return`, a testbench run that shows a fault of the
-frozen RTL in the packer (see Open, and `signoff/pending`), and `cell-kinds-top`, whose classification did not
-yet know the repair stage's new buffers; with that fixed (1724dee) it passed on the same build. The figures below
-come from run R17 at 73a7a6f unless a row names another run. Release 1.1 is the commit that names this version
-here; the commits after 73a7a6f change only documents, run records and the cell-kinds classification. What
-changed since release 1.0 (commit 4a67169, which still builds it) and what stays open is in `doc/release.rst`.
+signoff` from a clean checkout of commit 69d6391, with `build/` an empty folder under /var/cache (run R19,
+5,689 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and `signoff run --release` then passed on both
+levels. One step of the project's own failed: `bench-boundary-return`, a testbench run that shows a fault of the
+frozen RTL in the packer (see Open, and `signoff/pending`). The figures below come from run R19 at 69d6391
+unless a row names another run. Release 1.1 is the commit that names this version here; the commits after
+69d6391 change only documents and run records. An earlier build of this version (run R17, 73a7a6f) missed the
+stricter antenna deck, one partition budget and the fanout limit; runs R18 and R19 close them. What changed
+since release 1.0 (commit 4a67169, which still builds it) and what stays open is in `doc/release.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R17 (top sign-off bench) |
-| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R17 |
-| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R17 |
-| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R17 |
-| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R17 |
-| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,282 placed, 17,950 final at HB_COEFFS 7 | R17 (`targets-channel`) |
-| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,782 placed, 17,011 final | R17 (`cell-kinds-top`) |
-| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.19% placed (61.07% final, reported) | R17 (`targets-channel`) |
-| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.89% final, reported) | R17 (`targets-top`) |
-| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R17 (`targets-top`) |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R17 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R17 |
-| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R17 |
-| Setup, slow corner with 5% OCV | met | partition +0.400 ns; top +0.035 ns; flat +0.035 ns | R17 |
-| Hold, slow and fast | met | partition +0.085 ns (fast), +0.291 ns (slow); top and flat +0.083 ns (fast), +0.257 ns (slow) | R17 |
-| Port registers from the register mean | within 300 ps | 0.134 ns slow, 0.079 ns typical, 0.056 ns fast (sign-off's `port_skew`) | R17 |
-| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.088 to 1.178 ns slow, 0.687 to 0.750 ns typical, 0.471 to 0.519 ns fast, inside the window | R17 (`sram-clock-offset`) |
-| Clock slew | at most 150 ps | 49 ps at typical, met at every corner and mode (sign-off's `clocks`) | R17 |
-| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.116% VDD, 0.102% VSS; top 0.111% VDD, 0.133% VSS; sums 0.227% and 0.234% | R17 (`targets-top`) |
-| Global route overflow, router markers | 0 | 0 and 0 at both levels | R17 |
-| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R17 |
-| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted per layer finds two partition gates over 200 (see Open) | R17 |
-| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R17 |
-| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R17 (`targets-*`) |
-| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R17 (`scan-sim`, `scan-sim-top`) |
-| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 100%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; survivors 6, 99 and 100 proved equivalent at the ports, 91 behind the packer fault | R17, R15 |
+| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R19 (top sign-off bench) |
+| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R19 |
+| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R19 |
+| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R19 |
+| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R19 |
+| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,347 placed (65 pin diodes among them), 17,930 final at HB_COEFFS 7 | R19 (`targets-channel`) |
+| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,782 placed, 17,001 final | R19 (`cell-kinds-top`) |
+| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.27% placed (61.03% final, reported) | R19 (`targets-channel`) |
+| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.89% final, reported) | R19 (`targets-top`) |
+| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R19 (`targets-top`) |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R19 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R19 |
+| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R19 |
+| Setup, slow corner with 5% OCV | met | partition +0.371 ns; top +0.125 ns; flat +0.125 ns | R19 |
+| Hold, slow and fast | met | partition +0.077 ns (fast), +0.250 ns (slow); top and flat +0.080 ns (fast), +0.297 ns (slow) | R19 |
+| Port registers from the register mean | within 300 ps | 0.096 ns slow, 0.059 ns typical, 0.044 ns fast (sign-off's `port_skew`) | R19 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.141 to 1.187 ns slow, 0.722 to 0.755 ns typical, 0.495 to 0.521 ns fast, inside the window | R19 (`sram-clock-offset`) |
+| Clock slew | at most 150 ps | 51.5 ps at typical, met at every corner and mode (sign-off's `clocks`) | R19 |
+| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.105% VDD, 0.116% VSS; top 0.120% VDD, 0.127% VSS; sums 0.224% and 0.244% | R19 (`targets-top`) |
+| Global route overflow, router markers | 0 | 0 and 0 at both levels | R19 |
+| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R19 |
+| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's GDS, finds no gate over 200 | R19 |
+| Partition budgets against what the top gives | no negative margin | every row positive, the smallest +0.003 ns (band outputs, maximum) | R19 (hand-off budget table) |
+| Fanout after the repair stage | Liberty's limit of 8 | no net over it, diodes counted | R19 (repair stage report) |
+| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R19 |
+| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R19 (`targets-*`) |
+| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R19 (`scan-sim`, `scan-sim-top`) |
+| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 100%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; survivors 6, 99 and 100 proved equivalent at the ports, 91 behind the packer fault | R19, R15 |
 
 ## RTL freeze
 
@@ -75,15 +77,20 @@ Closed:
 - RTL at full size, frozen at 3155dd0; self-checking testbench of 12 sign-off runs, the fetch latency of every
   bank among them, with coverage and mutants in CI.
 - The partition from RTL to GDS, signed off, with a 1 um band along its edge kept for its pins, outputs sized
-  for the top's loads, a diode behind every input pin, antenna figures for every pin in its abstract, and its
-  timing views written one corner a session at the sign-off's RC corners.
+  for the top's loads, a diode fixed behind every input pin before placement, antenna figures for every pin in
+  its abstract, and its timing views written one corner a session at the sign-off's RC corners.
 - The partition's budgets taken from the top's timing (`make channel-budgets`, 0.15 ns of margin, 1 ns on the
   shift mode's maximum delays), one budget for each group of pins; the partition is rebuilt and signed off under
-  them (one miss at the top, see Open).
+  them, and the top meets every one of them (smallest margin +0.003 ns, hand-off of run R19).
 - The top from RTL to GDS on the true abstracts, with designed trees for the crossbar's buses, a buffer at each
   partition pin, tie cells shared along each SRAM strip, designed clock taps, and a post-route repair stage on
-  the extracted wires that also mends slow drivers on near-critical paths and takes spare diodes off nets over
-  their fanout limit, signed off. The sign-off command's antenna check now judges the partition's pins.
+  the extracted wires, signed off. The repair stage mends slow drivers on near-critical paths, sizes up the
+  drivers into partition inputs near their budgets, cuts nets that the antenna rounds cannot mend, takes spare
+  diodes off nets over their fanout limit and splits a net that stays over it; it leaves no net over Liberty's
+  fanout limit, diodes counted (run R19).
+- Antennas: the sign-off command's check passes at both levels with the partition's pins judged at the top, and
+  the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's
+  GDS, finds no gate over the limit (run R19; release 1.0 had seven, up to 1000.6).
 - Flat timing across both levels in both modes at slow and fast.
 - Mutants 6, 99 and 100, which no test can kill, proved equal to the RTL at the level's ports under the
   specification's resets and stimulus (`make mutant-proofs`, run R15).
@@ -101,22 +108,9 @@ Open:
   first cycle of the next record: `band_enable` falls for that one cycle. `make bench-boundary-return` fails on
   it (record 9, word 1), and the formal proof for mutant 91 finds the same case (`make mutant-proof-91`, run
   R15). The sign-off bench never reaches it, so mutant 91 survives. The correction needs a revision of the RTL.
-- Antennas by the kit's deck with a diode counted only where it is joined at the layer in question, run by hand
-  on the top's GDS (R17): two partition gates over the limit of 200, the hold buffer behind the `reg_write` pin
-  of `u_channel3` at 314.5 and of `u_channel1` at 202.7 (release 1.0: seven gates, up to 1000.6). The pin's
-  diode was legalized 37 um from the pin, since the hold buffer stood in its place, and is joined above Metal3.
-  59 of the 65 pin diodes stand more than 15 um from their pin, and the deck flags only `reg_write`. Next step:
-  keep each diode's place behind its pin free, or fix the diode there, before the cells around it are
-  legalized.
-- The partition budget of `band_enable` (func, maximum): the top gives 3.724 ns at `u_channel3` against the
-  partition's 3.490 ns, -0.233 ns (hand-off table of R17; every other row is positive, the smallest +0.099 ns).
-  The packer's `band_enable[3]` register (`sdfrbpq_1`) drives 0.189 pF at 1.19 ns of slew, and the repair
-  stage's slow-driver rule passes it over because the top's own path, timed against the partition's view, has
-  more than 0.5 ns of slack. Flat timing passes. Next step: judge the drivers of partition pins against the
-  partition's budgets in the repair stage.
-- One net over Liberty's fanout limit after the repair stage: `u_bank_xbar/slow_edge_buffer7097/X` drives eight
-  gates and an antenna diode, which the sign-off's electrical check leaves out of the fanout. The diode went back
-  in after the net was routed again without it (run R16's antenna miss).
+- The repair stage judges the partition's inputs against their budgets, but not its outputs. The band outputs'
+  maximum delay keeps +0.003 ns of margin at `u_channel2` (`band_valid`), where run R17's top left +0.196 ns
+  (hand-off of run R19).
 - Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
   density deck was not run on either GDS. The block carries no metal fill beyond its filler cells.
 
@@ -133,8 +127,8 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 16 min 11 s in all, on a clean clone of 73a7a6f with an empty HOME) |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 51 min from a clean checkout in run R17) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 14 min 4 s in all, on a clean clone of fc296fb with an empty HOME) |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 35 min from a clean checkout in run R19) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
