@@ -191,7 +191,7 @@ Metal3. Offsets run from the block's south-west corner, along x on the north and
 west and east edges. The hand-off holds every position in ``pins/rpk_top_snapshot_pins.txt`` and, for the
 whole top, in the LEF abstract.
 
-.. list-table:: Top pins (hand-off of run R12; the snapshot pin file of run R19 is the same)
+.. list-table:: Top pins (hand-off of run R19, the same pin shapes as run R12)
    :header-rows: 1
 
    * - Pins
