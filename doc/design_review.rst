@@ -271,3 +271,29 @@ pin window leaves no room for a second wire.
      - minor
      - The tree ends with one buffer per group of at most eight loads at the group's centroid.
      - run R07, second build
+
+Found in verification
+---------------------
+
+This fault was not found by the reviews. The proof for a surviving mutant found it after the RTL was frozen, and
+it is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DV1
+     - A band is cleared inside a record and set again with effect in the cycle that evaluates the next record's
+       first instant. ``band_enable`` fell for that one cycle, the channel restarted its validity count, and the
+       band still joined the record with about 2\ *K* + 11 instants that the channel marks invalid. With the
+       band alone the same happened one cycle later.
+     - serious
+     - ``band_enable`` stays high for one cycle after the last instant of a record that holds the band, and a
+       band is eligible only when its ``band_enable`` is high in the evaluation cycle and the one before.
+     - ``band_enable``: the band cleared and set again at offsets of -4 to +4 cycles from the boundary, with two
+       other bands and alone; ``make packer-proof``

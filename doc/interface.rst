@@ -376,6 +376,9 @@ Requests that meet
        records stay and are delivered.
    * - ``BAND_MODES`` written while a record is open
      - The record keeps its bands and widths. The new modes apply at the next record boundary.
+   * - A band's bit in ``BAND_MODES`` cleared while a record holds the band, and set again within four cycles of
+       that record's end
+     - Given below for each offset. No sample that the channel marks invalid is recorded.
    * - ``AGC_GAIN`` or ``K2`` written while the band is enabled
      - No effect; the AGC keeps its own values.
    * - Any access while ``rst_n`` is asserted
@@ -386,3 +389,58 @@ Requests that meet
    * - Any access while ``cfg_rst_n`` is asserted
      - Not accepted: the ready outputs are low from the second ``cfg_clk`` edge after ``cfg_rst_n`` falls, through
        the synchronizer, and rise again at the second edge after the synchronized release.
+
+Band set again at a record boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band's bit is cleared while a record that holds it is open, and the band stays in that record. Let *T* be the
+timestamp of the instant after that record's last one, which is the timestamp of the next record when one
+follows at once, and let *L* be the instant count of that next record. A write that sets the bit again is
+accepted at edge *T* + 12 + *k*. ``REC_EN`` stays set, and so do the bits of any other band in the record. The
+table gives the timestamp of the first header that holds the band again, at ``HB_COEFFS`` = 7. With other bands
+a record with timestamp *T* opens in every case, without the band for *k* > 0. With the band alone, no record
+opens between *T* and the one given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - Write accepted at edge
+     - Other bands in the record
+     - Band alone in the record
+   * - -4
+     - *T* + 8
+     - *T*
+     - *T*
+   * - -3
+     - *T* + 9
+     - *T*
+     - *T*
+   * - -2
+     - *T* + 10
+     - *T*
+     - *T*
+   * - -1
+     - *T* + 11
+     - *T*
+     - *T*
+   * - 0
+     - *T* + 12
+     - *T*
+     - *T*
+   * - +1
+     - *T* + 13
+     - the first at *T* + 28 or later, which is *T* + *L*
+     - *T* + 28
+   * - +2
+     - *T* + 14
+     - the first at *T* + 29 or later, which is *T* + *L*
+     - *T* + 29
+   * - +3
+     - *T* + 15
+     - the first at *T* + 30 or later, which is *T* + *L*
+     - *T* + 30
+   * - +4
+     - *T* + 16
+     - the first at *T* + 31 or later, which is *T* + *L*
+     - *T* + 31

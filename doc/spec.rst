@@ -205,7 +205,7 @@ packer sees instant *n* in cycle *n* + 13.
 
 The channel depth *D* is the number of cycles from the rise of ``band_enable`` at the partition pin to the first
 valid instant at the packer: *D* = 2\ *K* + 12, which is 26 at *K* = 7 and 34 at the largest allowed *K* = 11. A band is admitted
-at the first record boundary at which it is valid, so at least *D* cycles after its ``band_enable`` rises.
+at the first record boundary at which it is eligible, so at least *D* cycles after its ``band_enable`` rises.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -259,7 +259,8 @@ Opening and closing
 The packer evaluates instant *n* in cycle *n* + 13, with the register values of that cycle. Instant *n* is a
 record boundary when no record is open or when the open record ended with instant *n* - 1. At a boundary:
 
-* The eligible set is every band whose enable bit in ``BAND_MODES`` is 1 and whose instant *n* is valid.
+* The eligible set is every band whose enable bit in ``BAND_MODES`` is 1, whose instant *n* is valid, and whose
+  ``band_enable`` is also high in cycles *n* + 12 and *n* + 13.
 * If ``REC_EN`` is 1 and the eligible set is not empty, a record opens with first instant *n*. Its band set and
   code widths are latched from the eligible set and ``BAND_MODES`` and do not change until it ends.
 * Otherwise no record opens, and instant *n* + 1 is again a boundary. So while no band is enabled or valid, the
@@ -269,9 +270,74 @@ Records follow each other without a gap while the eligible set stays non-empty. 
 enabled mid-record joins at the next boundary. A band whose enable bit is cleared mid-record stays in the record
 until it ends.
 
-``band_enable[b]``, which the packer drives to channel *b*, is the enable bit of band *b* registered once, held
-high for as long as an open record contains band *b*. So ``band_enable`` rises in cycle *a* + 2 after a write
-accepted at edge *a* sets the bit, and falls only after the last record that holds the band has ended.
+``band_enable[b]``, which the packer drives to channel *b*, is high in cycle *c* + 1 when the enable bit of band
+*b* is 1 in cycle *c*, or when an instant of a record that holds band *b* is evaluated in cycle *c* or *c* + 1. A
+dropped record counts until the cycle of its drop. So ``band_enable`` rises in cycle *a* + 2 after a write
+accepted at edge *a* sets the bit, and stays high for one cycle after the last instant of the last record that
+holds the band.
+
+The last condition of the eligible set matters only when ``band_enable`` has just fallen. The valid flag that
+the packer sees trails ``band_enable`` by two cycles, so the instants evaluated in the first cycle with
+``band_enable`` low and in the cycle after it are still valid, while the later ones are not. Such a band is not
+eligible in those two cycles, and it waits until its instants are valid again, *D* cycles after ``band_enable``
+rises.
+
+Band cleared and set again at a boundary
+''''''''''''''''''''''''''''''''''''''''
+
+A band's enable bit is cleared while a record that holds it is open, so the band stays in that record. Let the
+packer evaluate the record's last instant in cycle *B* - 1, so that cycle *B* evaluates the next boundary, and
+let a write set the bit again with effect in cycle *B* + *k* (accepted at edge *B* + *k* - 1), while ``REC_EN``
+stays set. With other bands in the record, whose bits stay set, a record opens in cycle *B* whatever *k* is.
+With the band alone, a record opens in cycle *B* only if the band is eligible there.
+
+* For *k* <= 0 the bit is set again by cycle *B*, and ``band_enable`` never falls, because the ending record
+  holds it high in cycle *B*. The band joins the next record.
+* For *k* > 0 the band is not eligible in cycle *B*. ``band_enable`` is low in cycles *B* + 1 to *B* + *k*, and
+  the band is valid again from cycle *B* + *k* + *D* + 1. With other bands it joins the first record that opens
+  then or later. A record takes at least 63 cycles, so that is the record after the next one. Alone, it opens
+  its own record in that cycle.
+
+The table gives the record that the band joins at *K* = 7 (*D* = 26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - Other bands in the record
+     - Band alone in the record
+   * - -4
+     - the next record, which opens in cycle *B*
+     - the next record, which opens in cycle *B*
+   * - -3
+     - the next record, which opens in cycle *B*
+     - the next record, which opens in cycle *B*
+   * - -2
+     - the next record, which opens in cycle *B*
+     - the next record, which opens in cycle *B*
+   * - -1
+     - the next record, which opens in cycle *B*
+     - the next record, which opens in cycle *B*
+   * - 0
+     - the next record, which opens in cycle *B*
+     - the next record, which opens in cycle *B*
+   * - +1
+     - the record after the next, the first to open in cycle *B* + 28 or later
+     - its own record, which opens in cycle *B* + 28
+   * - +2
+     - the record after the next, the first to open in cycle *B* + 29 or later
+     - its own record, which opens in cycle *B* + 29
+   * - +3
+     - the record after the next, the first to open in cycle *B* + 30 or later
+     - its own record, which opens in cycle *B* + 30
+   * - +4
+     - the record after the next, the first to open in cycle *B* + 31 or later
+     - its own record, which opens in cycle *B* + 31
+
+No instant that the channel marks invalid is packed in any of these cases. With the band alone and *k* = +1 or
++2, the band's instants in cycles *B* + 1 and *B* + 2 are still valid, but ``band_enable`` is low in cycle
+*B* + 1, so the band is not eligible there. The testbench's ``band_enable`` run prints the record that the band
+joins at each offset, in both columns, and fails on any other.
 
 Drops
 ~~~~~
@@ -446,7 +512,8 @@ the bench drove. Its runs, each under a few seconds, are:
    * - ``modes``
      - mixed 2/4-bit bands and mode changes at record boundaries
    * - ``band_enable``
-     - band enable and disable at offsets around a boundary
+     - band enable and disable at offsets around a boundary; a band cleared inside a record and set again at
+       offsets of -4 to +4 cycles from the next boundary, with two other bands and alone
    * - ``no_band``
      - no band enabled, modes 0x00 then 0x55, and ``REC_EN`` set before and after the modes
    * - ``overflow``

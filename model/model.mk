@@ -40,6 +40,7 @@ MODEL_CHANNEL_HARNESSES := $(foreach taps,$(MODEL_CHANNEL_TAPS),$(MODEL_BUILD)/c
 $(MODEL_BUILD)/channel_%/Vrpk_channel: $(MODEL_HARNESS)/channel_harness.cpp $(MODEL_HARNESS)/sim_cells.sv \
                                        designs/rpk_channel.json $(MODEL_CHANNEL_FILES) | model-tools
 	rm -rf $(MODEL_BUILD)/channel_$*
+	mkdir -p $(MODEL_BUILD)/channel_$*
 	$(MODEL_VERILATOR) $(MODEL_VERILATOR_FLAGS) --top-module rpk_channel -GHB_COEFFS=$* \
 	  --Mdir $(MODEL_BUILD)/channel_$* -o Vrpk_channel $(MODEL_HARNESS)/sim_cells.sv $(MODEL_CHANNEL_FILES) \
 	  $(abspath $(MODEL_HARNESS)/channel_harness.cpp)
@@ -67,6 +68,7 @@ $(MODEL_BUILD)/top/Vrpk_top: $(MODEL_HARNESS)/top_harness.cpp $(MODEL_HARNESS)/s
                              $(MODEL_TOP_FILES) | model-tools
 	@test -f $(MODEL_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v || { echo "model-check: SRAM model not found"; exit 1; }
 	rm -rf $(MODEL_BUILD)/top
+	mkdir -p $(MODEL_BUILD)/top
 	$(MODEL_VERILATOR) $(MODEL_VERILATOR_FLAGS) --top-module rpk_top \
 	  --Mdir $(MODEL_BUILD)/top -o Vrpk_top $(MODEL_HARNESS)/sim_cells.sv $(MODEL_SRAM) $(MODEL_TOP_FILES) \
 	  $(abspath $(MODEL_HARNESS)/top_harness.cpp)

@@ -27,6 +27,8 @@ def instant_bits(bands, codes):
     value = 0
     offset = 0
     for band, width in bands:
+        if codes[band] is None:
+            raise ValueError("band %d packed at an instant that is not valid" % band)
         i4, q4, i2, q2 = codes[band]
         if width == 4:
             value |= (i4 | (q4 << 4)) << offset
@@ -105,6 +107,7 @@ class TopModel:
         self.sequence = 0
         self.record = None
         self.band_enable = [0] * BANDS
+        self.band_enable_before = [0] * BANDS
         self.channel_out = [None] * BANDS
         self.channel_next = [None] * BANDS
 
@@ -207,15 +210,21 @@ class TopModel:
     # PACKER
 
     def pack(self, cycle):
+        """Give the bands that hold band_enable high in the next cycle."""
         instant = cycle - PACKER_DELAY
         if self.record is not None and not self.rec_enable:
+            dropped = self.record.band_set()
             self.drop_open_record()
+            return dropped
         if instant < 0:
             return set()
 
+        # A band joins only when band_enable is high in this cycle and the one before, so that the instants after
+        # this one are valid too.
         codes = self.channel_out
         if self.record is None:
-            eligible = [b for b in range(BANDS) if (self.band_modes >> (2 * b)) & 1 and codes[b] is not None]
+            eligible = [b for b in range(BANDS) if (self.band_modes >> (2 * b)) & 1 and codes[b] is not None
+                        and self.band_enable[b] and self.band_enable_before[b]]
             if self.rec_enable and eligible:
                 bands = tuple((b, 4 if (self.band_modes >> (2 * b + 1)) & 1 else 2) for b in eligible)
                 slot = self.allocate()
@@ -331,6 +340,7 @@ class TopModel:
                     self.flush_protected.discard(record)
 
         self.trace["band_enable"].append(list(self.band_enable))
+        self.band_enable_before = self.band_enable
         self.band_enable = [int((self.band_modes >> (2 * b)) & 1 or b in contains) for b in range(BANDS)]
         self.trace["ctrl"].append(self.rec_enable)
         self.trace["band_modes"].append(self.band_modes)

@@ -40,10 +40,12 @@ module rpk_packer (
   logic [63:0] accumulator;
   logic [7:0]  sequence_number;
   logic        write_pending;         // write register holds a word for the banks
+  logic [3:0]  enable_held;           // band_enable was high in this cycle and the one before
 
   logic [3:0]  enabled;
   logic [3:0]  four_bit;
   logic [3:0]  eligible;
+  logic [3:0]  band_enable_next;
   logic        opening;
   logic        aborting;
   logic        write_now;
@@ -67,7 +69,9 @@ module rpk_packer (
   // BOUNDARY DECISION
   assign enabled = {band_modes[6], band_modes[4], band_modes[2], band_modes[0]};
   assign four_bit = {band_modes[7], band_modes[5], band_modes[3], band_modes[1]};
-  assign eligible = enabled & band_valid;
+  // A band whose band_enable fell in this cycle or the one before still reports valid instants for two cycles,
+  // while the channel has already restarted its validity count, so it cannot join a record yet.
+  assign eligible = enabled & band_valid & enable_held;
   assign opening = open_ready & rec_enable;
   assign aborting = active & !rec_enable;
   assign word_complete = active & (instant == last_instant);
@@ -215,11 +219,17 @@ module rpk_packer (
   end
 
   // BAND ENABLES
+  // A band stays enabled for one cycle after the last instant of a record that holds it, so that its gate stays
+  // open when its bit is set again for the next record's first instant.
+  assign band_enable_next = enabled | ({4{active}} & member) | ({4{active_next}} & member_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_enable <= 4'd0;
+      enable_held <= 4'd0;
     end else begin
-      band_enable <= enabled | ({4{active_next}} & member_next);
+      band_enable <= band_enable_next;
+      enable_held <= band_enable_next & band_enable;
     end
   end
 

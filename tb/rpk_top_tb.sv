@@ -257,7 +257,6 @@ module rpk_top_tb;
   bit band_enable [4];
   bit hold [4];
   int last_low [4];
-  int last_low_ring [4][64];
   int agc_count [4];
   int histogram [4][16];
   bit agc_pending [4];
@@ -343,7 +342,6 @@ module rpk_top_tb;
       band_enable[b] = 1'b0;
       hold[b] = 1'b0;
       last_low[b] = 0;
-      for (int i = 0; i < 64; i++) last_low_ring[b][i] = 0;
       agc_count[b] = 0;
       for (int i = 0; i < 16; i++) histogram[b][i] = 0;
       agc_pending[b] = 1'b0;
@@ -772,6 +770,7 @@ module rpk_top_tb;
     bit [3:0] eligible;
     effect_t remaining [$];
     record_t evaluated;
+    record_t aborted;
 
     // register effects
     for (int i = 0; i < effects.size(); i++) begin
@@ -798,7 +797,6 @@ module rpk_top_tb;
       end
       band_enable[b] = enable_now;
       if (!enable_now) last_low[b] = n;
-      last_low_ring[b][n & 63] = last_low[b];
     end
 
     // channels
@@ -809,7 +807,9 @@ module rpk_top_tb;
 
     // record enable cleared; a record whose last instant is evaluated with REC_EN at 1 is complete, and a record
     // dropped here ends at once, so the next instant is a boundary
+    aborted = null;
     if (!rec_en && in_record && edge_count > current.open_cycle) begin
+      aborted = current;
       drop_open_record(current);
       in_record = 1'b0;
     end
@@ -819,9 +819,10 @@ module rpk_top_tb;
     if (n >= 13) begin
       int instant = n - 13;
       if (!in_record) begin
+        // A band joins only if band_enable has been high up to this cycle, so that its later instants stay valid.
         eligible = 4'b0000;
         for (int b = 0; b < 4; b++)
-          eligible[b] = band_modes[2 * b] && (last_low_ring[b][(n - 1) & 63] <= instant - 2 * hb_coeffs);
+          eligible[b] = band_modes[2 * b] && (last_low[b] <= instant - 2 * hb_coeffs);
         if (rec_en && eligible != 4'b0000) open_record(instant, eligible);
       end
       if (in_record) begin
@@ -830,7 +831,9 @@ module rpk_top_tb;
         if (current.instants == 63 * current.per_word) close_record(current);
       end
     end
-    for (int b = 0; b < 4; b++) hold[b] = (evaluated != null) && evaluated.bands[b];
+    // band_enable stays high for one cycle after a record that holds the band, dropped ones included
+    for (int b = 0; b < 4; b++)
+      hold[b] = ((evaluated != null) && evaluated.bands[b]) || ((aborted != null) && aborted.bands[b]);
   endfunction
 
   // RESET TRACKING
@@ -2566,7 +2569,7 @@ module rpk_top_tb;
 
   task automatic run_band_enable();
     logic [31:0] fcw [4] = '{32'h0800_0000, 32'h1357_9BDF, 32'h2468_ACE0, 32'h4000_0003};
-    watchdog_cycles = 16000;
+    watchdog_cycles = 26000;
     adc_amplitude = '{400, 400, 511, 300};
     for (int b = 0; b < 4; b++) configure_band(b, fcw[b], 40 + 10 * b, 2 + b, 1'b1);
     axi_write(A_MODES, 32'h07);
@@ -2628,35 +2631,96 @@ module rpk_top_tb;
     wait_cycles(200);
     axi_write(A_MODES, 32'hC3);
     wait_records(4);
+
+    // The boundary case runs here, since it is about band enable at boundaries and the sign-off bench takes
+    // twelve runs at most.
+    boundary_return_sequence();
     finish_run();
   endtask
 
-  task automatic run_boundary_return();
-    logic [31:0] fcw [4] = '{32'h0800_0000, 32'h1357_9BDF, 32'h2468_ACE0, 32'h4000_0003};
-    watchdog_cycles = 16000;
-    adc_amplitude = '{400, 400, 511, 300};
-    for (int b = 0; b < 4; b++) configure_band(b, fcw[b], 40 + 10 * b, 2 + b, 1'b1);
-    axi_write(A_MODES, 32'h37);
-    axi_write(A_CTRL, 32'h1);
-    dma_mode = DMA_READY;
-    wait_cycles(2 * hb_coeffs + 40);
-    for (int offset = -4; offset <= 4; offset++) begin
-      longint boundary;
-      while (!in_record) @(drive_event);
-      boundary = next_boundary_edge();
-      if (boundary - edge_count < 80) begin
-        while (edge_count <= boundary) @(drive_event);
-        while (!in_record) @(drive_event);
-        boundary = next_boundary_edge();
-      end
-      axi_write(A_MODES, 32'h07);
-      write_at(A_MODES, 32'h37, boundary - 1 + offset);
-      note($sformatf("band 2 cleared in the record and set again, effect %0d cycles from the boundary evaluation",
-                     axi_last_accept + 1 - boundary));
-      while (edge_count <= boundary + 2) @(drive_event);
-      wait_records(2);
+  // Band 2 alone is started again so that its boundaries fall on even edges (record enable written while the band
+  // is valid) or on odd ones (band enabled while record enable is set).
+  task automatic restart_band_two(input bit even_boundary);
+    axi_write(A_MODES, 32'h00);
+    wait_record_closed();
+    if (even_boundary) begin
+      axi_write(A_CTRL, 32'h0);
+      axi_write(A_MODES, 32'h30);
+      wait_cycles(2 * hb_coeffs + 30);
+      axi_write(A_CTRL, 32'h1);
+    end else begin
+      axi_write(A_MODES, 32'h30);
     end
-    finish_run();
+  endtask
+
+  // Band 2 is cleared inside a record that holds it and set again so that the write takes effect at the given
+  // offset from the next boundary evaluation. Writes are accepted on odd edges only, so the case waits for a
+  // boundary of the right parity.
+  task automatic boundary_return_case(input bit alone, input int offset);
+    logic [31:0] with_band = alone ? 32'h30 : 32'h37;
+    logic [31:0] without_band = alone ? 32'h00 : 32'h07;
+    int record_instants = 63 * 5;           // bands 0 and 1 without band 2
+    longint boundary;
+    longint effect;
+    longint expected;
+    int cleared_in;
+    string company;
+    if (alone) company = "alone";
+    else company = "with bands 0 and 1";
+    forever begin
+      while (!in_record || !current.bands[2]) @(drive_event);
+      boundary = next_boundary_edge();
+      if (boundary - edge_count >= 80 && (boundary + offset) % 2 == 0) break;
+      if (alone && boundary - edge_count >= 80) restart_band_two(offset % 2 == 0);
+      else while (edge_count <= boundary) @(drive_event);
+    end
+    cleared_in = current.seq;
+    axi_write(A_MODES, without_band);
+    write_at(A_MODES, with_band, boundary - 1 + offset);
+    effect = axi_last_accept + 1;
+    if (effect - boundary != offset) begin
+      fail($sformatf("band 2 was set again %0d cycles from the boundary, meant %0d", effect - boundary, offset));
+      return;
+    end
+
+    // expected opening of the record that band 2 joins
+    if (offset <= 0) expected = boundary;
+    else if (alone) expected = effect + 2 * hb_coeffs + 13;
+    else begin
+      expected = boundary;
+      while (expected < effect + 2 * hb_coeffs + 13) expected += record_instants;
+    end
+    while (!in_record || !current.bands[2] || current.open_cycle < boundary) begin
+      if (edge_count > expected + 2) begin
+        fail($sformatf("band 2 set again at offset %0d did not join the record opening %0d cycles after the boundary",
+                       offset, expected - boundary));
+        return;
+      end
+      @(drive_event);
+    end
+    note($sformatf("band 2 %s, set again at offset %0d: joined record %0d (%0d after the one it was cleared in), opened %0d cycles after the boundary",
+                   company, offset, current.seq, current.seq - cleared_in,
+                   current.open_cycle - boundary));
+    if (current.open_cycle != expected)
+      fail($sformatf("band 2 set again at offset %0d joined the record opening %0d cycles after the boundary, expected %0d",
+                     offset, current.open_cycle - boundary, expected - boundary));
+  endtask
+
+  task automatic boundary_return_sequence();
+    int alone_offsets [9] = '{-4, -2, 0, 2, -3, -1, 1, 3, 4};
+    adc_amplitude = '{400, 400, 511, 300};
+    axi_write(A_MODES, 32'h37);
+    for (int offset = -4; offset <= 4; offset++) boundary_return_case(1'b0, offset);
+
+    // Alone, the band opens its own record as soon as it is valid. The order keeps the boundary parity for as
+    // long as it can, since each restart costs a record.
+    axi_write(A_MODES, 32'h00);
+    wait_record_closed();
+    axi_write(A_CTRL, 32'h0);
+    axi_write(A_MODES, 32'h30);
+    wait_cycles(2 * hb_coeffs + 30);
+    axi_write(A_CTRL, 32'h1);
+    foreach (alone_offsets[i]) boundary_return_case(1'b1, alone_offsets[i]);
   endtask
 
   task automatic run_no_band();
@@ -3512,7 +3576,6 @@ module rpk_top_tb;
       "workload": run_workload();
       "modes": run_modes();
       "band_enable": run_band_enable();
-      "boundary_return": run_boundary_return();
       "no_band": run_no_band();
       "overflow": run_overflow();
       "pull_dma": run_pull_dma();

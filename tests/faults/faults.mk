@@ -1,10 +1,14 @@
-# KNOWN FAULTS
-# Runs of the top testbench that show a fault of the frozen RTL. They are not among the sign-off bench's runs,
-# which must pass, and each stands in signoff/pending until the RTL is corrected. A target passes only on
-# BENCH PASS.
+# PACKER BOUNDARY CHECK
+# The top testbench's band_enable run, built with verilator --binary --timing. Among its cases a band is cleared
+# inside a record and set again at offsets of -4 to +4 cycles around the next boundary, with other bands and alone.
+# bench-boundary-return passes only on BENCH PASS from the RTL as it stands. bench-boundary-return-bad is the same
+# run on a copy of rtl/ with packer_uncorrected.patch applied, which undoes the packer's correction, and passes only
+# when that run ends on BENCH FAIL.
 FAULTS_BUILD ?= build/faults
 FAULTS_PYTHON ?= python3
 FAULTS_TIMEOUT ?= 120
+FAULTS_RUN = +test=band_enable
+FAULTS_PATCH = tests/faults/packer_uncorrected.patch
 
 FAULTS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FAULTS_DESIGN = $(FAULTS_PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))'
@@ -16,24 +20,41 @@ FAULTS_PERIOD = $(shell $(call FAULTS_DESIGN,design["clocks"][0]["period_ns"]))
 FAULTS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	--x-initial unique --x-assign unique -j $(or $(THREADS),4) --top-module $(FAULTS_BENCH_TOP) -o bench
 
-.PHONY: bench-boundary-return
-
-# A band cleared inside a record and set again for the next record's first cycle: the packer's band_enable
-# falls for the boundary cycle, the channel restarts its validity count, and the band still joins the record
-# with samples that the channel marks invalid.
-bench-boundary-return:
+# BUILD AND RUN
+# $(1) target, $(2) folder, $(3) RTL files. The run's log is $(2)/run.log.
+define faults_bench
 	@test -n "$(FAULTS_RTL)" -a -n "$(FAULTS_BENCH)" -a -n "$(FAULTS_PERIOD)" \
-		|| { echo "bench-boundary-return: design.json gives no sources, bench or clock period"; exit 1; }
-	rm -rf $(FAULTS_BUILD)
-	mkdir -p $(FAULTS_BUILD)
-	$(FAULTS_VERILATOR) --Mdir $(FAULTS_BUILD)/obj \
+		|| { echo "$(1): design.json gives no sources, bench or clock period"; exit 1; }
+	$(FAULTS_VERILATOR) --Mdir $(2)/obj \
 		tests/model_check/sim_cells.sv $(FAULTS_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 		$(FAULTS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-		$(FAULTS_RTL) $(FAULTS_BENCH) > $(FAULTS_BUILD)/build.log 2>&1 \
-		|| { tail -n 30 $(FAULTS_BUILD)/build.log; echo "bench-boundary-return: the bench did not build"; exit 1; }
-	@timeout $(FAULTS_TIMEOUT) $(FAULTS_BUILD)/obj/bench +verilator+seed+1 +test=boundary_return \
-		+period_ns=$(FAULTS_PERIOD) > $(FAULTS_BUILD)/run.log 2>&1; status=$$?; tail -n 5 $(FAULTS_BUILD)/run.log; \
-	if [ $$status -ne 0 ]; then echo "bench-boundary-return: the run ended with status $$status"; exit 1; fi; \
-	if grep -q '^BENCH FAIL' $(FAULTS_BUILD)/run.log || ! grep -q '^BENCH PASS' $(FAULTS_BUILD)/run.log; then \
-		echo "bench-boundary-return: FAIL"; exit 1; fi; \
-	echo "bench-boundary-return: PASS"
+		$(3) $(FAULTS_BENCH) > $(2)/build.log 2>&1 \
+		|| { tail -n 30 $(2)/build.log; echo "$(1): the bench did not build"; exit 1; }
+	@timeout $(FAULTS_TIMEOUT) $(2)/obj/bench +verilator+seed+1 $(FAULTS_RUN) +period_ns=$(FAULTS_PERIOD) \
+		> $(2)/run.log 2>&1; echo $$? > $(2)/run.status; grep -E '^BENCH|offset' $(2)/run.log | tail -n 20
+endef
+
+.PHONY: bench-boundary-return bench-boundary-return-bad
+
+bench-boundary-return:
+	rm -rf $(FAULTS_BUILD)/corrected
+	mkdir -p $(FAULTS_BUILD)/corrected
+	$(call faults_bench,$@,$(FAULTS_BUILD)/corrected,$(FAULTS_RTL))
+	@status=$$(cat $(FAULTS_BUILD)/corrected/run.status); \
+	if [ $$status -ne 0 ]; then echo "$@: the run ended with status $$status"; exit 1; fi; \
+	if grep -q '^BENCH FAIL' $(FAULTS_BUILD)/corrected/run.log || ! grep -q '^BENCH PASS' $(FAULTS_BUILD)/corrected/run.log; then \
+		echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS"
+
+# The copy takes every RTL file, so that the patch meets the packer as it stands.
+bench-boundary-return-bad:
+	rm -rf $(FAULTS_BUILD)/uncorrected
+	mkdir -p $(FAULTS_BUILD)/uncorrected/root
+	cp -r rtl $(FAULTS_BUILD)/uncorrected/root/
+	patch -p1 --no-backup-if-mismatch -d $(FAULTS_BUILD)/uncorrected/root < $(FAULTS_PATCH) \
+		|| { echo "$@: the patch does not apply"; exit 1; }
+	$(call faults_bench,$@,$(FAULTS_BUILD)/uncorrected,$(addprefix $(FAULTS_BUILD)/uncorrected/root/,$(FAULTS_RTL)))
+	@if grep -q '^BENCH FAIL' $(FAULTS_BUILD)/uncorrected/run.log; then \
+		echo "$@: PASS, the run fails on the uncorrected packer"; \
+	else \
+		echo "$@: FAIL, the run did not end on BENCH FAIL (status $$(cat $(FAULTS_BUILD)/uncorrected/run.status))"; exit 1; fi

@@ -248,12 +248,94 @@ def top_overflow(rng):
     return case.lines()
 
 
+def top_return(rng):
+    """Band 2 cleared inside a record and set again at offsets -4 to +4 from the next boundary.
+
+    Every write after the set-up stands alone and on an even cycle. It is accepted 2 cycles later when cfg_clk
+    rises on even cycles and 3 cycles later when it rises on odd ones, so with either phase the offsets to the
+    boundaries are the ones planned here.
+    """
+    depth = 2 * 7 + 12                    # channel depth at the top's HB_COEFFS
+    effect = 3                            # from the write's cycle to its effect, cfg_clk on even cycles
+    with_length = 63 * 3                  # bands 0, 1 and 2 (0x37)
+    without_length = 63 * 5               # bands 0 and 1 (0x07)
+    alone_length = 63 * 8                 # band 2 alone (0x30)
+    case = TopCase(rng, 0)
+
+    def write(cycle, address, data):
+        assert cycle % 2 == 0
+        case.write(cycle, address, data)
+
+    def even(cycle):
+        return cycle + cycle % 2
+
+    case.read(10, 0x8000)
+    case.read(10, channel_register(0, 6))
+    for channel in range(4):
+        case.write(10, channel_register(channel, 0), rng.getrandbits(32))
+        case.write(10, channel_register(channel, 2), 24 + 8 * channel)
+
+    # WITH BANDS 0 AND 1
+    write(200, CTRL, 1)
+    write(240, BAND_MODES, 0x37)
+    opened = 240 + effect + 1 + depth
+    for offset in range(-4, 5):
+        boundary = opened + with_length
+        if (boundary + offset - effect) % 2:
+            opened = boundary
+            boundary = opened + with_length
+        write(even(opened + 30), BAND_MODES, 0x07)
+        write(boundary + offset - effect, BAND_MODES, 0x37)
+        if offset <= 0:
+            opened = boundary
+        else:
+            assert boundary + offset + 1 + depth <= boundary + without_length
+            opened = boundary + without_length
+
+    # BAND 2 ALONE
+    # Record enable written while the band is valid opens a record in an odd cycle; the band set while record
+    # enable is 1 opens one in an even cycle.
+    def stop_after(opened):
+        write(even(opened + 30), BAND_MODES, 0x00)
+        return opened + alone_length
+
+    def start(ended, by_record_enable):
+        if by_record_enable:
+            write(even(ended + 20), CTRL, 0)
+            write(even(ended + 40), BAND_MODES, 0x30)
+            write(even(ended + 100), CTRL, 1)
+            return even(ended + 100) + effect
+        write(even(ended + 20), BAND_MODES, 0x30)
+        return even(ended + 20) + effect + 1 + depth
+
+    write(even(opened + 30), BAND_MODES, 0x00)
+    opened = start(opened + with_length, True)
+    for offset in (-4, -2, 0, 2, -3, -1, 1, 3, 4):
+        boundary = opened + alone_length
+        if (boundary + offset - effect) % 2:
+            opened = start(stop_after(opened), offset % 2 == 0)
+            boundary = opened + alone_length
+        write(even(opened + 30), BAND_MODES, 0x00)
+        write(boundary + offset - effect, BAND_MODES, 0x30)
+        opened = boundary if offset <= 0 else boundary + offset + 1 + depth
+
+    ended = stop_after(opened)
+    write(even(ended + 20), CTRL, 0)
+    case.read(ended + 200, STATUS)
+    case.read(ended + 210, DROP_COUNT)
+    case.cycles = ended + 300
+    case.ready = [1] * case.cycles
+    return case.lines()
+
+
+# name: (generator, seed)
 CASES = {
-    "channel_enable.stim": channel_enable,
-    "channel_random.stim": channel_random,
-    "top_workload.stim": top_workload,
-    "top_mixed.stim": top_mixed,
-    "top_overflow.stim": top_overflow,
+    "channel_enable.stim": (channel_enable, 1),
+    "channel_random.stim": (channel_random, 2),
+    "top_mixed.stim": (top_mixed, 3),
+    "top_overflow.stim": (top_overflow, 4),
+    "top_workload.stim": (top_workload, 5),
+    "top_return.stim": (top_return, 6),
 }
 
 
@@ -261,9 +343,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "cases"))
     args = parser.parse_args()
-    for number, (name, build) in enumerate(sorted(CASES.items()), start=1):
+    for name, (build, seed) in CASES.items():
         with open(os.path.join(args.output, name), "w") as handle:
-            handle.writelines(build(random.Random(number)))
+            handle.writelines(build(random.Random(seed)))
 
 
 if __name__ == "__main__":

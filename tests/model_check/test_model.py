@@ -253,6 +253,36 @@ class Records(unittest.TestCase):
         self.assertEqual(enable[last_cycle + 1], 1)
         self.assertEqual(enable[last_cycle + 2], 0)
 
+    def test_drop_holds_enable_one_cycle(self):
+        operations = [("top_write", 10, 0x08, 0x03), ("top_write", 10, 0x04, 1),
+                      ("top_write", 100, 0x08, 0x00), ("top_write", 200, 0x04, 0)]
+        model = run_top(400, operations)
+        enable = [row[0] for row in model.trace["band_enable"]]
+        self.assertEqual(enable[199:203], [1, 1, 1, 0])
+
+    def test_return_around_boundary(self):
+        # taps 9: a band is valid at the packer 31 cycles after the write that sets it takes effect
+        for alone, first_modes, without in ((False, 0x37, 0x07), (True, 0x30, 0x00)):
+            record = 63 * (8 if alone else 3)
+            boundary = 41 + record
+            for offset in range(-4, 5):
+                with self.subTest(alone=alone, offset=offset):
+                    operations = [("top_write", 10, 0x08, first_modes), ("top_write", 10, 0x04, 1),
+                                  ("top_write", 100, 0x08, without),
+                                  ("top_write", boundary + offset, 0x08, first_modes)]
+                    model = run_top(boundary + 700, operations)
+                    opened = [(word & ((1 << 48) - 1), (word >> 48) & 0xFF)
+                              for (_, word, _) in model.delivered[::64]]
+                    joined = [instant + 13 for instant, modes in opened[1:] if modes & 0x10]
+                    if offset <= 0:
+                        expected = boundary
+                    elif alone:
+                        expected = boundary + offset + 31
+                    else:
+                        expected = boundary + 63 * 5
+                    self.assertEqual(joined[0], expected)
+                    self.assertEqual(opened[1][1], first_modes if offset <= 0 or alone else without)
+
     def test_overflow_and_drop(self):
         cycles = 66 * 126 + 600
         ready = [0] * cycles
