@@ -53,7 +53,7 @@ handoff_sdc_rpk_top = $(HANDOFF_TOP_SDC)
 HANDOFF_CHANNEL_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/lib/rpk_channel_$(corner).lib)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-verilog handoff-spef handoff-channel-lib handoff-lib handoff-sdc \
-	handoff-budgets handoff-pins handoff-flat handoff-read handoff-read-bad channel-budgets
+	handoff-budgets handoff-pins handoff-flat handoff-read handoff-read-bad handoff-budgets-bad channel-budgets
 
 handoff: handoff-gds handoff-lef handoff-verilog handoff-spef handoff-lib handoff-sdc handoff-budgets handoff-pins \
 	handoff-flat
@@ -156,6 +156,25 @@ handoff-budgets: handoff-channel-lib handoff-spef handoff-sdc
 		$(HANDOFF_BUILD)/sdc/rpk_channel_$(mode)_$(corner).sdc)) -- \
 		$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
 		--run $(HANDOFF_RUN) --sources "$(HANDOFF_TOP_DB) with its max and min SPEF" --out $(HANDOFF_BUILD)/budgets
+
+# The budget check on a spoiled copy: band_valid's maximum output delay in func mode at slow is cut by
+# 0.5 ns in a copy of the partition's constraints, which must leave a negative margin and fail.
+HANDOFF_BUDGETS_BAD = $(HANDOFF_WORK)/budgets_bad
+
+handoff-budgets-bad:
+	rm -rf $(HANDOFF_BUDGETS_BAD)
+	mkdir -p $(HANDOFF_BUDGETS_BAD)/sdc
+	cp $(HANDOFF_BUILD)/sdc/rpk_channel_*.sdc $(HANDOFF_BUDGETS_BAD)/sdc/
+	awk '/^set_output_delay .* -max .*\[get_ports \{band_valid\}\]$$/ { $$2 = sprintf("%.6f", $$2 - 0.5); spoiled++ } \
+		{ print } END { if (spoiled != 1) exit 1 }' $(HANDOFF_BUILD)/sdc/rpk_channel_func_slow_1p08V_125C.sdc \
+		> $(HANDOFF_BUDGETS_BAD)/sdc/rpk_channel_func_slow_1p08V_125C.sdc
+	@if $(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUDGETS_BAD)/sdc \
+		--run $(HANDOFF_RUN) --sources "a spoiled copy" --out $(HANDOFF_BUDGETS_BAD)/out > $(HANDOFF_BUDGETS_BAD)/log 2>&1; \
+	then cat $(HANDOFF_BUDGETS_BAD)/log; echo "handoff-budgets-bad: the spoiled budget passed"; exit 1; fi; \
+	cat $(HANDOFF_BUDGETS_BAD)/log; \
+	grep -q '^budgets: func band outputs max at slow_1p08V_125C: -' $(HANDOFF_BUDGETS_BAD)/log \
+		|| { echo "handoff-budgets-bad: failed, but not on the spoiled budget"; exit 1; }; \
+	echo "handoff-budgets-bad: the spoiled budget fails, as it must"
 
 # PARTITION'S OWN BUDGETS
 # The partition's constraints take the budgets that the top gives each pin. After a change at the top, make

@@ -51,12 +51,14 @@ step targets-channel make targets-channel
 step targets-top make targets-top
 step cell-kinds-top make cell-kinds-top
 step mutant-proofs make mutant-proofs
-# A known fault of the frozen RTL, listed in signoff/pending: this step fails until the RTL is corrected.
+step packer-proof make packer-proof
 step bench-boundary-return make bench-boundary-return
+step bench-boundary-return-bad make bench-boundary-return-bad
 
 # HAND-OFF VIEWS
 step handoff make handoff
 step handoff-read make handoff-read
+step handoff-budgets-bad make handoff-budgets-bad
 
 echo "signoff: $passed passed, $failed failed"
 if [[ $failed -ne 0 ]]; then

@@ -323,8 +323,12 @@ def main():
             "# driving cell and load that the partition was signed off with."]
     text += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
     (out / "rpk_channel_budgets.txt").write_text("\n".join(text) + "\n")
-    misses = sum(1 for row in table[1:] if row[7].startswith("-"))
-    print(f"budgets: {len(table) - 1} rows, {misses} with a negative margin")
+    misses = [row for row in table[1:] if row[7].startswith("-")]
+    print(f"budgets: {len(table) - 1} rows, {len(misses)} with a negative margin")
+    if misses:
+        for row in misses:
+            print(f"budgets: {row[0]} {row[1]} {row[3]} at {row[4]}: {row[7]} ns on {row[8]} of {row[9]}")
+        raise SystemExit(f"budgets: the top misses {len(misses)} of the partition's budgets, see {out}/rpk_channel_budgets.txt")
 
 
 main()

@@ -46,22 +46,23 @@ write_timing_model -library_name rpk_channel_$::env(CHANNEL_CORNER) -cell_name r
 report_clock_latency -clock clk > $build/reports/views_clock_latency_$::env(CHANNEL_CORNER).rpt
 
 # BUDGET REFERENCE
-# The partition's port delays count from the clock arrival at one reference register, which the constraints
-# choose. Its late and early arrival at this corner is written beside the view, so that the top's repair can
-# judge its arrivals at the partition's pins against the partition's budgets.
-set constraints_file $build/views/rpk_channel_$::env(CHANNEL_CORNER).written.sdc
-write_sdc -no_timestamp $constraints_file
-set written [open $constraints_file]
-set constraints [read $written]
-close $written
-file delete $constraints_file
-if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints -> reference]} {
-  error "views: no reference pin in the port delays"
+# The partition's port delays count from the clock arrival at one reference register, the one nearest the mean
+# arrival of its registers. Its arrival at this corner is written beside the view, so that the top's repair can
+# judge its partition pins against the partition's budgets. The register is chosen on the extracted wires with
+# clk driven by the sg13g2_buf_4 of the partition's own constraints, as sign-off and the hand-off's constraints
+# choose it. Two arrivals are written: at the clk pin without that driver, as the top sees the register behind
+# its own tree, and with it, as the hand-off's budget table counts. The constraints above were read before
+# extraction and without the driver, and their register in run R19 arrived 0.166 ns before sign-off's.
+set internal {}
+foreach pin [all_registers -clock_pins] {
+  dict set internal [get_full_name $pin] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
-set reference_pin [get_pins $reference]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+lassign [at_mean_arrival clk] - - - reference_pin
+set reference [get_full_name $reference_pin]
 set reference_file [open $build/views/rpk_channel_$::env(CHANNEL_CORNER).reference w]
-puts $reference_file [format "%s %.6f %.6f" $reference [get_property $reference_pin arrival_max_rise] \
-  [get_property $reference_pin arrival_min_rise]]
+puts $reference_file [format "%s %.6f %.6f %.6f %.6f" $reference {*}[dict get $internal $reference] \
+  [get_property $reference_pin arrival_max_rise] [get_property $reference_pin arrival_min_rise]]
 close $reference_file
 
 # ABSTRACT

@@ -90,8 +90,8 @@ proc report_line {label} {
   }
   set budgets ""
   if {$::eco_corner eq "slow" && $::env(SIGNOFF_MODE) eq "func"} {
-    set late [late_partition_inputs 0.0]
-    set budgets "; [llength $late] partition inputs over their budgets"
+    set late [late_partition_pins 0.0]
+    set budgets "; [llength $late] partition pins over their budgets"
     foreach entry [lrange [lsort -real -index 1 $late] 0 2] {
       append budgets [format " (%s by %.3f ns)" [get_full_name [lindex $entry 0]] [expr {-[lindex $entry 1]}]]
     }
@@ -159,34 +159,72 @@ set near_slack 0.5
 set far_load 50.0
 
 # PARTITION BUDGETS
-# The top's slack at a partition input counts the partition's timing view, and can read more room than the
+# The top's slack at a partition pin counts the partition's timing view, and can read more room than the
 # budget that the partition was built to. In run R17 band_enable of u_channel3 arrived 0.233 ns after its
 # budget, the packer's band_enable[3] register drove 0.189 pF at 1.19 ns of slew on its way, and the rule above
 # passed that register over for a top slack of over 0.5 ns. In the next build adc_data[16] of u_channel1 came
 # 0.066 ns late behind an input buffer sg13g2_buf_1 and a pin buffer sg13g2_buf_4 driving 0.141 pF, neither of
-# them slow. So every driver on the worst path into a partition input that arrives later than its budget less
-# budget_margin is sized up one step as well, and a slow one without a larger size is buffered. A budget counts
+# them slow. In run R19 the band outputs of u_channel2 kept 0.003 ns of their budget, where the top of run R17
+# left 0.196 ns. So every driver on the worst path through a partition pin that keeps less than budget_margin of
+# its budget is sized up one step as well, and a slow one without a larger size is buffered. A budget counts
 # from the partition's reference register, whose clock arrival its view states, and is judged as the hand-off's
-# budget table judges it, from the early clock arrival at the partition's clk pin.
+# budget table judges it: an input from the early clock arrival at the partition's clk pin, an output from the
+# late one, against the period less the setup uncertainty. The table takes the register's arrival with clk
+# driven by the partition's own sg13g2_buf_4, 0.142 ns later at slow than behind the top's tree, which favours
+# inputs and penalizes outputs. Repair takes the worse of the two for each pin: an input from the arrival
+# without that driver, an output from the arrival with it.
 set budget_margin 0.1
 
-proc late_partition_inputs {required_margin} {
+proc setup_uncertainty {} {
+  if {[info exists ::setup_uncertainty]} { return $::setup_uncertainty }
+  set file $::work/uncertainty_$::eco_corner.sdc
+  write_sdc -no_timestamp $file
+  set source [open $file]
+  set constraints [read $source]
+  close $source
+  file delete $file
+  if {![regexp {\nset_clock_uncertainty -setup (\S+) clk\n} $constraints -> ::setup_uncertainty]} {
+    error "eco_repair: no setup uncertainty on clk in the top's constraints"
+  }
+  return $::setup_uncertainty
+}
+
+proc late_partition_pins {required_margin} {
   source constraints/rpk_channel_budgets.tcl
   set reference [open $::channel_views/rpk_channel_slow_1p08V_125C.reference]
-  lassign [gets $reference] - latency
+  lassign [gets $reference] - input_latency - output_latency
   close $reference
-  if {![string is double -strict $latency]} { error "eco_repair: no reference arrival in the partition's view" }
+  if {![string is double -strict $input_latency] || ![string is double -strict $output_latency]} {
+    error "eco_repair: no reference arrivals in the partition's view"
+  }
+  set period [get_property [get_clocks clk] period]
+  set uncertainty [setup_uncertainty]
   set late {}
   foreach inst [get_cells -filter "ref_name == rpk_channel" *] {
-    set clock_early [get_property [get_pins [get_full_name $inst]/clk] arrival_min_rise]
+    set clock_pin [get_pins [get_full_name $inst]/clk]
+    set clock_late [get_property $clock_pin arrival_max_rise]
+    set clock_early [get_property $clock_pin arrival_min_rise]
     foreach pin [get_pins -of_objects $inst] {
       set name [get_property $pin lib_pin_name]
       if {![dict exists $own_budgets(func) $name]} continue
       lassign [dict get $own_budgets(func) $name] direction high
-      if {$direction ne "input" || $high eq "none"} continue
-      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-      if {$arrival > 1e3} continue
-      set margin [expr {$high + $latency - ($arrival - $clock_early)}]
+      if {$high eq "none"} continue
+      if {$direction eq "input"} {
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {$arrival > 1e3} continue
+        set margin [expr {$high + $input_latency - ($arrival - $clock_early)}]
+      } else {
+        set required 1e30
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_max_$edge]
+          set slack [get_property $pin slack_max_$edge]
+          if {abs($arrival) < 1e3 && [string is double -strict $slack] && abs($slack) < 1e3} {
+            set required [expr {min($required, $arrival + $slack)}]
+          }
+        }
+        if {$required > 1e3} continue
+        set margin [expr {$high - $output_latency - ($period - $uncertainty - ($required - $clock_late))}]
+      }
       if {$margin < $required_margin} { lappend late [list $pin $margin] }
     }
   }
@@ -224,11 +262,12 @@ proc size_up_drivers {} {
       incr slow
     }
   }
-  set late [late_partition_inputs $::budget_margin]
+  set late [late_partition_pins $::budget_margin]
   set budget_drivers 0
   foreach entry $late {
     lassign $entry pin margin
-    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set through [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+    set path_end [lindex [find_timing_paths $through $pin -path_delay max] 0]
     if {$path_end eq ""} continue
     foreach point [get_property $path_end points] {
       set driver_pin [get_property $point pin]
@@ -244,7 +283,7 @@ proc size_up_drivers {} {
       }
     }
   }
-  puts "eco_repair: [llength $late] partition inputs within $::budget_margin ns of their budgets or over,\
+  puts "eco_repair: [llength $late] partition pins within $::budget_margin ns of their budgets or over,\
  $budget_drivers more drivers on their paths"
 
   set sized 0
@@ -724,7 +763,7 @@ switch $step {
 
     # SLOW CORNER: DESIGN, SETUP AND HOLD
     # Each pass repairs on the wires that the one before routed. Another pass follows while setup misses and
-    # the pass before gained on it, or while the slew and capacitance misses and the partition inputs over their
+    # the pass before gained on it, or while the slew and capacitance misses and the partition pins over their
     # budgets fell. The fanout misses of the clock tree's root buffers are not repair's.
     set last {}
     for {set pass 1} {$pass <= 3} {incr pass} {
@@ -735,7 +774,7 @@ switch $step {
       run_step extract_slow_$pass extract ECO_DB=$db ECO_SPEF=$spef
       set line [lindex [run_step slow_${pass}_func_slow report ECO_DB=$db ECO_SPEF=$spef ECO_CORNER=slow \
         ECO_LABEL=slow_$pass SIGNOFF_MODE=func] 0]
-      if {![regexp {setup WNS (\S+) ns, TNS (\S+) ns.*; (\d+) slew, (\d+) capacitance.*; (\d+) partition inputs over} \
+      if {![regexp {setup WNS (\S+) ns, TNS (\S+) ns.*; (\d+) slew, (\d+) capacitance.*; (\d+) partition pins over} \
           $line -> wns tns slews caps budgets]} {
         error "eco_repair: no figures in the report of pass $pass"
       }
