@@ -50,8 +50,8 @@ step sram-clock-offset make sram-clock-offset
 step targets-channel make targets-channel
 step targets-top make targets-top
 step cell-kinds-top make cell-kinds-top
-step mutant-proofs make mutant-proofs
-step packer-proof make packer-proof
+step mutant-proofs make -j3 mutant-proofs
+step packer-proof make -j3 packer-proof
 step bench-boundary-return make bench-boundary-return
 step bench-boundary-return-bad make bench-boundary-return-bad
 

@@ -17,6 +17,13 @@ set text [read $raw]
 close $raw
 file delete $raw_file
 
+# write_spef dates the file. The date gives way to the database's digest, so that the SPEF of an unchanged
+# database is the same file in every run.
+set digest [string range [lindex [exec sha256sum $::env(HANDOFF_DB)] 0] 0 15]
+if {[regsub -line {^\*DATE ".*"$} $text "*DATE \"from [file tail $::env(HANDOFF_DB)], sha256 $digest\"" text] != 1} {
+  error "extract: no DATE line in the SPEF"
+}
+
 # RC CORNERS
 # Names in the flat netlist hold slashes. The hand-off SPEF has | as its divider and those slashes unescaped,
 # so that a reader of the netlist takes every name whole. Sessions on the database read the SPEF as

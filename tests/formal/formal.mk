@@ -6,25 +6,46 @@ FORMAL_BUILD ?= build/formal
 FORMAL_RUNS = \
 	channel_6.proof channel_6.bad \
 	channel_100.proof channel_100.port channel_100.bad \
-	agc_99.proof agc_99.proof_one agc_99.bad agc_99.datapath agc_99.datapath_bad
+	agc_99.proof agc_99.proof_one agc_99.bad agc_99.datapath agc_99.datapath_bad \
+	packer_91.proof channel_91.proof channel_91.every_cycle
 
-# The packer's proof for mutant 91 fails on the frozen RTL, whose packer lets a band into a record with samples
-# that the channel marks invalid (make bench-boundary-return). It stands apart until the RTL is corrected.
-FORMAL_FAULT_RUNS = packer_91.proof
+# PACKER PROOFS
+# The packer alone on free inputs, with the channel's validity as an assumption, and that assumption against the
+# channel as built. The bad runs read a copy of the RTL with the packer's band-enable correction undone.
+PACKER_RUNS = \
+	packer_enable.proof packer_enable.bad_enable packer_enable.bad_codes \
+	packer_enable.validity packer_enable.validity_bad
 
-FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(FORMAL_FAULT_RUNS))
+FORMAL_UNCORRECTED = $(FORMAL_BUILD)/packer_uncorrected
 
-.PHONY: mutant-proofs mutant-proof-91 $(FORMAL_TARGETS)
+FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(PACKER_RUNS))
+
+.PHONY: mutant-proofs mutant-proof-91 packer-proof $(FORMAL_TARGETS)
 
 mutant-proofs: $(addprefix formal-,$(FORMAL_RUNS))
 	@echo "mutant-proofs: all $(words $(FORMAL_RUNS)) runs ended as expected"
 
-mutant-proof-91: $(addprefix formal-,$(FORMAL_FAULT_RUNS))
+mutant-proof-91: formal-packer_91.proof
+
+packer-proof: $(addprefix formal-,$(PACKER_RUNS))
+	@echo "packer-proof: all $(words $(PACKER_RUNS)) runs ended as expected"
+
+formal-packer_enable.bad_enable formal-packer_enable.bad_codes: $(FORMAL_UNCORRECTED)/rtl/rpk_packer.sv
+
+# The copy is patched beside its place and moved in whole, so that a patch that no longer applies leaves no copy
+# that make would take as up to date.
+$(FORMAL_UNCORRECTED)/rtl/rpk_packer.sv: $(wildcard rtl/*.sv) tests/faults/packer_uncorrected.patch
+	rm -rf $(FORMAL_UNCORRECTED) $(FORMAL_UNCORRECTED).new
+	mkdir -p $(FORMAL_UNCORRECTED).new
+	cp -r rtl $(FORMAL_UNCORRECTED).new/
+	patch -s -p1 -d $(FORMAL_UNCORRECTED).new < tests/faults/packer_uncorrected.patch
+	mv $(FORMAL_UNCORRECTED).new $(FORMAL_UNCORRECTED)
 
 $(FORMAL_TARGETS): formal-%:
 	@mkdir -p $(FORMAL_BUILD)
 	@echo "sby $(basename $*).sby $(subst .,,$(suffix $*))"
-	@sby -f -d $(FORMAL_BUILD)/$* tests/formal/$(basename $*).sby $(subst .,,$(suffix $*)) \
+	@FORMAL_UNCORRECTED=$(abspath $(FORMAL_UNCORRECTED)) \
+	sby -f -d $(FORMAL_BUILD)/$* tests/formal/$(basename $*).sby $(subst .,,$(suffix $*)) \
 		> $(FORMAL_BUILD)/$*.log 2>&1; status=$$?; \
 	grep -E 'summary: (Elapsed clock|engine_|  failed assertion)|DONE' $(FORMAL_BUILD)/$*.log; \
 	if [ $$status -ne 0 ]; then echo "formal-$*: SBY ended with status $$status, see $(FORMAL_BUILD)/$*.log"; \

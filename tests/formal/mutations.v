@@ -39,3 +39,23 @@ module or_operand_low (A, B, Y);
 
   assign Y = A;
 endmodule
+
+// OPERAND STUCK AT 1
+// The build renames the selected $or to this type with chtype first, so that it never competes with the rule
+// above for the same cell.
+(* techmap_celltype = "$__or_operand_high" *)
+module or_operand_high (A, B, Y);
+  parameter A_SIGNED = 0;
+  parameter B_SIGNED = 0;
+  parameter A_WIDTH = 1;
+  parameter B_WIDTH = 1;
+  parameter Y_WIDTH = 1;
+  input [A_WIDTH-1:0] A;
+  input [B_WIDTH-1:0] B;
+  output [Y_WIDTH-1:0] Y;
+
+  wire _TECHMAP_FAIL_ = A_WIDTH != 1 || B_WIDTH != 1 || Y_WIDTH != 1;
+
+  // A constant and not A | 1, since techmap would map that new $or again with the rule above.
+  assign Y = 1'b1;
+endmodule
