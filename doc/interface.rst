@@ -154,12 +154,12 @@ Partition ports
      - out
      - 4 each
      - east
-     - 4-bit codes of the instant
+     - 4-bit codes of the instant, defined only while ``band_valid`` is 1
    * - ``band_i2``, ``band_q2``
      - out
      - 2 each
      - east
-     - 2-bit codes of the instant
+     - 2-bit codes of the instant, defined only while ``band_valid`` is 1
    * - ``band_valid``
      - out
      - 1

@@ -8,8 +8,8 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 # KINDS
 # A cell is known by its LEF class, master and instance name, written as one line such as
 # "CORE sg13g2_buf_8 u_bank3/fanout120", and must match exactly one pattern. The names are those that the
-# resizer (wire, fanout, load_slew, rebuffer, hold, input, output), clock tree synthesis (clkbuf, clkload) and
-# the router's antenna repair (ANTENNA) gave in this flow, and those of the top's own stages.
+# resizer (wire, fanout, load_slew, max_cap, rebuffer, hold, input, output), clock tree synthesis (clkbuf,
+# clkload) and the router's antenna repair (ANTENNA) gave in this flow, and those of the top's own stages.
 set logic_masters {sg13g2_(a\d|o\d|and\d|or\d|nand\d|nor\d|xor\d|xnor\d|mux\d|inv_)\S*}
 set kinds [list \
   logic                              "^CORE $logic_masters (\\S+/)?_\\d+_$" \
@@ -21,6 +21,7 @@ set kinds [list \
   "repair, long wires"               {^CORE sg13g2_buf_\d+ (\S+/)?wire\d+$} \
   "repair, fanout"                   {^CORE sg13g2_buf_\d+ (\S+/)?fanout\d+$} \
   "repair, load slew"                {^CORE sg13g2_buf_\d+ (\S+/)?load_slew\d+$} \
+  "repair, capacitance"              {^CORE sg13g2_buf_\d+ (\S+/)?max_cap\d+$} \
   "repair, setup timing"             {^CORE sg13g2_(buf|inv)_\d+ (\S+/)?rebuffer\d+$} \
   "reset trees"                      {^CORE sg13g2_buf_\d+ reset_tree\d+$} \
   "field bus trees"                  {^CORE sg13g2_buf_\d+ field_tree\d+$} \
