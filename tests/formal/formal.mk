@@ -7,7 +7,12 @@ FORMAL_RUNS = \
 	channel_6.proof channel_6.bad \
 	channel_100.proof channel_100.port channel_100.bad \
 	agc_99.proof agc_99.proof_one agc_99.bad agc_99.datapath agc_99.datapath_bad \
-	packer_91.proof channel_91.proof channel_91.every_cycle
+	packer_91.proof channel_91.proof channel_91.every_cycle \
+	top_9.packer top_9.packer_free top_9.packer_bad top_9.packer_modes_bad top_9.channel top_9.channel_bad
+
+# Mutant 9 on the whole unit of packer, band-align stage and four channels, which the split tasks above settle
+# in a minute. The whole-unit proof takes about 17 minutes, so it runs by hand.
+MUTANT_9_WHOLE_RUNS = top_9.proof top_9.bad top_9.modes_bad
 
 # PACKER PROOFS
 # The packer alone on free inputs, with the channel's validity as an assumption, and that assumption against the
@@ -18,14 +23,17 @@ PACKER_RUNS = \
 
 FORMAL_UNCORRECTED = $(FORMAL_BUILD)/packer_uncorrected
 
-FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(PACKER_RUNS))
+FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(PACKER_RUNS) $(MUTANT_9_WHOLE_RUNS))
 
-.PHONY: mutant-proofs mutant-proof-91 packer-proof $(FORMAL_TARGETS)
+.PHONY: mutant-proofs mutant-proof-91 mutant-proof-9-whole packer-proof $(FORMAL_TARGETS)
 
 mutant-proofs: $(addprefix formal-,$(FORMAL_RUNS))
 	@echo "mutant-proofs: all $(words $(FORMAL_RUNS)) runs ended as expected"
 
 mutant-proof-91: formal-packer_91.proof
+
+mutant-proof-9-whole: $(addprefix formal-,$(MUTANT_9_WHOLE_RUNS))
+	@echo "mutant-proof-9-whole: all $(words $(MUTANT_9_WHOLE_RUNS)) runs ended as expected"
 
 packer-proof: $(addprefix formal-,$(PACKER_RUNS))
 	@echo "packer-proof: all $(words $(PACKER_RUNS)) runs ended as expected"
