@@ -6,15 +6,17 @@ SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz 
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-Release 1.1 comes from run R19, one ``make signoff`` from a clean checkout of commit 69d6391. Both levels
-passed the sign-off command: the partition with +0.371 ns of setup slack at the slow corner and
-+0.077 ns of hold slack at the fast corner, the top with +0.125 ns and +0.080 ns, and flat timing
-across both levels with +0.125 ns and +0.080 ns. One run of the testbench shows a fault of the
-frozen RTL in the packer (see the open misses below), so the block is not signed off as a whole.
+Release 1.2 comes from run R21, one ``make signoff`` from a clean clone of commit 2d83f25. It corrects the
+packer fault of release 1.1 in the RTL and rebuilds the top with the same floorplan, pins, macros, power grid
+and clock structure. The partition is unchanged and has the GDS of release 1.1. Both levels passed the sign-off
+command (SIGNOFF PASS), the partition with +0.371 ns of setup slack at the slow corner and +0.077 ns of hold
+slack at the fast corner, and the top with +0.141 ns and +0.073 ns. Flat timing across both levels passes with
+the same +0.141 ns and +0.073 ns. All 19 steps of ``make signoff`` passed and the sign-off's pending list is
+empty, so the block is signed off.
 
-Figures marked R19 come from run R19, and the views and the figures marked *hand-off* were written by
-``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R12 come from the
-run of release 1.0 and were not measured again.
+Figures marked R21 come from run R21, and the views and the figures marked *hand-off* were written by
+``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R19 or R12 come
+from the runs of releases 1.1 and 1.0 and were not measured again.
 
 Clocks
 ------
@@ -28,7 +30,7 @@ match the mean ``clk`` arrival at the top's registers.
 The margins on the paths between the two clocks set how far the pins may drift apart. They already include the
 constraints' uncertainty of 200 ps for setup and 50 ps for hold.
 
-.. list-table:: Worst slack between the clocks in ``func`` mode (ns, ``make handoff-read`` on the hand-off of run R19)
+.. list-table:: Worst slack between the clocks in ``func`` mode (ns, ``make handoff-read`` on the hand-off of run R21)
    :header-rows: 1
 
    * - Corner
@@ -37,30 +39,31 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
      - ``clk`` to ``cfg_clk``, setup
      - ``clk`` to ``cfg_clk``, hold
    * - slow
-     - 2.948
-     - 0.384
-     - 0.825
-     - 0.606
+     - 2.612
+     - 0.560
+     - 1.170
+     - 0.474
    * - typical
-     - 4.585
-     - 0.210
-     - 3.216
-     - 0.363
+     - 4.334
+     - 0.301
+     - 3.427
+     - 0.289
    * - fast
-     - 5.449
-     - 0.116
-     - 4.510
-     - 0.206
+     - 5.277
+     - 0.173
+     - 4.653
+     - 0.165
 
 A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
-setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 206 ps
-after and no more than 116 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
-set at the fast corner (release 1.0: 166 ps and 157 ps). Beyond the late one the AXI slave's ready flops
-(``s_axi_arready``, with ``s_axi_wready`` beside it) take the bridge's answer in the wrong cycle, and beyond the
-early one the byte strobes of a window write on the bridge's ``clk`` side (``win_strb``). The divider must run
-whenever either reset is released. A stopped or skipped ``cfg_clk`` edge is covered neither by the timing nor
-by the testbench.
+setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 165 ps
+after and no more than 173 ps before the ``clk`` edge that it coincides with, at every corner (R21). Both bounds
+are set at the fast corner, by the same two hold checks as in release 1.1 (206 ps and 116 ps, R19). Release 1.0
+gave 166 ps and 157 ps. The read-back names no registers for these margins. In run R19, beyond the late bound
+the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready`` beside it) took the bridge's answer in
+the wrong cycle, and beyond the early one the byte strobes of a window write on the bridge's ``clk`` side
+(``win_strb``). The divider must run whenever either reset is released. A stopped or skipped ``cfg_clk`` edge is
+covered neither by the timing nor by the testbench.
 
 The port budgets count from the clock arrival at the block's own registers, not from the pins. The parent's
 registers that meet the block's ports must therefore see their clock as late as the block's registers do. The
@@ -71,32 +74,32 @@ Liberty views carry this insertion delay in their clock tree path arcs.
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R19)
-     - Register the budgets count from, late and early arrival (hand-off of R19)
+     - Mean of the top's registers (R21)
+     - Register the budgets count from, late and early arrival (hand-off of R21)
    * - ``clk``
      - slow
-     - 3.139
-     - ``u_bank_xbar/win_rdata[8]``, 3.300 and 2.985
+     - 3.126
+     - ``u_packer/write_data[16]``, 3.283 and 2.970
    * - ``clk``
      - typical
-     - 1.952
-     - ``u_bank4/data_in[21]``, 2.042 and 1.847
+     - 1.946
+     - ``u_bank4/data_in[24]``, 2.044 and 1.849
    * - ``clk``
      - fast
-     - 1.300
-     - ``u_read_engine/issue_tag[0]``, 1.370 and 1.240
+     - 1.296
+     - ``u_bank4/data_in[15]``, 1.361 and 1.231
    * - ``cfg_clk``
      - slow
-     - 3.244
-     - ``u_axil_regs/request_wdata[20]``, 3.406 and 3.082
+     - 3.261
+     - ``u_axil_regs/s_axi_rdata[13]``, 3.424 and 3.098
    * - ``cfg_clk``
      - typical
-     - 2.015
-     - ``u_axil_regs/request_strb[1]``, 2.115 and 1.914
+     - 2.024
+     - ``u_axil_regs/request_wdata[13]``, 2.125 and 1.923
    * - ``cfg_clk``
      - fast
-     - 1.354
-     - ``u_axil_regs/address[15]``, 1.422 and 1.286
+     - 1.360
+     - ``u_axil_regs/s_axi_rdata[20]``, 1.428 and 1.292
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -180,8 +183,9 @@ load.
      -
 
 The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and in flat
-timing. Its port registers sit within 96 ps of the register mean at the slow corner, 59 ps at typical and 44 ps
-at fast (R19), inside the 300 ps that the budgets allow for.
+timing. Its ``clk`` port registers sit within 148 ps of the register mean at the slow corner, 99 ps at typical
+and 68 ps at fast, and its ``cfg_clk`` port registers within 7 ps (R21), inside the 300 ps that the budgets allow
+for.
 
 Pin order
 ---------
@@ -191,7 +195,7 @@ Metal3. Offsets run from the block's south-west corner, along x on the north and
 west and east edges. The hand-off holds every position in ``pins/rpk_top_snapshot_pins.txt`` and, for the
 whole top, in the LEF abstract.
 
-.. list-table:: Top pins (hand-off of run R19, the same pin shapes as run R12)
+.. list-table:: Top pins (hand-off of run R21, the same pin shapes as runs R19 and R12)
    :header-rows: 1
 
    * - Pins
@@ -225,7 +229,7 @@ whole top, in the LEF abstract.
 The snapshot bus thus runs straight north through the block. The partition's pins matter only to a parent that
 places ``rpk_channel`` itself. ``pins/rpk_channel_pins.txt`` lists them in order along each edge.
 
-.. list-table:: Partition pins (hand-off of run R19, the same as run R12)
+.. list-table:: Partition pins (hand-off of run R21, the same as runs R19 and R12)
    :header-rows: 1
 
    * - Pins
@@ -264,7 +268,7 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R19)
+.. list-table:: Static IR drop (R21)
    :header-rows: 1
 
    * - Level
@@ -274,11 +278,11 @@ The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1
      - 0.105%
      - 0.116%
    * - ``rpk_top``
-     - 0.120%
-     - 0.127%
+     - 0.107%
+     - 0.116%
    * - Sum
-     - 0.224%
-     - 0.244%
+     - 0.212%
+     - 0.232%
 
 Scan
 ----
@@ -329,17 +333,17 @@ writes ``constraints/rpk_channel_budgets.tcl``, which ``constraints/rpk_channel.
 top's variation is 0.15 ns on every functional delay and on the minimum delays of ``shift``, and 1 ns on the
 maximum delays of ``shift`` (``CHANNEL_BUDGET_MARGIN``, ``CHANNEL_BUDGET_SHIFT_MAX_MARGIN``). From run R12 to run
 R14 the worst of a group moved by up to 0.42 ns at the top (``band_enable``, since mended at the top) and single
-bits by up to 1.5 ns, which is why the pins of a group share its worst. Release 1.1 takes its budgets from the top
-of run R12.
+bits by up to 1.5 ns, which is why the pins of a group share its worst. Releases 1.1 and 1.2 take their budgets
+from the top of run R12.
 
 After a change at the top, the budgets are derived again in this order: ``make handoff-budgets`` on the new top,
 ``make channel-budgets`` to write the file, the bounds in ``signoff/rpk_channel.toml`` set to the groups' new
 values, the partition rebuilt and signed off under them, then the top rebuilt on the partition's new views and
-``make handoff-budgets`` once more. The table of the last step must show no negative margin. A group that the
-top cannot meet is mended at the top, where its pin buffers and the units that face the pin stand, and its budget
-is not loosened.
+``make handoff-budgets`` once more. The table of the last step must show no negative margin, and ``make handoff``
+fails on one. A group that the top cannot meet is mended at the top, where its pin buffers and the units that face
+the pin stand, and its budget is not loosened.
 
-.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R19)
+.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R21)
    :header-rows: 1
 
    * - Pins
@@ -349,78 +353,82 @@ is not loosened.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 5.678 (``u_channel1``)
+     - 5.712 (``u_channel1``)
      - 5.941
-     - +0.263
+     - +0.229
    * - ``adc_data``
      - min, slow / fast
-     - 1.275 / 0.533
+     - 1.269 / 0.530
      - 1.091 / 0.292
-     - +0.184 / +0.241
+     - +0.178 / +0.238
    * - band outputs
      - max, slow
-     - 0.208 (``u_channel2``)
+     - 0.024 (``u_channel2``)
      - 0.211
-     - +0.003
+     - +0.187
    * - band outputs
      - min, slow / fast
-     - -1.172 / -0.519
+     - -1.133 / -0.514
      - -1.441 / -0.642
-     - +0.269 / +0.123
+     - +0.308 / +0.128
    * - ``band_enable``
      - max, slow
-     - 3.258 (``u_channel1``)
+     - 3.116 (``u_channel3``)
      - 3.480
-     - +0.222
+     - +0.364
    * - ``band_enable``
      - min, slow / fast
-     - 2.203 / 0.881
+     - 2.111 / 0.884
      - 1.489 / 0.690
-     - +0.714 / +0.191
+     - +0.622 / +0.194
    * - ``rst_n``
      - max, slow
-     - 4.527 (``u_channel0``)
+     - 4.459 (``u_channel0``)
      - 4.982
-     - +0.455
+     - +0.523
    * - ``rst_n``
      - min, slow / fast
-     - 2.388 / 0.971
+     - 2.343 / 0.951
      - 1.629 / 0.830
-     - +0.759 / +0.141
+     - +0.715 / +0.121
    * - register inputs
      - max, slow
-     - 4.720 (``u_channel0``)
+     - 4.682 (``u_channel2``)
      - 5.299
-     - +0.579
+     - +0.617
    * - register inputs
      - min, slow / fast
-     - 2.005 / 0.829
+     - 2.189 / 0.900
      - 1.433 / 0.634
-     - +0.572 / +0.195
+     - +0.756 / +0.266
    * - ``reg_rdata``
      - max, slow
-     - 1.988 (``u_channel2``)
+     - 2.290 (``u_channel2``)
      - 2.641
-     - +0.653
+     - +0.351
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.141 / -0.144
+     - -0.222 / -0.186
      - -1.093 / -0.294
-     - +0.952 / +0.150
+     - +0.871 / +0.108
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
 every partition signal pin has an ``sg13g2_buf_4`` of its own, or an ``sg13g2_buf_8`` where the repair stage
-sized it up for a budget, except ``rst_n``, which a reset tree buffer drives. The buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster,
-beyond the neighbouring partition on the pin's own track. The inputs reach the partitions with transitions of up
-to 0.258 ns (``adc_data``), 0.478 ns (register inputs) and 0.486 ns (``rst_n``). The band outputs drive up to
-0.271 pF and ``reg_rdata`` up to 0.267 pF, inside the 0.5 pF that the partition was signed off with (R19). The
+sized it up for a budget, except ``rst_n``, which a reset tree buffer drives. The buffer stands just outside the
+pin, or, where the pin faces the plain channel inside the cluster, beyond the neighbouring partition on the pin's
+own track. The inputs reach the partitions with transitions of up
+to 0.267 ns (``adc_data``), 0.488 ns (register inputs) and 0.640 ns (``rst_n``). The band outputs drive up to
+0.273 pF and ``reg_rdata`` up to 0.270 pF, inside the 0.5 pF that the partition was signed off with (R21). The
 budget files give each input its transition at the pin rather than a driving cell, since the wire sets it. The
 test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in ``shift`` mode.
 
-Every margin is positive. The top's repair stage judges each partition input against the partition's own
-budget, counted from the register that the budget counts from as the table does, and sizes up the drivers on the
-path into any input within 0.1 ns of it (run R18). It does not judge the outputs: the band outputs' maximum
-delay keeps +0.003 ns at ``u_channel2``, the smallest margin of the table.
+Every margin is positive (R21). The smallest is +0.108 ns, on the minimum delay of ``reg_rdata`` at the fast
+corner, and the band outputs' maximum delay keeps +0.187 ns (+0.003 ns in run R19). The top's repair stage
+judges the maximum delay of every partition pin, inputs and outputs, against the partition's own budget at the
+slow corner, and sizes up the drivers on the worst path through any pin within 0.1 ns of it. In run R21 it found
+5 such pins and sized 10 more drivers. ``make handoff-budgets-bad`` cuts the maximum delay of ``band_valid`` by
+0.5 ns in a copy of the partition's constraints, and the table fails on it as it must (R21: -0.313 ns on
+``band_valid`` of ``u_channel2``).
 
 Views
 -----
@@ -484,14 +492,18 @@ instance name, and both use ``|`` as the divider, because the flat netlists have
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
 connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
-run R19 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
-partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a copy
-of these views with six faults (``make handoff-read-bad``), each in the read that it concerns.
+run R21 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a
+spoiled copy of the views with six faults (``make handoff-read-bad``), each in the read that it concerns. That
+check is not a step of ``make signoff`` and did not run in run R21.
+
+The abstracts of run R21 are byte for byte those of run R19, and so are the partition's GDS, netlist and Liberty
+views. The pin order files differ from run R19's only in their first line, which names the run.
 
 Flat timing
 -----------
 
-.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R19)
+.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R21)
    :header-rows: 1
 
    * - Mode, corner
@@ -500,48 +512,67 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - +0.125
-     - +0.297
-     - +0.750 / +1.268
-     - +2.524 / +0.658
+     - +0.141
+     - +0.219
+     - +0.709 / +1.193
+     - +2.235 / +0.722
    * - ``func``, fast
-     - +1.527
-     - +0.080
-     - +2.282 / +0.432
-     - +5.293 / +0.221
+     - +1.555
+     - +0.073
+     - +2.267 / +0.435
+     - +5.221 / +0.230
    * - ``shift``, slow
-     - +26.704
-     - +0.297
-     - +26.704 / +1.119
-     - +27.035 / +0.658
+     - +26.443
+     - +0.219
+     - +26.443 / +0.874
+     - +27.026 / +0.722
    * - ``shift``, fast
-     - +28.651
-     - +0.080
-     - +28.651 / +0.297
-     - +28.753 / +0.221
+     - +28.664
+     - +0.073
+     - +28.664 / +0.219
+     - +28.757 / +0.230
 
-Every mode and corner passes. The worst setup path is the top's own, inside the packer (``u_packer/record_open``
-to ``u_packer/write_data[46]``), and flat timing gives it the same +0.125 ns as the top's sign-off. The worst
-path into a partition keeps +0.750 ns.
+Every mode and corner passes. The worst setup path is the top's own, from the packer's ``record_open`` register to
+the input registers of bank 2 (``u_packer/record_open`` to ``u_bank2/even_address[2]``), and flat timing gives it
+the same +0.141 ns as the top's sign-off. The worst path into a partition keeps +0.709 ns.
 
 Open misses
 -----------
 
-The sign-off's pending list holds one row of the project's own, a fault of the frozen RTL:
+The sign-off's pending list is empty. The packer fault that release 1.1 listed here is corrected in the RTL. A
+band whose enable bit was cleared inside a record and set again for the first cycle of the next record joined
+that record with about 2K + 11 instants that the channel marks invalid. The packer now holds ``band_enable`` high
+for one cycle after the last instant of a record that holds the band, and lets a band into a record only with
+``band_enable`` high in the evaluation cycle and the one before. ``make bench-boundary-return`` and
+``make packer-proof`` pass in run R21, and the bench fails as it must on the uncorrected packer
+(``make bench-boundary-return-bad``). The correction also holds ``band_enable`` high for one cycle after a record
+that is dropped by clearing ``REC_EN``.
 
-* The packer lets a band into a record with samples that the channel marks invalid. When software clears a
-  band's enable bit inside a record and sets it again so that it takes effect in the first cycle of the next
-  record, the packer's ``band_enable`` to the channel falls for that one cycle, the channel restarts its
-  validity count, and the band still joins the new record. About 2K + 11 instants of the band are then written
-  with invalid samples. ``make bench-boundary-return`` shows it (record 9, word 1 of its run), and
-  ``make mutant-proof-91`` finds the same case formally (run R15). The correction needs a revision of the RTL.
-  No workaround in software has been verified.
+These stay open, and no check of the sign-off command fails on them:
 
-These stay open as well, and no check of the sign-off command fails on them:
+* The budget table counts from the partition's reference register as the partition's sign-off sees it, with
+  ``clk`` driven by the partition's own ``sg13g2_buf_4``. Behind the top's tree there is no such driver, and the
+  register's clock arrives earlier, as the partition's views of run R21 give it.
 
-* The band outputs' maximum delay keeps only +0.003 ns of margin against the partition's budget at
-  ``u_channel2`` (``band_valid``), since the repair stage judges the partition's inputs and not its outputs. A
-  change at the top that moves the band alignment registers away from the partition's east edge must be checked
-  against the budget table before the partition is rebuilt.
+  .. list-table:: Reference register arrival after the partition's ``clk`` pin (ns, R21)
+     :header-rows: 1
+
+     * - Corner
+       - Late, with the driver / without
+       - Early, with the driver / without
+     * - slow
+       - 1.543 / 1.400
+       - 1.396 / 1.267
+     * - fast
+       - 0.660 / 0.613
+       - 0.597 / 0.555
+
+  Counted from the earlier arrival, the maximum-delay margins of the inputs and the minimum-delay margins of the
+  outputs are smaller than the table gives, and the other margins larger. The smallest maximum-delay input margin
+  becomes +0.086 ns (``adc_data`` of ``u_channel1``, +0.229 ns less 0.143 ns at slow), and the smallest
+  minimum-delay output margin +0.066 ns (``reg_rdata`` of ``u_channel1``, +0.108 ns less 0.042 ns at fast). Both
+  stay positive. The repair stage counts inputs from the arrival without the driver, but the table and the check
+  of ``make handoff`` count from the arrival with it. The partition's budgets were derived from the top of run R12
+  in the same way and were not derived again.
 * Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
   metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.

@@ -1,6 +1,151 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit whose README names this version. It corrects the packer fault of release 1.1 and
+rebuilds the top from the corrected RTL. Its layouts and figures come from run R21: one ``make signoff`` from a
+clean clone of commit 2d83f25, with ``build/`` an empty folder under /var/cache, followed by ``signoff run
+--release`` on each level of the same build. The commits after 2d83f25 add the mutant 9 proofs, which ran by hand
+on the same RTL, and change documents and run records only.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* The RTL was revised once after freeze, in the packer only (4961a05). ``band_enable`` now stays high for one
+  cycle after the last instant of a record that holds the band, and a band joins a record only when its
+  ``band_enable`` was high in the evaluation cycle and the one before. A band cleared inside a record and set
+  again near the next boundary therefore joins the next record or waits for its validity count, and no record
+  holds an instant that the channel marks invalid. The specification (Opening and closing) and the interface
+  description give the outcome for each offset from -4 to +4 cycles. The reference model had the same fault and
+  is corrected too.
+* The boundary case is part of the sign-off bench's ``band_enable`` run, so the sign-off command's gate-level
+  simulation runs it as well. ``make bench-boundary-return`` passes, and ``make bench-boundary-return-bad`` shows
+  the run failing with the correction undone in a build copy.
+* ``make packer-proof`` proves on the packer alone that ``band_enable`` is high whenever an open or opening record
+  holds the band, and that no record word depends on a code of an invalid instant. Both properties fail on the
+  uncorrected copy.
+* Every survivor of the mutant check is settled by a proof: 6, 99 and 100 as before, 91 by the channel-level
+  proof with the packer's, and the new top survivor 9 (``make mutant-proofs``, ``make mutant-proof-9-whole``).
+* The top's repair stage judges the partition's outputs against their budgets as well as its inputs, and
+  ``make handoff`` fails on any negative budget margin (``make handoff-budgets-bad`` shows it failing).
+* The partition's views name the budget reference register that sign-off uses, with its arrival both with and
+  without the partition's own driver on ``clk``. The Liberty views and the abstract are unchanged.
+* The hand-off SPEF carries the database's digest in place of a date.
+
+The partition is not rebuilt in substance: its GDS has the SHA-256 of release 1.1, and of its other hand-off views
+only the run label in the constraints' and pin order's first line, and the SPEF's date line, differ.
+
+Verdict
+~~~~~~~
+
+Both levels pass the sign-off command and its release runs, flat timing passes, every step of ``make signoff``
+passes and ``signoff/pending`` is empty, so the block is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - ``make signoff`` (R21)
+     - ``signoff run --release`` (R21)
+   * - ``rpk_channel``
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
+     - SIGNOFF PASS, 29 checks passed (the record among them), 5 not applicable
+   * - ``rpk_top``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - SIGNOFF PASS, 31 checks passed (the record among them), 3 not applicable
+   * - Flat timing, ``func`` and ``shift``, slow and fast
+     - PASS
+     -
+   * - SRAM clock window, slow, typical and fast
+     - PASS
+     -
+   * - Scan shift, 2 partition chains and 12 top chains
+     - PASS
+     -
+   * - Four-state reset simulation
+     - PASS
+     -
+   * - Layout targets of both levels
+     - PASS
+     -
+   * - Cell kinds of the top
+     - PASS
+     -
+   * - Mutant proofs (6, 91, 99 and 100)
+     - PASS, 13 of 13 SBY runs as expected
+     -
+   * - Mutant 9, split and whole-unit proofs (by hand on f012d0d)
+     - PASS, 6 of 6 and 3 of 3 SBY runs as expected
+     -
+   * - Packer proof
+     - PASS, 5 of 5 SBY runs as expected
+     -
+   * - ``bench-boundary-return``, ``bench-boundary-return-bad``
+     - PASS, PASS (the run fails on the uncorrected copy)
+     -
+   * - Hand-off views written and read back, budget table on a spoiled copy
+     - PASS, PASS, PASS
+     -
+
+``make signoff`` took 1 h 41 min (6,053 s). The partition's layout took 9 minutes, the top's 35, the sign-off
+command 5 minutes on the partition and 32 on the top, and the own checks and hand-off views 20 minutes together.
+The release runs took about 7 and 9 minutes.
+
+.. list-table:: Worst slack (ns), setup / hold
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``rpk_channel``
+     - ``rpk_top`` (partitions by their views)
+     - Flat, both levels extracted
+   * - ``func``, slow
+     - +0.371 / +0.250
+     - +0.141 / +0.219
+     - +0.141 / +0.219
+   * - ``func``, fast
+     - +1.731 / +0.077
+     - +1.555 / +0.073
+     - +1.555 / +0.073
+   * - ``shift``, slow
+     - +24.797 / +0.250
+     - +26.628 / +0.219
+     - +26.443 / +0.219
+   * - ``shift``, fast
+     - +26.236 / +0.077
+     - +28.734 / +0.073
+     - +28.664 / +0.073
+
+Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
+antenna check of the sign-off command are clean at both levels, the partition's pins judged at the top. The
+kit's antenna deck with a diode counted only where it is joined at the layer in question, run by hand on the
+top's GDS, reports no marker in its 31 rule categories. The top holds 669 diodes (188 beside gates that partition
+outputs drive, 481 from the router's repair), the partition its 65 at input pins. No net at the top is over
+Liberty's fanout limit after the repair stage, diodes counted, and every partition budget is met by the top, the
+smallest margin +0.081 ns. The static IR drop adds up to 0.212% on ``VDD`` and 0.232% on ``VSS`` over both levels,
+against 3%. The top draws 176.5 mW at the slow corner in the sustained four-band workload.
+
+Open items
+~~~~~~~~~~
+
+* The budget table and the partition's budgets count from the reference register's arrival with ``clk`` driven by
+  the partition's own ``sg13g2_buf_4``, as sign-off does. Behind the top's tree the register arrives 0.143 ns
+  earlier at slow and 0.042 ns earlier at fast, so the table reads the maximum input delays and the minimum output
+  delays better than the top's own timing gives (run R20). Counted behind the top's tree, the smallest margins
+  are +0.086 ns (``adc_data``, maximum) and +0.066 ns (``reg_rdata``, minimum at fast). The repair stage takes
+  the worse count for the maximum delays.
+* Density rules were not run at either level.
+* Mutant 100 holds the partition's ``band_valid`` pin at its old value for the first cycle of a reset. No port of
+  the top shows it (run R15), and the partition's bench, which is the top's, cannot see the partition's pins.
+* Lines and branches not covered: in the partition's bench, the default branch of the channel register decoder
+  and two branches of the AGC loop; in the top's bench, one branch each of the AGC loop, the read engine and the
+  reset synchronizer.
+* The release runs leave out the kit's extra DRC rules at the top, as the sign-off command does for a release of
+  over 10,000 cells. The ``make signoff`` run includes them.
+
+Releases 1.1 and 1.0 still build from their commits (3c7e26e and 4a67169).
+
 Release 1.1
 -----------
 

@@ -294,3 +294,25 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC; stricter antenna deck: no gate over the limit
      - 268,968 and 341,501 (17,930 and 17,001 cells)
+   * - R20, first build of the corrected packer, repair judging partition outputs, budget reference
+     - 2026-12-26
+     - 4961a05 to 59dc0d5
+     - rpk_top (partition unchanged)
+     - GDS; sign-off command on the top in the working build (levels and record not yet current)
+     - +0.141
+     - 0
+     - +0.073
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: no gate over the limit
+     - 343,591 (17,181 cells)
+   * - R21, clean ``make signoff`` (19 of 19) and ``--release`` on both levels, release 1.2
+     - 2026-12-26
+     - 2d83f25
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS and release PASS at both levels, flat timing met
+     - +0.371, +0.141
+     - 0
+     - +0.077, +0.073
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: no gate over the limit
+     - 268,968 and 343,591 (17,930 and 17,181 cells)

@@ -8,57 +8,61 @@ crossbar until a storage DMA drains them through a 64-bit valid/ready port. Conf
 neighbour's 81-bit snapshot bus passes through in exactly two cycles. The channel is hardened once as the
 partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
-| Routed (run R19) | Placed, cells by unit (run R19) |
+| Routed (run R21) | Placed, cells by unit (run R21) |
 |---|---|
 | ![rpk_top routed: the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png) | ![rpk_top placed, standard cells coloured by unit, with the partition and SRAM outlines](doc/images/rpk_top_units.png) |
 
-**Version 1.1. Both levels pass the sign-off command; the block is not signed off as a whole.** One `make
-signoff` from a clean checkout of commit 69d6391, with `build/` an empty folder under /var/cache (run R19,
-5,689 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and `signoff run --release` then passed on both
-levels. One step of the project's own failed: `bench-boundary-return`, a testbench run that shows a fault of the
-frozen RTL in the packer (see Open, and `signoff/pending`). The figures below come from run R19 at 69d6391
-unless a row names another run. Release 1.1 is the commit that names this version here; the commits after
-69d6391 change only documents and run records. An earlier build of this version (run R17, 73a7a6f) missed the
-stricter antenna deck, one partition budget and the fanout limit; runs R18 and R19 close them. What changed
-since release 1.0 (commit 4a67169, which still builds it) and what stays open is in `doc/release.rst`.
+**Version 1.2. Both levels pass the sign-off command, flat timing passes, and every step of `make signoff`
+passes: the block is signed off.** One `make signoff` from a clean checkout of commit 2d83f25, with `build/` an
+empty folder under /var/cache (run R21, 6,053 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and
+`signoff run --release` then passed on both levels. `signoff/pending` is empty. Release 1.2 corrects the packer
+fault of release 1.1 in the RTL (commit 4961a05) and rebuilds the top. The partition is the one of release 1.1,
+with the same GDS. The figures below come from run R21 at 2d83f25 unless a row names another run. Release 1.2
+is the commit that names this version here; the commits after 2d83f25 add the proofs for mutant 9, which ran by
+hand on the same RTL, and change documents and run records only. What changed since releases 1.1 (commit
+3c7e26e) and 1.0 (commit 4a67169), which both still build, and what stays open is in `doc/release.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R19 (top sign-off bench) |
-| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R19 |
-| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R19 |
-| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R19 |
-| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R19 |
-| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,347 placed (65 pin diodes among them), 17,930 final at HB_COEFFS 7 | R19 (`targets-channel`) |
-| Cells at the top (planned 14,000) | | 11,374 synthesized, 14,782 placed, 17,001 final | R19 (`cell-kinds-top`) |
-| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.27% placed (61.03% final, reported) | R19 (`targets-channel`) |
-| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.89% final, reported) | R19 (`targets-top`) |
-| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R19 (`targets-top`) |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R19 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R19 |
-| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R19 |
-| Setup, slow corner with 5% OCV | met | partition +0.371 ns; top +0.125 ns; flat +0.125 ns | R19 |
-| Hold, slow and fast | met | partition +0.077 ns (fast), +0.250 ns (slow); top and flat +0.080 ns (fast), +0.297 ns (slow) | R19 |
-| Port registers from the register mean | within 300 ps | 0.096 ns slow, 0.059 ns typical, 0.044 ns fast (sign-off's `port_skew`) | R19 |
-| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.141 to 1.187 ns slow, 0.722 to 0.755 ns typical, 0.495 to 0.521 ns fast, inside the window | R19 (`sram-clock-offset`) |
-| Clock slew | at most 150 ps | 51.5 ps at typical, met at every corner and mode (sign-off's `clocks`) | R19 |
-| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.105% VDD, 0.116% VSS; top 0.120% VDD, 0.127% VSS; sums 0.224% and 0.244% | R19 (`targets-top`) |
-| Global route overflow, router markers | 0 | 0 and 0 at both levels | R19 |
-| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R19 |
-| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's GDS, finds no gate over 200 | R19 |
-| Partition budgets against what the top gives | no negative margin | every row positive, the smallest +0.003 ns (band outputs, maximum) | R19 (hand-off budget table) |
-| Fanout after the repair stage | Liberty's limit of 8 | no net over it, diodes counted | R19 (repair stage report) |
-| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R19 |
-| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R19 (`targets-*`) |
-| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R19 (`scan-sim`, `scan-sim-top`) |
-| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 100%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; survivors 6, 99 and 100 proved equivalent at the ports, 91 behind the packer fault | R19, R15 |
+| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R21 (top sign-off bench) |
+| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R21 |
+| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R21 |
+| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R21 |
+| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R21 |
+| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,347 placed (65 pin diodes among them), 17,930 final at HB_COEFFS 7 | R21 (`targets-channel`) |
+| Cells at the top (planned 14,000) | | 11,358 synthesized, 14,794 placed, 17,181 final | R21 (`cell-kinds-top`) |
+| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.27% placed (61.03% final, reported) | R21 (`targets-channel`) |
+| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.92% final, reported) | R21 (`targets-top`) |
+| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R21 (`targets-top`) |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R21 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R21 |
+| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R21 |
+| Setup, slow corner with 5% OCV | met | partition +0.371 ns; top +0.141 ns; flat +0.141 ns | R21 |
+| Hold, slow and fast | met | partition +0.077 ns (fast), +0.250 ns (slow); top and flat +0.073 ns (fast), +0.219 ns (slow) | R21 |
+| Port registers from the register mean | within 300 ps | 0.148 ns slow, 0.099 ns typical, 0.068 ns fast (sign-off's `port_skew`) | R21 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.112 to 1.186 ns slow, 0.706 to 0.752 ns typical, 0.484 to 0.518 ns fast, inside the window | R21 (`sram-clock-offset`) |
+| Clock slew | at most 150 ps | 54.2 ps at typical, met at every corner and mode (sign-off's `clocks`) | R21 |
+| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.105% VDD, 0.116% VSS; top 0.107% VDD, 0.116% VSS; sums 0.212% and 0.232% | R21 (`targets-top`) |
+| Global route overflow, router markers | 0 | 0 and 0 at both levels | R21 |
+| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R21 |
+| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's GDS, finds no gate over 200 | R21 |
+| Partition budgets against what the top gives | no negative margin | every row positive, the smallest +0.081 ns (scan inputs, minimum, fast); band outputs +0.187 ns, maximum | R21 (hand-off budget table) |
+| Fanout after the repair stage | Liberty's limit of 8 | no net over it, diodes counted | R21 (repair stage report) |
+| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R21 |
+| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R21 (`targets-*`) |
+| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R21 (`scan-sim`, `scan-sim-top`) |
+| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 96.7%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; every survivor (9 and 99 at the top, 6, 91 and 100 in the partition) proved to change no port of the top; at the partition's own pins 91 changes only codes that `band_valid` marks invalid, and 100 holds `band_valid` for the first cycle of a reset | R21, `mutant-proofs` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 3155dd0: no file under `rtl/` has changed since. Run R15 found a fault in the packer
-that needs an RTL change (see Open); the change waits for a revision of the RTL.
+The RTL was frozen at commit 3155dd0 and revised once after freeze, at commit 4961a05, in the packer only. Run
+R15 had found that the packer let `band_enable` fall for one cycle at a record boundary when a band was set
+again for the next record's first instant, so that the band was recorded with samples that the channel marks
+invalid (the bench run `bench-boundary-return` and the packer's proof for mutant 91 both failed on it). The
+revision holds `band_enable` across the boundary and admits a band only when its `band_enable` was high in the
+evaluation cycle and the one before. No other file under `rtl/` has changed since 3155dd0.
 
 Outlines measured at freeze (`make targets-channel`, `make targets-top`):
 
@@ -74,43 +78,51 @@ Closed:
 - Specification, interface description, design review table and Murphi models of the record buffer, bank
   crossbar and read engine (`make model`), with the protocol decisions they forced.
 - Bit-exact reference model agreeing with the RTL cycle by cycle (`make model-check`).
-- RTL at full size, frozen at 3155dd0; self-checking testbench of 12 sign-off runs, the fetch latency of every
-  bank among them, with coverage and mutants in CI.
+- RTL at full size, frozen at 3155dd0 and revised once in the packer (4961a05); self-checking testbench of 12
+  sign-off runs, the fetch latency of every bank and a band set again at every offset from -4 to +4 cycles
+  around a record boundary among them, with coverage and mutants in CI.
+- The packer's band enables proved on the packer alone (`make packer-proof`): `band_enable` is high whenever an
+  open or opening record holds the band, and no record word depends on a code that the channel marks invalid;
+  both properties fail with the correction undone.
 - The partition from RTL to GDS, signed off, with a 1 um band along its edge kept for its pins, outputs sized
   for the top's loads, a diode fixed behind every input pin before placement, antenna figures for every pin in
   its abstract, and its timing views written one corner a session at the sign-off's RC corners.
 - The partition's budgets taken from the top's timing (`make channel-budgets`, 0.15 ns of margin, 1 ns on the
   shift mode's maximum delays), one budget for each group of pins; the partition is rebuilt and signed off under
-  them, and the top meets every one of them (smallest margin +0.003 ns, hand-off of run R19).
+  them, and the top meets every one of them (smallest margin +0.081 ns, hand-off of run R21); `make handoff`
+  fails on a negative margin.
 - The top from RTL to GDS on the true abstracts, with designed trees for the crossbar's buses, a buffer at each
   partition pin, tie cells shared along each SRAM strip, designed clock taps, and a post-route repair stage on
   the extracted wires, signed off. The repair stage mends slow drivers on near-critical paths, sizes up the
-  drivers into partition inputs near their budgets, cuts nets that the antenna rounds cannot mend, takes spare
-  diodes off nets over their fanout limit and splits a net that stays over it; it leaves no net over Liberty's
-  fanout limit, diodes counted (run R19).
+  drivers on paths through partition pins near their budgets, inputs and outputs, cuts nets that the antenna
+  rounds cannot mend, takes spare diodes off nets over their fanout limit and splits a net that stays over it;
+  it leaves no net over Liberty's fanout limit, diodes counted (run R21).
 - Antennas: the sign-off command's check passes at both levels with the partition's pins judged at the top, and
   the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's
-  GDS, finds no gate over the limit (run R19; release 1.0 had seven, up to 1000.6).
+  GDS, finds no gate over the limit (run R21; release 1.0 had seven, up to 1000.6).
 - Flat timing across both levels in both modes at slow and fast.
-- Mutants 6, 99 and 100, which no test can kill, proved equal to the RTL at the level's ports under the
-  specification's resets and stimulus (`make mutant-proofs`, run R15).
+- Every survivor of the sign-off's mutant check proved to change no port of the top under the specification's
+  resets and stimulus (`make mutant-proofs`, runs R15 and R21): 6, 99 and 100 as before, 91 by a proof on the
+  channel (codes equal wherever `band_valid` is 1) with the packer's, and 9, the packer's `band_enable` without
+  reset.
 - The project's own checks, each seen to fail on a bad input (runs/R00, R14, R15 and the `-bad` targets): flat
   timing, the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout
-  targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs and the abstract's
-  antenna figures.
+  targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs, the packer proof,
+  the boundary bench run, the budget table and the abstract's antenna figures.
 - Hand-off views by `make handoff`, read back by `make handoff-read`, and the integration notes.
-- Releases 1.0 and 1.1 (`doc/release.rst`).
+- Releases 1.0, 1.1 and 1.2 (`doc/release.rst`).
 
 Open:
 
-- A fault of the frozen RTL (`signoff/pending`). The packer lets a band into a record with samples that the
-  channel marks invalid when software clears the band's enable bit inside a record and sets it again for the
-  first cycle of the next record: `band_enable` falls for that one cycle. `make bench-boundary-return` fails on
-  it (record 9, word 1), and the formal proof for mutant 91 finds the same case (`make mutant-proof-91`, run
-  R15). The sign-off bench never reaches it, so mutant 91 survives. The correction needs a revision of the RTL.
-- The repair stage judges the partition's inputs against their budgets, but not its outputs. The band outputs'
-  maximum delay keeps +0.003 ns of margin at `u_channel2` (`band_valid`), where run R17's top left +0.196 ns
-  (hand-off of run R19).
+- The budget table counts the partition's budgets from its reference register's arrival with `clk` driven by
+  the partition's own `sg13g2_buf_4`, as sign-off does. Behind the top's tree that register arrives 0.143 ns
+  earlier at slow (late) and 0.042 ns earlier at fast (early), so the table reads the maximum input delays and
+  the minimum output delays better than the top's own timing gives. Counted behind the top's tree, the smallest
+  margins are +0.086 ns for a maximum input delay (`adc_data`) and +0.066 ns for a minimum output delay
+  (`reg_rdata`, fast), both still positive (hand-off of run R21). The repair stage takes the worse count for the
+  maximum delays. The budgets were derived with the same count and were not derived again (run R20).
+- Mutant 100 holds the partition's `band_valid` pin at its old value for the first cycle of a reset. No port of
+  the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
 - Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
   density deck was not run on either GDS. The block carries no metal fill beyond its filler cells.
 
@@ -127,8 +139,8 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 11 min 45 s in all, on a clean clone of 3b7903c with an empty HOME) |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 35 min from a clean checkout in run R19) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 12 min 59 s in all, on a clean clone of f012d0d with an empty HOME) |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 41 min from a clean checkout in run R21) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
@@ -139,12 +151,13 @@ of their inputs changes (`scripts/stage`).
 | `make targets-channel`, `make targets-top` | utilization, outline, channels, pin sides, snapshot order, supply layers, TopMetal2 spacing, IR-drop sum |
 | `make xstate`, `make scan-sim`, `make scan-sim-top` | four-state reset simulation; scan shift through the partition's and the top's chains |
 | `make cell-kinds-top` | the top's cells by kind, as placed and final |
-| `make mutant-proofs`, `make mutant-proof-91` | SBY proofs that mutants 6, 99 and 100 change no port under the specification's stimulus, each with a run that must fail; the packer's proof for mutant 91, which fails on the packer fault |
-| `make bench-boundary-return` | the testbench run that shows the packer fault; fails until the RTL is corrected |
+| `make mutant-proofs`, `make mutant-proof-9-whole` | SBY proofs that the survivors of the mutant check (6, 9, 91, 99 and 100) change no port under the specification's stimulus, each with a run that must fail; mutant 9 once more on the whole unit of packer and channels (17 min) |
+| `make packer-proof` | SBY proof on the packer alone that `band_enable` covers every record that holds the band and that no invalid code is recorded, with runs on a copy with the correction undone that must fail |
+| `make bench-boundary-return`, `make bench-boundary-return-bad` | the testbench's `band_enable` run, with the band set again at every offset around a boundary; and the same run on a copy with the packer's correction undone, which must fail |
 | `make channel-budgets` | the partition's budgets from the top's timing in the hand-off (run after `make handoff-budgets`) |
 | `make top-unit-image` | the placed picture of the top with its cells coloured by unit |
 | `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once |
-| `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad`, `make fetch-latency-bad`, `make handoff-read-bad` | each own check on spoiled inputs, which must fail |
+| `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad`, `make fetch-latency-bad`, `make handoff-read-bad`, `make handoff-budgets-bad` | each own check on spoiled inputs, which must fail |
 
 ## Documents
 
@@ -156,7 +169,7 @@ of their inputs changes (`scripts/stage`).
 - `doc/integration.rst`: what the parent must provide: clock alignment, resets, budgets, pin order, scan.
 - `doc/flat_timing.rst`, `doc/targets.rst`, `doc/scan.rst`: the project's own checks beside `signoff`.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `doc/release.rst`: the contents, verdicts, changes and open items of releases 1.1 and 1.0.
-- `signoff/pending`: every check that is not met yet, with its figure and cause (one row at release 1.1).
+- `doc/release.rst`: the contents, verdicts, changes and open items of releases 1.2, 1.1 and 1.0.
+- `signoff/pending`: every check that is not met yet, with its figure and cause (empty at release 1.2).
 - `doc/images/`: the placed and routed layouts of both levels, and the top's cells by unit
   (`rpk_top_units.png`).
