@@ -26,8 +26,11 @@ Changes since 1.1
 * ``make packer-proof`` proves on the packer alone that ``band_enable`` is high whenever an open or opening record
   holds the band, and that no record word depends on a code of an invalid instant. Both properties fail on the
   uncorrected copy.
-* Every survivor of the mutant check is settled by a proof: 6, 99 and 100 as before, 91 by the channel-level
-  proof with the packer's, and the new top survivor 9 (``make mutant-proofs``, ``make mutant-proof-9-whole``).
+* Every survivor of the mutant check is proved to change no port of the top: 6, 99 and 100 as before, 91 by the
+  channel-level proof with the packer's, and the new top survivor 9 (``make mutant-proofs``, ``make
+  mutant-proof-9-whole``). Mutant 100 still shows at the partition's own ``band_valid`` pin (see the open items).
+* The four new packer registers join the top's ``clk`` scan chains, which now hold 894, 894 and 895 flops, and the
+  cell-kinds check knows the resizer's ``max_cap`` buffers, which this build was the first to produce.
 * The top's repair stage judges the partition's outputs against their budgets as well as its inputs, and
   ``make handoff`` fails on any negative budget margin (``make handoff-budgets-bad`` shows it failing).
 * The partition's views name the budget reference register that sign-off uses, with its arrival both with and
@@ -144,7 +147,8 @@ Open items
 * The release runs leave out the kit's extra DRC rules at the top, as the sign-off command does for a release of
   over 10,000 cells. The ``make signoff`` run includes them.
 
-Releases 1.1 and 1.0 still build from their commits (3c7e26e and 4a67169).
+Releases 1.1 and 1.0 are built by ``make signoff`` at their own commits (3c7e26e and 4a67169); neither was
+rebuilt for this release.
 
 Release 1.1
 -----------

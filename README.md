@@ -19,8 +19,9 @@ empty folder under /var/cache (run R21, 6,053 s), gave SIGNOFF PASS for `rpk_cha
 fault of release 1.1 in the RTL (commit 4961a05) and rebuilds the top. The partition is the one of release 1.1,
 with the same GDS. The figures below come from run R21 at 2d83f25 unless a row names another run. Release 1.2
 is the commit that names this version here; the commits after 2d83f25 add the proofs for mutant 9, which ran by
-hand on the same RTL, and change documents and run records only. What changed since releases 1.1 (commit
-3c7e26e) and 1.0 (commit 4a67169), which both still build, and what stays open is in `doc/release.rst`.
+hand on the same RTL, and change documents and run records only. Releases 1.1 (commit 3c7e26e) and 1.0 (commit
+4a67169) are built by `make signoff` at their own commits; neither was rebuilt for this release. What changed
+since them and what stays open is in `doc/release.rst`.
 
 ## Targets and results
 
