@@ -272,6 +272,82 @@ pin window leaves no room for a second wire.
      - The tree ends with one buffer per group of at most eight loads at the group's centroid.
      - run R07, second build
 
+Clock gating
+------------
+
+The clock gates of release 1.3 change the clock structure, so the gating plan was reviewed by reading before
+it was built, against the requirements and the plan of the gates. The review worked the failing cases of
+gating through the RTL cycle by cycle and compared the gated bank unit with the ungated one over 200,000
+random cycles with random core resets in Icarus. Its three findings changed the plan before the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DG1
+     - The gate copies were planned as sinks of the register tree, so the gated registers would trail the
+       unit's free registers by one gate delay, about 0.29 ns at slow. Tap matching works on the tap's mean, so
+       the packer's tap would end about 0.25 ns after the bank units' free registers and the path from
+       ``record_open`` to ``even_address`` (+0.141 ns in run R21) would fail by about 0.1 ns. The record port
+       registers would sit 0.23 ns before the register mean.
+     - serious
+     - The gate copies of each unit hang from a tap of their own beside the unit's register tap, driven from the
+       same net. The gated registers are matched by delay like any other tap, so the free registers stay at the
+       group's mean.
+     - run R23: tap latencies of the clock tree step, setup and port skew at sign-off
+   * - DG2
+     - The kit's only scan clock gate is a size-1 cell, and the bank registers stand at the SRAM's 11.2 um bit
+       pitch. A copy with eight registers spreads over at least 78 um and gives a clock slew of about 0.16 ns
+       at typical, over the sign-off limit of 0.15 ns.
+     - serious
+     - Each gate is copied until a copy drives at most six registers, about 0.12 ns at typical.
+     - run R23: sign-off clocks check
+   * - DG3
+     - The data-in gate's enable ``write_even | write_odd`` branches off the bank selects in the middle of the
+       strip, the end of the top's worst path, and must reach copies along the whole 784 um channel. Its
+       gating check would be about 0.1 ns worse than that path. Each enable also drives nine or more gate pins.
+     - minor
+     - The enable is a register per bank unit in the crossbar, loaded a cycle ahead from the packer's write
+       announcement and the memory window request. It is a superset of the writes, and a record write cancelled
+       by ``REC_EN`` loads data-in without writing the SRAM. Design repair buffers the enables.
+     - ``make gate-proof`` (proof on free inputs, and the failing run without the window term); all bench runs
+   * - DG4
+     - Cases worked without a fault: an enable missing a record write, a window write or read, a read passed
+       over for a write and issued a cycle later, a write and a read in one bank unit in one cycle, a dropped
+       record and a cancelled write, and a flush.
+     - none
+     - The capture gate opens for the read and the edge after it, which loads zero again. A queue entry's gate is
+       the entry's old load condition.
+     - ``workload``, ``pause``, ``pull_dma``, ``read_latency``, ``overflow`` and ``axi`` (flush and memory window)
+       runs on RTL and both netlists
+   * - DG5
+     - Cases worked without a fault: ``rst_n`` alone in mid-traffic, ``cfg_rst_n`` alone, both, and the first
+       access after each. The capture register would keep a stale word behind a closed gate after a reset, and
+       the return tree is a plain OR.
+     - none
+     - The capture register is cleared by the core reset. Data-in and the queue entries are never read before
+       they are written again, since the write enables and ``entry_full`` are reset.
+     - ``resets`` runs on RTL and both netlists; four-state simulation
+   * - DG6
+     - Cases worked without a fault: scan shift with ``scan_en`` and ``test_mode`` at 1, the capture cycle, and
+       hold on chain hops from free to gated registers.
+     - none
+     - ``scan_en`` is the test enable of every gate, so every register shifts. Hold is repaired with the test
+       controls free.
+     - ``make scan-top`` through every chain; sign-off shift-mode hold
+   * - DG7
+     - Cases worked without a fault: a band turned on or off, records opening and closing, and the
+       ``cfg_clk`` crossing. No top gate depends on ``band_enable``, the partition RTL is unchanged, and window
+       requests pass the free-clock window registers before any gated register.
+     - none
+     - No change needed.
+     - ``band_enable`` and ``modes`` runs; sign-off crossings check
+
 Found in verification
 ---------------------
 

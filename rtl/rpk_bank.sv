@@ -2,8 +2,10 @@
 module rpk_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_even,
   input  logic        write_odd,
+  input  logic        write_soon,
   input  logic [7:0]  write_row,
   input  logic [63:0] write_data,
   input  logic [7:0]  write_mask,
@@ -29,6 +31,10 @@ module rpk_bank (
   logic [63:0] even_data;
   logic [63:0] odd_data;
   logic [63:0] capture;
+  logic        write_clk;
+  logic        capture_loaded;        // capture holds a read word, cleared at the next edge
+  logic        capture_enable;
+  logic        capture_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,6 +58,20 @@ module rpk_bank (
   always_ff @(posedge clk) begin
     even_address <= write_even ? write_row : read_row;
     odd_address <= write_odd ? write_row : read_row;
+  end
+
+  // WRITE DATA GATE
+  // Data-in and the byte masks load only in a cycle in which the crossbar may write the pair. The SRAMs sample
+  // them only in a cycle whose write enable was loaded at the same edge, so between writes they may hold any
+  // earlier word.
+  rpk_clock_gate u_gate_write (
+    .clk_in      (clk),
+    .enable      (write_soon),
+    .test_enable (scan_en),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     data_in <= write_data;
     byte_mask <= write_mask;
   end
@@ -86,21 +106,37 @@ module rpk_bank (
   );
 
   // READ CAPTURE
-  // The capture register loads zero in cycles without a read, so the return tree beyond it is a plain OR of
+  // The capture register holds zero in cycles without a read, so the return tree beyond it is a plain OR of
   // the eight bank units and needs no select lines. The SRAM clock is early, so the data is captured in the
-  // cycle of its own read.
+  // cycle of its own read. The gate opens for the read and for the edge after it, which loads zero again, and
+  // the reset clears the register because the gate may stay closed for a long time after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_selected <= 1'b0;
       odd_selected <= 1'b0;
+      capture_loaded <= 1'b0;
     end else begin
       even_selected <= even_read;
       odd_selected <= odd_read;
+      capture_loaded <= even_selected | odd_selected;
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture <= ({64{even_selected}} & even_data) | ({64{odd_selected}} & odd_data);
+  assign capture_enable = even_selected | odd_selected | capture_loaded;
+
+  rpk_clock_gate u_gate_capture (
+    .clk_in      (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .clk_out     (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else begin
+      capture <= ({64{even_selected}} & even_data) | ({64{odd_selected}} & odd_data);
+    end
   end
 
   assign read_data = capture;

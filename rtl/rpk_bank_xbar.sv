@@ -2,6 +2,8 @@
 module rpk_bank_xbar (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            write_announce,
+  input  logic [3:0]      announce_bank,
   input  logic            write_valid,
   input  logic [11:0]     write_word,
   input  logic [63:0]     write_data,
@@ -20,6 +22,7 @@ module rpk_bank_xbar (
   output logic [7:0]      bank_write_row,
   output logic [63:0]     bank_write_data,
   output logic [7:0]      bank_write_mask,
+  output logic [7:0]      bank_write_soon,
   output logic [7:0]      bank_read_even,
   output logic [7:0]      bank_read_odd,
   output logic [7:0]      bank_read_row,
@@ -82,6 +85,22 @@ module rpk_bank_xbar (
     for (int p = 0; p < 8; p++) begin
       bank_write_even[p] = write_any & (write_address[3:0] == 4'(2 * p));
       bank_write_odd[p] = write_any & (write_address[3:0] == 4'(2 * p + 1));
+    end
+  end
+
+  // WRITE GATE ENABLES
+  // A bank unit's data-in gate opens on a register loaded one cycle ahead of the write, from the packer's
+  // announcement and the window request, so that its enable does not follow the bank selects across the
+  // field. A record write cancelled by REC_EN opens it too, which is harmless because the SRAM write enable
+  // stays low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write_soon <= 8'd0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        bank_write_soon[p] <= (write_announce & (announce_bank[3:1] == 3'(p)))
+                            | (win_valid & win_write & (win_word[3:1] == 3'(p)));
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module rpk_read_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        committed_any,
   input  logic [5:0]  start_slot,
   input  logic        write_announce,
@@ -150,7 +151,7 @@ module rpk_read_engine (
   // OUTPUT QUEUE
   // Entries are indexed by the word number modulo 8. A skip takes two credits, so the words between issue and
   // acceptance are at most eight consecutive ones and never share an entry.
-  logic [63:0] entry_data [8];
+  logic [7:0][63:0] entry_data;
   logic [7:0]  entry_last;
   logic [7:0]  entry_full;
   logic [2:0]  head_tag;                // word number of the next word to offer
@@ -161,6 +162,8 @@ module rpk_read_engine (
   logic        arrive_head;
   logic        queued_head;
   logic        load_output;
+  logic [7:0]  entry_load;
+  logic [7:0]  entry_clk;
 
   assign accept = rec_valid & rec_ready;
   assign output_free = !rec_valid | rec_ready;
@@ -197,9 +200,23 @@ module rpk_read_engine (
     if (load_output) begin
       rec_data <= arrive_head ? return_data : entry_data[head_tag];
     end
-    if (arrive) begin
-      entry_data[arrive_tag] <= return_data;
-      entry_last[arrive_tag] <= stage_last[3];
+  end
+
+  // ENTRY GATES
+  // Each entry loads only when its word arrives, so it sits behind a clock gate of its own.
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    assign entry_load[entry] = arrive & (arrive_tag == 3'(entry));
+
+    rpk_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_data[entry] <= return_data;
+      entry_last[entry] <= stage_last[3];
     end
   end
 

@@ -133,6 +133,7 @@ module rpk_top (
   logic [7:0]      bank_write_row;
   logic [63:0]     bank_write_data;
   logic [7:0]      bank_write_mask;
+  logic [7:0]      bank_write_soon;
   logic [7:0]      bank_read_even;
   logic [7:0]      bank_read_odd;
   logic [7:0]      bank_read_row;
@@ -314,6 +315,7 @@ module rpk_top (
   rpk_read_engine u_read_engine (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .committed_any  (committed_any),
     .start_slot     (start_slot),
     .write_announce (write_announce),
@@ -338,6 +340,8 @@ module rpk_top (
   rpk_bank_xbar u_bank_xbar (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .write_announce  (write_announce),
+    .announce_bank   (announce_bank),
     .write_valid     (write_valid),
     .write_word      (write_word),
     .write_data      (write_data),
@@ -356,6 +360,7 @@ module rpk_top (
     .bank_write_row  (bank_write_row),
     .bank_write_data (bank_write_data),
     .bank_write_mask (bank_write_mask),
+    .bank_write_soon (bank_write_soon),
     .bank_read_even  (bank_read_even),
     .bank_read_odd   (bank_read_odd),
     .bank_read_row   (bank_read_row),
@@ -367,8 +372,10 @@ module rpk_top (
   rpk_bank u_bank0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[0]),
     .write_odd  (bank_write_odd[0]),
+    .write_soon (bank_write_soon[0]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -381,8 +388,10 @@ module rpk_top (
   rpk_bank u_bank1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[1]),
     .write_odd  (bank_write_odd[1]),
+    .write_soon (bank_write_soon[1]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -395,8 +404,10 @@ module rpk_top (
   rpk_bank u_bank2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[2]),
     .write_odd  (bank_write_odd[2]),
+    .write_soon (bank_write_soon[2]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -409,8 +420,10 @@ module rpk_top (
   rpk_bank u_bank3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[3]),
     .write_odd  (bank_write_odd[3]),
+    .write_soon (bank_write_soon[3]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -423,8 +436,10 @@ module rpk_top (
   rpk_bank u_bank4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[4]),
     .write_odd  (bank_write_odd[4]),
+    .write_soon (bank_write_soon[4]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -437,8 +452,10 @@ module rpk_top (
   rpk_bank u_bank5 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[5]),
     .write_odd  (bank_write_odd[5]),
+    .write_soon (bank_write_soon[5]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -451,8 +468,10 @@ module rpk_top (
   rpk_bank u_bank6 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[6]),
     .write_odd  (bank_write_odd[6]),
+    .write_soon (bank_write_soon[6]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),
@@ -465,8 +484,10 @@ module rpk_top (
   rpk_bank u_bank7 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .write_even (bank_write_even[7]),
     .write_odd  (bank_write_odd[7]),
+    .write_soon (bank_write_soon[7]),
     .write_row  (bank_write_row),
     .write_data (bank_write_data),
     .write_mask (bank_write_mask),

@@ -23,9 +23,17 @@ PACKER_RUNS = \
 
 FORMAL_UNCORRECTED = $(FORMAL_BUILD)/packer_uncorrected
 
-FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(PACKER_RUNS) $(MUTANT_9_WHOLE_RUNS))
+# GATE ENABLE PROOFS
+# The bank units' data-in gates open on a register loaded a cycle ahead. The proof holds them open in every
+# cycle in which the crossbar writes the pair, on free inputs. The bad run reads a copy of the crossbar whose
+# enables leave out the memory window.
+GATE_RUNS = gate_enable.proof gate_enable.bad
 
-.PHONY: mutant-proofs mutant-proof-91 mutant-proof-9-whole packer-proof $(FORMAL_TARGETS)
+FORMAL_WINDOW_DROPPED = $(FORMAL_BUILD)/window_enable_dropped
+
+FORMAL_TARGETS = $(addprefix formal-,$(FORMAL_RUNS) $(PACKER_RUNS) $(MUTANT_9_WHOLE_RUNS) $(GATE_RUNS))
+
+.PHONY: mutant-proofs mutant-proof-91 mutant-proof-9-whole packer-proof gate-proof $(FORMAL_TARGETS)
 
 mutant-proofs: $(addprefix formal-,$(FORMAL_RUNS))
 	@echo "mutant-proofs: all $(words $(FORMAL_RUNS)) runs ended as expected"
@@ -37,6 +45,18 @@ mutant-proof-9-whole: $(addprefix formal-,$(MUTANT_9_WHOLE_RUNS))
 
 packer-proof: $(addprefix formal-,$(PACKER_RUNS))
 	@echo "packer-proof: all $(words $(PACKER_RUNS)) runs ended as expected"
+
+gate-proof: $(addprefix formal-,$(GATE_RUNS))
+	@echo "gate-proof: all $(words $(GATE_RUNS)) runs ended as expected"
+
+formal-gate_enable.bad: $(FORMAL_WINDOW_DROPPED)/rtl/rpk_bank_xbar.sv
+
+$(FORMAL_WINDOW_DROPPED)/rtl/rpk_bank_xbar.sv: $(wildcard rtl/*.sv) tests/formal/window_enable_dropped.patch
+	rm -rf $(FORMAL_WINDOW_DROPPED) $(FORMAL_WINDOW_DROPPED).new
+	mkdir -p $(FORMAL_WINDOW_DROPPED).new
+	cp -r rtl $(FORMAL_WINDOW_DROPPED).new/
+	patch -s -p1 -d $(FORMAL_WINDOW_DROPPED).new < tests/formal/window_enable_dropped.patch
+	mv $(FORMAL_WINDOW_DROPPED).new $(FORMAL_WINDOW_DROPPED)
 
 formal-packer_enable.bad_enable formal-packer_enable.bad_codes: $(FORMAL_UNCORRECTED)/rtl/rpk_packer.sv
 
@@ -52,7 +72,7 @@ $(FORMAL_UNCORRECTED)/rtl/rpk_packer.sv: $(wildcard rtl/*.sv) tests/faults/packe
 $(FORMAL_TARGETS): formal-%:
 	@mkdir -p $(FORMAL_BUILD)
 	@echo "sby $(basename $*).sby $(subst .,,$(suffix $*))"
-	@FORMAL_UNCORRECTED=$(abspath $(FORMAL_UNCORRECTED)) \
+	@FORMAL_UNCORRECTED=$(abspath $(FORMAL_UNCORRECTED)) FORMAL_WINDOW_DROPPED=$(abspath $(FORMAL_WINDOW_DROPPED)) \
 	sby -f -d $(FORMAL_BUILD)/$* tests/formal/$(basename $*).sby $(subst .,,$(suffix $*)) \
 		> $(FORMAL_BUILD)/$*.log 2>&1; status=$$?; \
 	grep -E 'summary: (Elapsed clock|engine_|  failed assertion)|DONE' $(FORMAL_BUILD)/$*.log; \
