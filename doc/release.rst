@@ -127,7 +127,13 @@ top's GDS, reports no marker in its 31 rule categories. The top holds 669 diodes
 outputs drive, 481 from the router's repair), the partition its 65 at input pins. No net at the top is over
 Liberty's fanout limit after the repair stage, diodes counted, and every partition budget is met by the top, the
 smallest margin +0.081 ns. The static IR drop adds up to 0.212% on ``VDD`` and 0.232% on ``VSS`` over both levels,
-against 3%. The top draws 176.5 mW at the slow corner in the sustained four-band workload.
+against 3%. The top draws 176.5 mW at the typical corner in the sustained four-band workload.
+
+.. note::
+
+   Corrected in release 1.3 (run R22). The notes of releases 1.0 to 1.2 gave the power "at the slow corner".
+   The sign-off configuration sets no ``[power]`` corner, so the power check uses its default, the typical
+   corner ``typ_1p20V_25C`` (1.20 V, 25 C), as its report states.
 
 Open items
 ~~~~~~~~~~
@@ -266,7 +272,7 @@ antenna check of the sign-off command are clean at both levels, the partition's 
 kit's antenna deck with a diode counted only where it is joined at the layer in question, run by hand on the
 top's GDS, finds no gate over the limit of 200. No net at the top is over Liberty's fanout limit after the
 repair stage, diodes counted, and every partition budget is met by the top, the smallest margin +0.003 ns. The
-static IR drop adds up to 0.224% on ``VDD`` and 0.244% on ``VSS`` over both levels, against 3%. The top draws 176.3 mW at the slow corner in the
+static IR drop adds up to 0.224% on ``VDD`` and 0.244% on ``VSS`` over both levels, against 3%. The top draws 176.3 mW at the typical corner in the
 sustained four-band workload. The hand-off holds the same views as in release 1.0 (listed below), written from
 this run's databases.
 
@@ -363,7 +369,7 @@ checks and hand-off views 11 minutes together. The release runs took 7 and 9.5 m
 
 Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
 antenna check of the sign-off command are clean at both levels. The static IR drop adds up to 0.219% on ``VDD``
-and 0.250% on ``VSS`` over both levels, against 3%. The top draws 176.6 mW at the slow corner in the sustained
+and 0.250% on ``VSS`` over both levels, against 3%. The top draws 176.6 mW at the typical corner in the sustained
 four-band workload, each partition counted with the 31.3 mW of its own run.
 
 Contents

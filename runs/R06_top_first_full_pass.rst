@@ -106,7 +106,7 @@ minutes, most of it in DRC (2,023 s):
    SIGNOFF FAIL rpk_top (not signed off): 24 passed; failed: macros, drc, lvs, slack, clocks, electrical
 
 Passed: lock, design, size, structure, equiv, rtl, crossings, grid, antenna, placement, parasitics, corners,
-bench, coverage, gatesim, constrained, exceptions, sdc, power (176.2 mW, of which 131.1 mW in the SRAMs), routing
+bench, coverage, gatesim, constrained, exceptions, sdc, power (176.2 mW, of which 131.1 mW in the macro kind, see the note below), routing
 (0 router markers), IR (0.126% of the supply), mutants, levels (the partition's own PASS) and goals. Density
 was not checked. The failures fall into five causes, each with its row in ``signoff/pending``:
 
@@ -155,3 +155,10 @@ and 21.00 um), pin sides, snapshot order, supply layers and TopMetal2 spacing (n
 
 ``make targets-top`` then added the two levels' static drops: 0.1248% + 0.1259% = 0.2508% on VDD and
 0.1075% + 0.1218% = 0.2293% on VSS, against 3%.
+
+.. note::
+
+   Corrected in release 1.3 (run R22). This record first said that 131.1 mW of the power was in the SRAMs.
+   The sign-off command's macro kind holds the four partitions, each counted at its own run's figure, as well
+   as the sixteen SRAMs. In run R21 the macro kind was 131.7 mW, of which 125.0 mW were the partitions and
+   6.6 mW the SRAMs.
