@@ -12,7 +12,8 @@
 # spef/LEVEL_max|nominal|min.spef           HANDOFF_CHANNEL_DB, HANDOFF_TOP_DB, extract_parasitics (extract.tcl)
 # sdc/LEVEL_MODE_CORNER.sdc                 each database with its SPEF and the flow's constraints (sdc.tcl)
 # budgets/rpk_channel_budgets_MODE_CORNER.sdc and rpk_channel_budgets.txt
-#                                           HANDOFF_TOP_DB at slow and fast (budgets.tcl, budgets.py)
+#                                           HANDOFF_TOP_DB at slow and fast (budgets.tcl), with the reference
+#                                           arrivals of HANDOFF_CHANNEL_VIEWS (budgets.py)
 # pins/rpk_channel_pins.txt                 HANDOFF_CHANNEL_DB (pins.tcl)
 # pins/rpk_top_snapshot_pins.txt            HANDOFF_TOP_DB (pins.tcl)
 # flat/                                     make flat-timing on the hand-off netlists and SPEF (flat.sh)
@@ -135,10 +136,13 @@ handoff-sdc: handoff-channel-lib handoff-spef
 
 # PARTITION BUDGETS
 # The top is timed at the setup corner and at the fast corner in each mode, and budgets.py takes the worst
-# copy and compares with the partition's own budgets from its hand-off SDC.
+# copy and compares with the partition's own budgets from its hand-off SDC. Both are counted from the
+# partition's reference register as the top's tree clocks it, whose arrival views.tcl writes beside the views.
 HANDOFF_BUDGET_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_BUDGET_RAW = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
 	$(HANDOFF_WORK)/budgets/raw_$(mode)_$(corner).txt))
+HANDOFF_BUDGET_REFERENCES = $(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
+	$(HANDOFF_CHANNEL_VIEWS)/rpk_channel_$(corner).reference)
 
 handoff-budgets: handoff-channel-lib handoff-spef handoff-sdc
 	mkdir -p $(HANDOFF_BUILD)/budgets $(HANDOFF_BUILD)/logs
@@ -151,11 +155,12 @@ handoff-budgets: handoff-channel-lib handoff-spef handoff-sdc
 		HANDOFF_OUT=$(HANDOFF_WORK)/budgets/raw_$(mode)_$(corner).txt \
 		$(HANDOFF_OPENROAD) -log $(HANDOFF_BUILD)/logs/budgets_$(mode)_$(corner).log flow/handoff/budgets.tcl && \
 	)) true
-	scripts/stage $(HANDOFF_STAMPS)/budgets $(HANDOFF_BUDGET_RAW) flow/handoff/budgets.py \
-		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
+	scripts/stage $(HANDOFF_STAMPS)/budgets $(HANDOFF_BUDGET_RAW) $(HANDOFF_BUDGET_REFERENCES) \
+		flow/handoff/budgets.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
 		$(HANDOFF_BUILD)/sdc/rpk_channel_$(mode)_$(corner).sdc)) -- \
 		$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
-		--run $(HANDOFF_RUN) --sources "$(HANDOFF_TOP_DB) with its max and min SPEF" --out $(HANDOFF_BUILD)/budgets
+		--reference $(HANDOFF_CHANNEL_VIEWS) --run $(HANDOFF_RUN) --sources "$(HANDOFF_TOP_DB) with its max and min SPEF" \
+		--out $(HANDOFF_BUILD)/budgets
 
 # The budget check on a spoiled copy: band_valid's maximum output delay in func mode at slow is cut by
 # 0.5 ns in a copy of the partition's constraints, which must leave a negative margin and fail.
@@ -169,7 +174,8 @@ handoff-budgets-bad:
 		{ print } END { if (spoiled != 1) exit 1 }' $(HANDOFF_BUILD)/sdc/rpk_channel_func_slow_1p08V_125C.sdc \
 		> $(HANDOFF_BUDGETS_BAD)/sdc/rpk_channel_func_slow_1p08V_125C.sdc
 	@if $(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUDGETS_BAD)/sdc \
-		--run $(HANDOFF_RUN) --sources "a spoiled copy" --out $(HANDOFF_BUDGETS_BAD)/out > $(HANDOFF_BUDGETS_BAD)/log 2>&1; \
+		--reference $(HANDOFF_CHANNEL_VIEWS) --run $(HANDOFF_RUN) --sources "a spoiled copy" \
+		--out $(HANDOFF_BUDGETS_BAD)/out > $(HANDOFF_BUDGETS_BAD)/log 2>&1; \
 	then cat $(HANDOFF_BUDGETS_BAD)/log; echo "handoff-budgets-bad: the spoiled budget passed"; exit 1; fi; \
 	cat $(HANDOFF_BUDGETS_BAD)/log; \
 	grep -q '^budgets: func band outputs max at slow_1p08V_125C: -' $(HANDOFF_BUDGETS_BAD)/log \
@@ -185,7 +191,8 @@ CHANNEL_BUDGET_SHIFT_MAX_MARGIN ?= 1.0
 
 channel-budgets:
 	$(HANDOFF_PYTHON) flow/handoff/budgets.py --raw $(HANDOFF_BUDGET_RAW) --partition-sdc $(HANDOFF_BUILD)/sdc \
-		--run $(HANDOFF_RUN) --sources "the top's final database and its max and min SPEF" \
+		--reference $(HANDOFF_CHANNEL_VIEWS) --run $(HANDOFF_RUN) \
+		--sources "the top's final database and its max and min SPEF" \
 		--margin $(CHANNEL_BUDGET_MARGIN) --shift-max-margin $(CHANNEL_BUDGET_SHIFT_MAX_MARGIN) \
 		--own-budgets constraints/rpk_channel_budgets.tcl
 

@@ -361,8 +361,14 @@ proc clock_port {inst} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return "" }
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq ""} { return "" }
+    if {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
   }
   return ""
 }

@@ -33,27 +33,27 @@ sdc = ["constraints/rpk_channel.sdc"]
 # leaves untimed keep the constraints' own budgets.
 [[timing.port]]
 name = ["adc_data*"]
-input_ns = [-0.305, 4.398]
+input_ns = [-0.176, 4.462]
 
 [[timing.port]]
 name = ["band_i4*", "band_q4*", "band_i2*", "band_q2*", "band_valid"]
-output_ns = [-0.045, 1.754]
+output_ns = [-0.110, 1.575]
 
 [[timing.port]]
 name = ["band_enable"]
-input_ns = [0.093, 1.937]
+input_ns = [0.179, 1.866]
 
 [[timing.port]]
 name = ["reg_addr*", "reg_wdata*", "reg_write", "reg_read"]
-input_ns = [0.037, 3.756]
+input_ns = [0.194, 3.432]
 
 [[timing.port]]
 name = ["reg_rdata*"]
-output_ns = [0.303, 4.184]
+output_ns = [0.218, 3.841]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.233, 3.439]
+input_ns = [0.246, 3.209]
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
@@ -61,7 +61,7 @@ input_ns = [0.2, 3.5]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.112, 3.5]
+output_ns = [0.055, 3.5]
 
 [[timing.port]]
 name = "*"

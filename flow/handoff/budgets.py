@@ -154,9 +154,16 @@ def write_sdc(path, mode, corner, pins, partition_sdc, run, sources):
 
 
 # TABLE
-# Setup is compared at the setup corner and hold at both corners. A margin is the partition's own budget less
-# what the top asks, so a negative margin is a budget miss.
-def table_rows(mode, by_corner, partition):
+# Setup is compared at the setup corner and hold at both corners, and both sides count from the reference
+# register's clock arrival. The hand-off SDC's delay S counts from the clk port edge, with the reference
+# arrival under the partition's own clk driver (Rd) added to an input and taken off an output. The top's ask T
+# counts from the clk pin, and the reference arrival behind the top's tree (Rt) is taken off an input and added
+# to an output. Rd and Rt are late for -max and early for -min.
+#   input   partition S - Rd, top T - Rt
+#   output  partition S + Rd, top T + Rt
+# The margin is partition less top for -max and top less partition for -min, so the driver's delay Rd - Rt takes
+# from the input -max and output -min margins and adds to the other two. A negative margin is a budget miss.
+def table_rows(mode, by_corner, partition, reference):
     rows = []
     checks = [("max", SETUP_CORNER)] + [("min", corner) for corner in HOLD_CORNERS]
     pins = by_corner[SETUP_CORNER]
@@ -170,6 +177,9 @@ def table_rows(mode, by_corner, partition):
         direction = pins[members[0]]["direction"]
         for side, corner in checks:
             worst = None
+            arrival = reference[corner]["late" if side == "max" else "early"]
+            driven = reference[corner]["driven_late" if side == "max" else "driven_early"]
+            sign = -1 if direction == "input" else 1
             for name in members:
                 value = by_corner[corner][name][side]
                 if not value:
@@ -177,9 +187,11 @@ def table_rows(mode, by_corner, partition):
                 budget = partition[corner]["delays"].get((name, side))
                 if budget is None:
                     raise SystemExit(f"budgets: the partition has no -{side} delay on {name} at {corner}")
-                margin = budget - value[0] if side == "max" else value[0] - budget
+                top = value[0] + sign * arrival
+                budget += sign * driven
+                margin = budget - top if side == "max" else top - budget
                 if worst is None or margin < worst[0]:
-                    worst = (margin, value[0], budget, name, value[1])
+                    worst = (margin, top, budget, name, value[1])
             if worst is None:
                 rows.append([mode, group, direction, side, corner, "untimed", "", "", "", ""])
                 continue
@@ -206,21 +218,46 @@ def table_rows(mode, by_corner, partition):
     return rows
 
 
-# PARTITION CONSTRAINTS
-# The partition's own port delays count from the mean clock arrival at its registers, so each budget of the top
-# is moved from the clk pin by the partition's latency at that corner, as its hand-off SDC states it. That
-# latency cancels when the partition is rebuilt, because the top taps the clk pin early by the same amount.
+# REFERENCE REGISTER
+# The partition's own port delays count from the clock arrival at its reference register, the one nearest the
+# mean arrival of its registers. The top's budgets are moved there by the register's latency behind the clk pin
+# without the sg13g2_buf_4 that the partition's constraints put on clk, since the top drives the pin from its
+# own tree. In run R21 that driver made the reference 0.143 ns later at slow and 0.042 ns at fast. Stand-alone,
+# the driver delays the reference and the partition's other registers alike, so the count holds there too.
 def partition_latency(path):
-    found = re.search(r"^# Port delays on clk count from the arrival at \S+, (\S+) ns late and (\S+) ns early\.$",
+    found = re.search(r"^# Port delays on clk count from the arrival at (\S+), (\S+) ns late and (\S+) ns early\.$",
                       Path(path).read_text(), re.M)
     if not found:
         raise SystemExit(f"budgets: no clock arrival line in {path}")
-    return float(found.group(1)), float(found.group(2))
+    try:
+        return found.group(1), float(found.group(2)), float(found.group(3))
+    except ValueError:
+        raise SystemExit(f"budgets: unparsed clock arrival line in {path}")
+
+
+# The views' file holds the register's clock pin, its late and early arrival without the driver and with it.
+# The one with the driver must be what the hand-off SDC added, or the two come from different layouts.
+def reference_arrivals(views, partition_sdc, corner):
+    path = Path(views) / f"rpk_channel_{corner}.reference"
+    if not path.is_file():
+        raise SystemExit(f"budgets: no reference arrivals in {path}")
+    lines = path.read_text().splitlines()
+    fields = lines[0].split() if len(lines) == 1 else []
+    values = [float(field) for field in fields[1:] if re.fullmatch(r"-?\d+\.\d+", field)]
+    if len(fields) != 5 or len(values) != 4:
+        raise SystemExit(f"budgets: unparsed reference line in {path}")
+    late, early, driven_late, driven_early = values
+    pin, stated_late, stated_early = partition_latency(partition_sdc)
+    if pin != fields[0]:
+        raise SystemExit(f"budgets: {partition_sdc} counts from {pin}, {path} names {fields[0]}")
+    if abs(stated_late - driven_late) > 0.001 or abs(stated_early - driven_early) > 0.001:
+        raise SystemExit(f"budgets: {partition_sdc} and {path} differ on the arrival at {pin}")
+    return {"pin": pin, "late": late, "early": early, "driven_late": stated_late, "driven_early": stated_early}
 
 
 # The pins of one group share its worst budget. The top's routing moves single bits between builds: from run
 # R12 to run R14 reg_wdata[8] came 1.5 ns later while the worst of the register inputs moved by 0.05 ns.
-def own_budgets(by_corner, latency, max_margin, min_margin):
+def own_budgets(by_corner, reference, max_margin, min_margin):
     highs = {}
     lows = {}
     members = {}
@@ -229,11 +266,11 @@ def own_budgets(by_corner, latency, max_margin, min_margin):
         members.setdefault(group, []).append(name)
         sign = -1 if pin["direction"] == "input" else 1
         if pin["max"] is not None:
-            high = pin["max"][0] + sign * latency[SETUP_CORNER][0]
+            high = pin["max"][0] + sign * reference[SETUP_CORNER]["late"]
             highs[group] = max(highs.get(group, high), high)
         for corner in HOLD_CORNERS:
             if by_corner[corner][name]["min"] is not None:
-                low = by_corner[corner][name]["min"][0] + sign * latency[corner][1]
+                low = by_corner[corner][name]["min"][0] + sign * reference[corner]["early"]
                 lows[group] = min(lows.get(group, low), low)
     result = {}
     for group, names in members.items():
@@ -249,8 +286,9 @@ def own_budgets(by_corner, latency, max_margin, min_margin):
 def write_own_budgets(path, by_mode, margin, shift_max_margin, run, sources):
     text = (f"Generated by flow/handoff/budgets.py (make channel-budgets) from the top's timing of run {run}, "
             f"read from {sources}. Each pin has the worst of u_channel0 to u_channel3 and of the pins of its group, "
-            f"-max at {SETUP_CORNER} and -min at {' and '.join(HOLD_CORNERS)}, in ns from the mean clock arrival at "
-            "the partition's registers, "
+            f"-max at {SETUP_CORNER} and -min at {' and '.join(HOLD_CORNERS)}, in ns from the clock arrival at the "
+            "partition's reference register (the one nearest the mean arrival of its registers) as the top's tree "
+            "gives it, that is without the sg13g2_buf_4 on clk of rpk_channel.sdc, "
             f"with {margin:.3f} ns added for the top's variation ({shift_max_margin:.3f} ns to the maximum delays of "
             "the shift mode, whose 40 ns period leaves room and whose scan wires vary more). Ports that no timed "
             "path of the top reaches keep the budgets of rpk_channel.sdc.")
@@ -271,6 +309,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", nargs="+", required=True)
     parser.add_argument("--partition-sdc", required=True)
+    parser.add_argument("--reference", required=True, help="the partition's views with its reference arrivals")
     parser.add_argument("--run", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--out")
@@ -284,15 +323,16 @@ def main():
         by_mode = {}
         for mode in sorted({row["mode"] for row in rows}):
             by_corner = {}
-            latency = {}
+            reference = {}
             for corner in [SETUP_CORNER] + [corner for corner in HOLD_CORNERS if corner != SETUP_CORNER]:
                 selected = [row for row in rows if row["mode"] == mode and row["corner"] == corner]
                 if not selected:
                     raise SystemExit(f"budgets: no top timing in {mode} mode at {corner}")
                 by_corner[corner] = budgets(selected)
-                latency[corner] = partition_latency(Path(arguments.partition_sdc) / f"rpk_channel_{mode}_{corner}.sdc")
+                reference[corner] = reference_arrivals(arguments.reference, Path(arguments.partition_sdc) /
+                                                       f"rpk_channel_{mode}_{corner}.sdc", corner)
             max_margin = arguments.shift_max_margin if mode == "shift" else arguments.margin
-            by_mode[mode] = own_budgets(by_corner, latency, max_margin, arguments.margin)
+            by_mode[mode] = own_budgets(by_corner, reference, max_margin, arguments.margin)
         write_own_budgets(arguments.own_budgets, by_mode, arguments.margin, arguments.shift_max_margin, arguments.run,
                           arguments.sources)
         return
@@ -303,24 +343,36 @@ def main():
     for old in out.glob("rpk_channel_budgets*"):
         old.unlink()
     table = [["mode", "group", "direction", "check", "corner", "top", "partition", "margin", "pin", "copy"]]
+    references = {}
     for mode in sorted({row["mode"] for row in rows}):
         corners = sorted({row["corner"] for row in rows if row["mode"] == mode})
         if set(corners) != set(HOLD_CORNERS) | {SETUP_CORNER}:
             raise SystemExit(f"budgets: {mode} mode has corners {corners}")
         by_corner = {}
         partition = {}
+        reference = {}
         for corner in corners:
             by_corner[corner] = budgets([row for row in rows if row["mode"] == mode and row["corner"] == corner])
             partition_sdc = Path(arguments.partition_sdc) / f"rpk_channel_{mode}_{corner}.sdc"
             partition[corner] = read_partition(partition_sdc)
+            reference[corner] = reference_arrivals(arguments.reference, partition_sdc, corner)
+            references[corner] = reference[corner]
             write_sdc(out / f"rpk_channel_budgets_{mode}_{corner}.sdc", mode, corner, by_corner[corner],
                       partition_sdc, arguments.run, arguments.sources)
-        table += table_rows(mode, by_corner, partition)
+        table += table_rows(mode, by_corner, partition, reference)
     widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
     text = [f"# Written by flow/handoff/budgets.py from the top's timing, run {arguments.run}. Delays in ns from the",
-            "# clk edge at the partition's clk pin, slews in ns, loads in pF. A margin is the partition's own budget",
-            "# less what the top asks, so a negative margin is a budget miss. Slew and load rows compare with the",
-            "# driving cell and load that the partition was signed off with."]
+            "# clock arrival at the partition's reference register as the top's tree gives it, slews in ns, loads in",
+            "# pF. The top's ask is moved from the partition's clk pin by the register's arrival without the",
+            "# partition's own clk driver, and the partition's budget from its clk port by the arrival with that",
+            "# driver, which its hand-off SDC added. A margin is the partition's own budget less what the top asks, so",
+            "# a negative margin is a budget miss. Slew and load rows compare with the driving cell and load that the",
+            "# partition was signed off with."]
+    for corner in sorted(references):
+        arrivals = references[corner]
+        text.append(f"# Reference at {corner}: {arrivals['pin']}, {arrivals['late']:.3f} ns late and "
+                    f"{arrivals['early']:.3f} ns early behind the top's tree, {arrivals['driven_late']:.3f} and "
+                    f"{arrivals['driven_early']:.3f} ns with the driver.")
     text += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
     (out / "rpk_channel_budgets.txt").write_text("\n".join(text) + "\n")
     misses = [row for row in table[1:] if row[7].startswith("-")]

@@ -7,15 +7,20 @@ estimate_parasitics -placement
 # CLOCK TREE
 # The kit's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold at most 8 sinks
 # and the trunk is buffered every 100 um. Each clock gate drives a tree of its own, and the builder puts
-# delay buffers ahead of the shallower trees so that all registers share one latency.
+# delay buffers ahead of the shallower trees so that all registers share one latency. The builder's own choice
+# of sg13g2_buf_8 leaves and an sg13g2_buf_16 root drew 6.6 of the partition's 31.3 mW (run R22), while a
+# cluster of 8 sinks within 60 um needs no more than an sg13g2_buf_2. Its dummy loads, 124 cells that drive
+# nothing, are not used either.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+  -sink_clustering_buffer sg13g2_buf_2 \
+  -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -162,6 +162,7 @@ set register_root [branch_buffer $clock_buffer $pin_x [expr {$core_bottom + 30.0
 set register_roots [list [[clock_driver $register_root] findITerm A]]
 set tap_sinks {}
 set fence_sinks {}
+set gate_sinks {}
 set others {}
 set sum_x 0.0
 set sum_y 0.0
@@ -169,7 +170,10 @@ foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
   set inst [$iterm getInst]
   set group [$inst getGroup]
-  if {$group ne "NULL" && [regexp {^u_bank([0-7])$} [$group getName] -> pair]} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {$group eq "NULL"} { error "cts: clock gate [$inst getName] stands in no fence" }
+    dict lappend gate_sinks [$group getName] $iterm
+  } elseif {$group ne "NULL" && [regexp {^u_bank([0-7])$} [$group getName] -> pair]} {
     dict lappend tap_sinks $pair $iterm
   } elseif {$group ne "NULL" && [$group getName] in {u_read_engine u_snapshot_south u_snapshot_north}} {
     dict lappend fence_sinks [$group getName] $iterm
@@ -238,10 +242,38 @@ dict for {name sinks} $fence_sinks {
   }
   dict set taps [string map {u_ {}} $name] $leaf
 }
+# GATED TAPS
+# A clock gate delays its registers by about 0.3 ns at slow. Its copies hang from a tap of their own beside
+# the unit's register tap, driven from the same net, so that the gated registers are matched by delay like
+# any other tap and the free registers of the unit stay at the group's mean.
+dict for {fence gates} $gate_sinks {
+  if {[regexp {^u_bank([0-7])$} $fence -> pair]} {
+    set tap bank$pair
+  } else {
+    set tap [string map {u_ {}} $fence]
+  }
+  if {![dict exists $taps $tap]} { error "cts: the clock gates of $fence have no register tap beside them" }
+  set sibling [clock_driver [dict get $taps $tap]]
+  lassign [$sibling getLocation] x y
+  set net [branch_buffer [$sibling getMaster] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [[$sibling findITerm A] getNet] [$sibling getGroup]]
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set taps ${tap}_gated $net
+}
+
 set tap_of {}
 dict for {name net} $taps {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { dict set tap_of [string map {\\ {}} "[[$iterm getInst] getName]/CLK"] $name }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    dict set tap_of [string map {\\ {}} "[$inst getName]/CLK"] $name
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$gated isInputSignal]} { dict set tap_of [string map {\\ {}} "[[$gated getInst] getName]/CLK"] $name }
+    }
   }
 }
 
@@ -275,9 +307,12 @@ foreach iterm $cfg_sinks {
 # TREES UNDER THE TAPS
 # Liberty limits every pin to a fanout of 8, the clock tree too, so leaf clusters hold at most 8 sinks. The
 # tree builder's dummy loads, 70 cells that drove nothing (run R06), are not used: the taps are matched by delay.
+# The builder's sg13g2_buf_16 buffers drew 9.4 mW of the top's own 51.5 mW (run R22), so the list stops at
+# sg13g2_buf_8 and the leaves are sg13g2_buf_2, as in the partition.
 set tree_nets [list [$cfg_tap getName]]
 dict for {name net} $taps { lappend tree_nets [$net getName] }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -repair_clock_nets -dont_use_dummy_load
 

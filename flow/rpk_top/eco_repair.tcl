@@ -167,12 +167,9 @@ set far_load 50.0
 # them slow. In run R19 the band outputs of u_channel2 kept 0.003 ns of their budget, where the top of run R17
 # left 0.196 ns. So every driver on the worst path through a partition pin that keeps less than budget_margin of
 # its budget is sized up one step as well, and a slow one without a larger size is buffered. A budget counts
-# from the partition's reference register, whose clock arrival its view states, and is judged as the hand-off's
-# budget table judges it: an input from the early clock arrival at the partition's clk pin, an output from the
-# late one, against the period less the setup uncertainty. The table takes the register's arrival with clk
-# driven by the partition's own sg13g2_buf_4, 0.142 ns later at slow than behind the top's tree, which favours
-# inputs and penalizes outputs. Repair takes the worse of the two for each pin: an input from the arrival
-# without that driver, an output from the arrival with it.
+# from the partition's reference register, whose clock arrival behind the top's tree its view states, and is
+# judged as the hand-off's budget table judges it: an input from the early clock arrival at the partition's clk
+# pin, an output from the late one, against the period less the setup uncertainty.
 set budget_margin 0.1
 
 proc setup_uncertainty {} {
@@ -192,9 +189,9 @@ proc setup_uncertainty {} {
 proc late_partition_pins {required_margin} {
   source constraints/rpk_channel_budgets.tcl
   set reference [open $::channel_views/rpk_channel_slow_1p08V_125C.reference]
-  lassign [gets $reference] - input_latency - output_latency
+  lassign [gets $reference] - latency
   close $reference
-  if {![string is double -strict $input_latency] || ![string is double -strict $output_latency]} {
+  if {![string is double -strict $latency]} {
     error "eco_repair: no reference arrivals in the partition's view"
   }
   set period [get_property [get_clocks clk] period]
@@ -212,7 +209,7 @@ proc late_partition_pins {required_margin} {
       if {$direction eq "input"} {
         set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
         if {$arrival > 1e3} continue
-        set margin [expr {$high + $input_latency - ($arrival - $clock_early)}]
+        set margin [expr {$high + $latency - ($arrival - $clock_early)}]
       } else {
         set required 1e30
         foreach edge {rise fall} {
@@ -223,7 +220,7 @@ proc late_partition_pins {required_margin} {
           }
         }
         if {$required > 1e3} continue
-        set margin [expr {$high - $output_latency - ($period - $uncertainty - ($required - $clock_late))}]
+        set margin [expr {$high - $latency - ($period - $uncertainty - ($required - $clock_late))}]
       }
       if {$margin < $required_margin} { lappend late [list $pin $margin] }
     }

@@ -144,7 +144,8 @@ set sram_height [ord::dbu_to_microns [[[dict get $srams 0 even] getMaster] getHe
 # The ADC strip, at least 15.36 um, holds the west port buffers and a pair of TopMetal1 straps. The plain
 # channels inside the cluster stay under 25 um. The east region takes what is left, and must keep 60 um for the
 # read engine and the vertical run of the east column's read return. When it would be narrower, the corridor and
-# the spine give up to a tenth of their width each, in proportion.
+# the spine give up to 11% of their width each, in proportion. The clock gates of release 1.3 took 11,000 um2 of
+# enable multiplexers out of the top, and the smaller core then needed 10.1% (run R23).
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
@@ -178,7 +179,7 @@ set east_region [expr {$core_right - $cluster_east - $corridor_width - 2 * $sram
 set shortfall [expr {$east_minimum - $east_region}]
 if {$shortfall > 0} {
   set scale [expr {$shortfall / ($corridor_width + $spine_width)}]
-  if {$scale > 0.1} {
+  if {$scale > 0.11} {
     error [format "floorplan: the east region is %.1f um wide, and the corridor and spine cannot give %.1f um" \
       $east_region $shortfall]
   }

@@ -4,7 +4,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # CLOCK OF A FLOP
-# The clock pin's net is followed back through buffers and inverters to the port that drives it.
+# The clock pin's net is followed back through buffers, inverters and clock gates to the port that drives it.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -14,8 +14,15 @@ proc clock_port {inst} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
   }
   return ""
 }
