@@ -52,6 +52,7 @@ step targets-top make targets-top
 step cell-kinds-top make cell-kinds-top
 step mutant-proofs make -j3 mutant-proofs
 step packer-proof make -j3 packer-proof
+step gate-proof make -j2 gate-proof
 step bench-boundary-return make bench-boundary-return
 step bench-boundary-return-bad make bench-boundary-return-bad
 
