@@ -32,9 +32,6 @@ module rpk_bank (
   logic [63:0] odd_data;
   logic [63:0] capture;
   logic        write_clk;
-  logic        capture_loaded;        // capture holds a read word, cleared at the next edge
-  logic        capture_enable;
-  logic        capture_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,37 +103,21 @@ module rpk_bank (
   );
 
   // READ CAPTURE
-  // The capture register holds zero in cycles without a read, so the return tree beyond it is a plain OR of
+  // The capture register loads zero in cycles without a read, so the return tree beyond it is a plain OR of
   // the eight bank units and needs no select lines. The SRAM clock is early, so the data is captured in the
-  // cycle of its own read. The gate opens for the read and for the edge after it, which loads zero again, and
-  // the reset clears the register because the gate may stay closed for a long time after it.
+  // cycle of its own read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_selected <= 1'b0;
       odd_selected <= 1'b0;
-      capture_loaded <= 1'b0;
     end else begin
       even_selected <= even_read;
       odd_selected <= odd_read;
-      capture_loaded <= even_selected | odd_selected;
     end
   end
 
-  assign capture_enable = even_selected | odd_selected | capture_loaded;
-
-  rpk_clock_gate u_gate_capture (
-    .clk_in      (clk),
-    .enable      (capture_enable),
-    .test_enable (scan_en),
-    .clk_out     (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture <= '0;
-    end else begin
-      capture <= ({64{even_selected}} & even_data) | ({64{odd_selected}} & odd_data);
-    end
+  always_ff @(posedge clk) begin
+    capture <= ({64{even_selected}} & even_data) | ({64{odd_selected}} & odd_data);
   end
 
   assign read_data = capture;

@@ -243,9 +243,11 @@ dict for {name sinks} $fence_sinks {
   dict set taps [string map {u_ {}} $name] $leaf
 }
 # GATED TAPS
-# A clock gate delays its registers by about 0.3 ns at slow. Its copies hang from a tap of their own beside
-# the unit's register tap, driven from the same net, so that the gated registers are matched by delay like
-# any other tap and the free registers of the unit stay at the group's mean.
+# Each clock gate drives a tree of its own, and with it delays its registers by 0.5 ns or more at slow. The
+# gates of a unit hang from a tap of their own beside the unit's register tap, driven from the same net, so
+# that the gated registers are matched by delay like any other tap and the free registers of the unit stay at
+# the group's mean. Without a tree, copies of the size-1 gate with six registers each gave the read engine's
+# queue a clock slew of up to 243 ps at typical (run R24).
 dict for {fence gates} $gate_sinks {
   if {[regexp {^u_bank([0-7])$} $fence -> pair]} {
     set tap bank$pair
@@ -311,6 +313,12 @@ foreach iterm $cfg_sinks {
 # sg13g2_buf_8 and the leaves are sg13g2_buf_2, as in the partition.
 set tree_nets [list [$cfg_tap getName]]
 dict for {name net} $taps { lappend tree_nets [$net getName] }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  lappend tree_nets [$gated getName]
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \

@@ -119,63 +119,6 @@ foreach name $bank_fences {
 }
 detailed_placement -max_displacement {1000 1000}
 
-# CLOCK GATE COPIES
-# A clock gate drives its registers without a buffer, and the kit's only scan clock gate is a size-1 cell.
-# Each gate is copied until every copy drives at most six registers, grouped by position, which keeps the
-# clock slew at the bank registers, spread at the SRAM's 11.2 um bit pitch, near 0.12 ns at typical. A copy
-# shares the enable and test enable and stands at its registers' centroid. Design repair buffers the enables.
-set gate_count 0
-proc split_gate_fanout {} {
-  set block [ord::get_db_block]
-  set copies 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    $gated setSigType CLOCK
-    set loads {}
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [$iterm getBBox]
-      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set groups [expr {int(ceil([llength $loads] / 6.0))}]
-    set size [expr {int(ceil([llength $loads] / double(max(1, $groups))))}]
-    set loads [lsort -integer -index 1 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
-      if {$first == 0} {
-        set gate $inst
-      } else {
-        set gate [odb::dbInst_create $block [$inst getMaster] "clock_gate_copy$::gate_count"]
-        incr ::gate_count
-        foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
-        set output [odb::dbNet_create $block "[$gate getName]_net"]
-        $output setSigType CLOCK
-        [$gate findITerm GCLK] connect $output
-        foreach load $group {
-          set iterm [lindex $load 0]
-          $iterm disconnect
-          $iterm connect $output
-        }
-        set fence [$inst getGroup]
-        if {$fence ne "NULL"} { $fence addInst $gate }
-        incr copies
-      }
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-    }
-  }
-  puts "place: $copies clock gate copies, at most six registers each"
-}
-split_gate_fanout
 
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement

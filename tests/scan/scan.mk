@@ -30,7 +30,7 @@ TOP_SCAN_DB ?= $(firstword $(wildcard $(or $(TOP_BUILD),build/rpk_top)/6_final.o
 TOP_SCAN_CHANNEL_NETLIST ?= $(or $(CHANNEL_BUILD),build/rpk_channel)/6_final.v
 # Chains 0 to 7 are the partition's two chains in each copy, as its own stitching builds them. Chains 8 to 11
 # are the lengths that the top's stitching stage reports.
-TOP_SCAN_LENGTHS ?= 921 922 921 922 921 922 921 922 899 900 900 102
+TOP_SCAN_LENGTHS ?= 921 922 921 922 921 922 921 922 897 897 897 102
 
 TOP_SCAN_NETLIST = $(TOP_SCAN_BUILD)/rpk_top.v
 TOP_SCAN_OPTIONS = --top rpk_top --chains 12 --clocks clk cfg_clk --resets rst_n cfg_rst_n \
