@@ -313,9 +313,14 @@ foreach iterm $cfg_sinks {
 # sg13g2_buf_8 and the leaves are sg13g2_buf_2, as in the partition.
 set tree_nets [list [$cfg_tap getName]]
 dict for {name net} $taps { lappend tree_nets [$net getName] }
+# The gates' output nets keep names like u_read_engine/entry_clk[0], which the tree builder cannot look up, so
+# they are renamed first.
+set gated_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set gated [[$inst findITerm GCLK] getNet]
+  $gated rename "gated_clock$gated_count"
+  incr gated_count
   $gated setSigType CLOCK
   lappend tree_nets [$gated getName]
 }
