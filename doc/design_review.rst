@@ -278,7 +278,8 @@ Clock gating
 The clock gates of release 1.3 change the clock structure, so the gating plan was reviewed by reading before
 it was built, against the requirements and the plan of the gates. The review worked the failing cases of
 gating through the RTL cycle by cycle and compared the gated bank unit with the ungated one over 200,000
-random cycles with random core resets in Icarus. Its three findings changed the plan before the build.
+random cycles with random core resets in Icarus. Its three findings changed the plan before the build, and
+the first release build then found two more faults of the plan (rows DV2 and DV3).
 
 .. list-table::
    :header-rows: 1
@@ -296,42 +297,45 @@ random cycles with random core resets in Icarus. Its three findings changed the 
        ``record_open`` to ``even_address`` (+0.141 ns in run R21) would fail by about 0.1 ns. The record port
        registers would sit 0.23 ns before the register mean.
      - serious
-     - The gate copies of each unit hang from a tap of their own beside the unit's register tap, driven from the
-       same net. The gated registers are matched by delay like any other tap, so the free registers stay at the
+     - The gates of each unit hang from a tap of their own beside the unit's register tap, driven from the same
+       net. The gated registers are matched by delay like any other tap, so the free registers stay at the
        group's mean.
-     - run R23: tap latencies of the clock tree step, setup and port skew at sign-off
+     - runs R23 and R25: tap latencies of the clock tree step, setup and port skew at sign-off
    * - DG2
      - The kit's only scan clock gate is a size-1 cell, and the bank registers stand at the SRAM's 11.2 um bit
        pitch. A copy with eight registers spreads over at least 78 um and gives a clock slew of about 0.16 ns
        at typical, over the sign-off limit of 0.15 ns.
      - serious
-     - Each gate is copied until a copy drives at most six registers, about 0.12 ns at typical.
-     - run R23: sign-off clocks check
+     - Each gate was copied until a copy drove at most six registers. That held in the bank channels but not in
+       the read engine (row DV3), and each gate now drives a tree of its own with ``sg13g2_buf_2`` leaves.
+     - run R25: sign-off clocks check
    * - DG3
      - The data-in gate's enable ``write_even | write_odd`` branches off the bank selects in the middle of the
        strip, the end of the top's worst path, and must reach copies along the whole 784 um channel. Its
-       gating check would be about 0.1 ns worse than that path. Each enable also drives nine or more gate pins.
+       gating check would be about 0.1 ns worse than that path. Each enable would also drive nine or more gate
+       copies.
      - minor
      - The enable is a register per bank unit in the crossbar, loaded a cycle ahead from the packer's write
        announcement and the memory window request. It is a superset of the writes, and a record write cancelled
-       by ``REC_EN`` loads data-in without writing the SRAM. Design repair buffers the enables.
+       by ``REC_EN`` loads data-in without writing the SRAM.
      - ``make gate-proof`` (proof on free inputs, and the failing run without the window term); all bench runs
    * - DG4
      - Cases worked without a fault: an enable missing a record write, a window write or read, a read passed
        over for a write and issued a cycle later, a write and a read in one bank unit in one cycle, a dropped
        record and a cancelled write, and a flush.
      - none
-     - The capture gate opens for the read and the edge after it, which loads zero again. A queue entry's gate is
-       the entry's old load condition.
+     - A queue entry's gate is the entry's old load condition. The capture register was planned behind a gate
+       that opened for the read and the edge after it (see row DV2).
      - ``workload``, ``pause``, ``pull_dma``, ``read_latency``, ``overflow`` and ``axi`` (flush and memory window)
        runs on RTL and both netlists
    * - DG5
-     - Cases worked without a fault: ``rst_n`` alone in mid-traffic, ``cfg_rst_n`` alone, both, and the first
-       access after each. The capture register would keep a stale word behind a closed gate after a reset, and
-       the return tree is a plain OR.
-     - none
-     - The capture register is cleared by the core reset. Data-in and the queue entries are never read before
-       they are written again, since the write enables and ``entry_full`` are reset.
+     - Cases worked: ``rst_n`` alone in mid-traffic, ``cfg_rst_n`` alone, both, and the first access after each.
+       A gated capture register would keep a stale word behind a closed gate after a reset, and the return
+       tree is a plain OR.
+     - serious
+     - The review's fix, a reset on the gated capture register, did not hold in simulation (row DV2), and the
+       capture register is on the free clock again. Data-in and the queue entries are never read before they
+       are written again, since the write enables and ``entry_full`` are reset.
      - ``resets`` runs on RTL and both netlists; four-state simulation
    * - DG6
      - Cases worked without a fault: scan shift with ``scan_en`` and ``test_mode`` at 1, the capture cycle, and
@@ -351,8 +355,9 @@ random cycles with random core resets in Icarus. Its three findings changed the 
 Found in verification
 ---------------------
 
-This fault was not found by the reviews. The proof for a surviving mutant found it after the RTL was frozen, and
-it is kept here in the same form.
+These faults were not found by the reviews. The proof for a surviving mutant found DV1 after the RTL was frozen,
+and the sign-off command's gate-level simulation and clock check of run R24 found DV2 and DV3. They are kept here
+in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +378,16 @@ it is kept here in the same form.
        band is eligible only when its ``band_enable`` is high in the evaluation cycle and the one before.
      - ``band_enable``: the band cleared and set again at offsets of -4 to +4 cycles from the boundary, with two
        other bands and alone; ``make packer-proof``
+   * - DV2
+     - With a random power-up state and ``rst_n`` low from time zero, the gated capture register of run R24 saw
+       neither a reset edge nor a clock edge, since its gate stays closed in reset. It kept a random word, and
+       the first record's header came back ORed with it in the sign-off's gate-level simulation at seed 3.
+     - serious
+     - The capture register loads zero in every cycle without a read on the free clock, as in release 1.2.
+     - sign-off ``gatesim`` at every seed (run R25); the top bench at seeds 1 to 6 with random power-up state
+   * - DV3
+     - The gate copies with six registers each gave the read engine's queue entries a clock slew of up to
+       243 ps at typical, 798 clock pins over the limit of 150 ps (run R24).
+     - serious
+     - Each gate drives a tree of its own from the tree builder.
+     - sign-off ``clocks`` (run R25)

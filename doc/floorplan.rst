@@ -354,7 +354,7 @@ columns, never across a strip. Inside a band the flops go in columns 20 um wide,
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
      - ``clk``
-     - 894, 894 and 895 (2,683 in all)
+     - 899, 900 and 900 (2,699 in all)
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - ``cfg_clk``
@@ -423,6 +423,25 @@ builder work only under taps. The SRAM and partition clock pins are taken off ``
 The tree builder holds its leaf clusters to 8 sinks, but not its root level, whose buffers drove 16 under two
 bank taps (run R06). Every clock net with more than 8 loads is split by position into groups of at most 8,
 each behind a buffer of its own, before the delays are matched. The tree builder's dummy loads are not used.
+Its buffers are ``sg13g2_buf_2`` at the leaves and at most ``sg13g2_buf_8`` above them. With
+``sg13g2_buf_16`` allowed it used 297 of them, which drew 9.4 of the top's own 51.5 mW (run R22).
+
+Clock gates
+~~~~~~~~~~~
+
+Each bank unit has a clock gate for data-in and the byte masks, and the read engine one for each output-queue
+entry, all ``sg13g2_slgcp_1`` behind ``rpk_clock_gate`` with ``scan_en`` as the test enable. The tree builder
+builds a tree under each gate, with ``sg13g2_buf_2`` leaves, since the gate is a size-1 cell. In run R24 the
+gates were instead copied until each copy drove at most six registers with no buffer below it. The queue
+entries' flip-flops stand by bit position, so six of one entry spread over about 60 by 100 um, and their clock
+slew reached 243 ps at typical against the limit of 150 ps.
+
+A gate and its tree delay the registers by 0.5 ns or more at slow. The gates of each unit therefore hang from a
+tap of their own beside the unit's register tap, driven from the same net, and the gated registers are matched
+by delay like any other tap. As sinks of the unit's register tap they would have pulled the tap's mean late and
+left the unit's free registers, the ends of the path from ``record_open`` to the bank addresses, early against
+the packer's tap. The enable of the data-in gate comes from a register in the crossbar, loaded a cycle ahead of
+the write, so that it has a whole cycle to reach the gate.
 
 Clock wires are estimated with Metal4's resistance and capacitance rather than the kit's estimate for clock
 wires, which made the wire-heavy taps 0.3 to 0.4 ns later than they came out routed, while the snapshot

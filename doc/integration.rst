@@ -308,7 +308,7 @@ held at 0.
      - ``clk``, chain 1 of ``u_channel``\ *i*
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
-     - 894, 894 and 895
+     - 899, 900 and 900
      - ``clk``, the top's registers
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``

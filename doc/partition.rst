@@ -93,11 +93,15 @@ of its group (the ADC inputs, the band outputs, ``band_enable``, ``rst_n``, the 
 over the slow and fast corners. The pins of a group share a budget because the top's routing moves single bits
 between builds. From run R12 to run R14 ``reg_wdata[8]`` came 1.5 ns later, while the worst of the register
 inputs moved by 0.05 ns. The hand-off's budgets count
-from the ``clk`` pin, and the script moves them to the mean arrival by the partition's own latency at each
-corner, as its hand-off SDC states it. That latency cancels when the partition is rebuilt, because the top's
-tap moves with it. A margin of 0.15 ns for the top's variation is added to every maximum and taken from every
-minimum (``CHANNEL_BUDGET_MARGIN``), and the hand-off's budget table checks after every build of the top that
-the margin was enough. The file of release 1.1 comes from the top of run R12.
+from the ``clk`` pin, and the script moves them to the arrival at the partition's reference register, the one
+nearest the mean arrival of its registers, as the top's tree clocks it. That arrival is the view's own, which
+``views.tcl`` writes beside each corner's view without the ``sg13g2_buf_4`` that ``rpk_channel.sdc`` puts on
+``clk``. With that driver the arrival came 0.143 ns later at slow and 0.042 ns later at fast (run R21), and the
+budgets of releases 1.0 to 1.2 were moved by it. The hand-off's budget table counts from the same arrival, and
+the latency cancels when the partition is rebuilt, because the top's tap moves with it. A margin of 0.15 ns for
+the top's variation is added to every maximum and taken from every minimum (``CHANNEL_BUDGET_MARGIN``), and the
+hand-off's budget table checks after every build of the top that the margin was enough. The file of release 1.3
+comes from the top of run R21.
 
 Ports that the top leaves untimed in a mode (the test ports in ``func``, which case analysis holds, and
 ``rst_n`` in ``shift``) keep the budgets of the derivation below, which was the first estimate from the
@@ -331,8 +335,10 @@ Clock tree
 ~~~~~~~~~~
 
 The kit's Liberty limits every net to a fanout of 8, and clock nets are held to it as well. The tree is
-built with clusters of at most 8 sinks within 60 um, buffers at most 100 um apart and ``sg13g2_buf_16`` at
-the root. Both clock gates (``u_gate_datapath``, ``u_agc/u_gate_histogram``, each an ``sg13g2_slgcp_1``
+built with clusters of at most 8 sinks within 60 um, buffers at most 100 um apart, ``sg13g2_buf_2`` at the
+leaves, ``sg13g2_buf_2`` and ``sg13g2_buf_4`` above them and ``sg13g2_buf_8`` at the root, and without the
+builder's dummy loads. Left to choose, the builder took ``sg13g2_buf_8`` for every leaf and ``sg13g2_buf_16``
+for the root, and the tree drew 7.4 of the partition's 31.3 mW (run R22). Both clock gates (``u_gate_datapath``, ``u_agc/u_gate_histogram``, each an ``sg13g2_slgcp_1``
 behind ``rpk_clock_gate``) are sinks of the root's own small tree, and each drives a tree of its own below
 it. The datapath gate's tree is the deepest, at six to seven levels. The builder balances the other two
 against it with delay buffers (four in front of the histogram gate, six in front of the free branch, which

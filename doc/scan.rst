@@ -34,7 +34,7 @@ Chains
      - chain 1 of ``u_channel``\ *i*
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
-     - 894, 894 and 895
+     - 899, 900 and 900
      - ``clk``
      - the top's ``clk`` registers, stitched by location
    * - 11
@@ -107,7 +107,7 @@ rejects every copy with the line given.
    * - Fault
      - Line expected
    * - The middle flop of chain 8 moved ahead of the middle flop of chain 9
-     - ``chain 8 has 893 flops where 894 are expected``
+     - ``chain 8 has 898 flops where 899 are expected``
    * - The input of the clock buffer that drives the middle flop of chain 8 tied low
      - ``the clock of ... is not driven``
    * - The test enable of a partition clock gate (the histogram's) tied low

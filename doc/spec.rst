@@ -50,6 +50,29 @@ alignment that the parent's divider must hold.
 All configuration and status registers are in the ``clk`` domain. The ``cfg_clk`` domain holds only the AXI4-Lite
 slave and its side of the register bridge, so each setting exists once.
 
+Registers that hold their value in most cycles are clocked through clock gates, each an ``sg13g2_slgcp_1``
+behind ``rpk_clock_gate`` with ``scan_en`` as its test enable. A gated register loads at exactly the edges at
+which it would load without its gate, so no gate changes what is seen at a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_channel``\ *i*\ ``/u_gate_datapath``
+     - the channel datapath
+     - ``band_enable``, or the core reset
+   * - ``u_channel``\ *i*\ ``/u_agc/u_gate_histogram``
+     - the AGC histogram
+     - a valid instant at the AGC's input or output, or the core reset
+   * - ``u_bank``\ *p*\ ``/u_gate_write``
+     - data-in and the byte masks of bank unit *p*
+     - the crossbar's write-soon register of unit *p*
+   * - ``u_read_engine/g_entry[``\ *k*\ ``].u_gate``
+     - output-queue entry *k*
+     - a word arriving for entry *k*
+
 Cycle numbering
 ~~~~~~~~~~~~~~~
 
@@ -392,7 +415,10 @@ Each facing pair of banks (2\ *P*, 2\ *P* + 1) shares one bank unit ``rpk_bank``
 write-enable register per SRAM, one data-in register and eight byte-mask registers for the pair (only one write
 per cycle), and one read-data capture register after a 2:1 select of the two outputs (only one read per cycle).
 The byte masks are all ones for record writes and follow ``WSTRB`` for memory-window writes. ``A_DLY`` is tied
-to 1 and the BIST inputs are tied off.
+to 1 and the BIST inputs are tied off. Data-in and the byte masks load only in a cycle in which the crossbar may
+write the pair: the crossbar loads a write-soon register per unit one cycle ahead, from the packer's write
+announcement and from the memory-window request. A record write that ``REC_EN`` cancels still loads data-in,
+while the SRAM's write enable stays low.
 
 Read engine
 ~~~~~~~~~~~

@@ -316,3 +316,36 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC; stricter antenna deck: no gate over the limit
      - 268,968 and 343,591 (17,930 and 17,181 cells)
+   * - R22, power of release 1.2 by kind and by unit, from run R21's sign-off folders
+     - 2026-12-26
+     - 2d83f25 (data), 48b64b3 (script)
+     - rpk_channel, rpk_top
+     - power breakdown only, no build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R23, partition clock tree variants (routed, power, slack, clocks, electrical) and a trial top with clock gates
+     - 2026-12-26
+     - 4809432 to 0f55f57
+     - rpk_channel, rpk_top
+     - partition variants routed; top through global routing
+     - +0.424 (kept variant); -0.075 (top, global route)
+     - 0
+     - +0.077 (kept variant); +0.050 (top, global route)
+     - 0 (top, global route)
+     - not run
+     - not measured
+   * - R24, clean ``make signoff`` of release 1.3's first build, stopped after two failed checks
+     - 2026-12-26
+     - 1867c64
+     - rpk_channel, rpk_top
+     - GDS; partition sign-off FAIL (``gatesim``), top sign-off stopped with ``clocks`` failed
+     - +0.404, +0.085
+     - 0
+     - +0.056, +0.082
+     - 0
+     - 0 router markers; DRC not finished
+     - not measured

@@ -63,7 +63,18 @@ R15 had found that the packer let `band_enable` fall for one cycle at a record b
 again for the next record's first instant, so that the band was recorded with samples that the channel marks
 invalid (the bench run `bench-boundary-return` and the packer's proof for mutant 91 both failed on it). The
 revision holds `band_enable` across the boundary and admits a band only when its `band_enable` was high in the
-evaluation cycle and the one before. No other file under `rtl/` has changed since 3155dd0.
+evaluation cycle and the one before.
+
+The second revision after freeze, at commit 4809432, adds clock gates at the top for power. Run R22 found that
+the bank units' registers drew 9.2 mW and the read engine's 3.5 mW of the top's own 51.5 mW at the sign-off's
+typical corner, although most of them hold their value: data-in and the byte masks followed the write bus and
+capture loaded zero in every cycle, and the output queue's entries load only when their word arrives, while a
+flip-flop clocked without a change costs about 5.4 uW. The revision puts data-in and the byte masks and each
+queue entry behind a gate (`rpk_bank.sv`, `rpk_read_engine.sv`), with the data-in gate's enable from a register
+that the crossbar loads a cycle ahead (`rpk_bank_xbar.sv`), and wires the test enable (`rpk_top.sv`). The
+gated registers load at the same edges as before wherever their value is used, so no port changes. A gate on
+the capture register was tried and taken out again at commit dc89c19, since with a random power-up state it
+kept a stale word in simulation (run R24). The partition's RTL is unchanged since 3155dd0.
 
 Outlines measured at freeze (`make targets-channel`, `make targets-top`):
 
