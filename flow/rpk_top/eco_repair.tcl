@@ -424,6 +424,42 @@ proc split_over_fanout {} {
   return [lmap split $splits {lindex $split 0}]
 }
 
+# SLOW CLOCK PINS
+# The tree builder hangs a register that stands apart from the others on an upper buffer of its tree. The
+# crossbar's write-soon registers of bank units 4, 5 and 7 stand by their gates in the memory field, up to
+# 367 um from the sg13g2_buf_8 that clocked them, and the clock pin of unit 7's saw 181 ps at typical against
+# sign-off's 150 ps, 278 ps at slow (run R25's trial build). Every other register's clock pin saw at most
+# 164 ps at slow. Each register or clock gate whose clock pin sees more than slow_clock_slew at slow on the
+# extracted wires gets an sg13g2_buf_4 of its own beside it.
+set slow_clock_slew 0.2
+
+proc buffer_slow_clock_pins {} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(s?dfr|s?dfb|dll|s?lgcp)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/CLK"
+    set slew [get_property [get_pins $name] slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $::slow_clock_slew} continue
+    lassign [$inst getLocation] x y
+    lappend slow [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slew]
+  }
+  set count 0
+  foreach load $slow {
+    lassign $load name x y slew
+    puts [format "eco_repair: clock pin %s sees %.3f ns at slow" $name $slew]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name slow_clock_buffer$count -net_name slow_clock_net$count
+    incr count
+  }
+  foreach net [$block getNets] {
+    if {[string match slow_clock_net* [$net getName]]} { $net setSigType CLOCK }
+  }
+  return $count
+}
+
 # NEW CELLS ON ROUTED NETS
 # The cells that an edit added are legalized with every other cell locked, the nets that the edit changed lose
 # their wires, and the router and the antenna rounds follow. The caller starts the incremental global route
@@ -563,6 +599,7 @@ switch $step {
     # Drivers over their limits on the extracted wires. The resizer's parasitics are set up afresh after the
     # swaps, or repair_design stops with EST-0104.
     if {$corner eq "slow"} {
+      buffer_slow_clock_pins
       size_up_drivers
       estimate_parasitics -placement
       read_spef $::env(ECO_SPEF)_$corner.spef
