@@ -18,7 +18,7 @@
 # pins/rpk_top_snapshot_pins.txt            HANDOFF_TOP_DB (pins.tcl)
 # flat/                                     make flat-timing on the hand-off netlists and SPEF (flat.sh)
 HANDOFF_BUILD ?= build/handoff
-HANDOFF_RUN ?= R21
+HANDOFF_RUN ?= R25
 HANDOFF_THREADS ?= 3
 HANDOFF_PATH_COUNT ?= 10
 HANDOFF_CHANNEL_DB ?= build/rpk_channel/6_final.odb
