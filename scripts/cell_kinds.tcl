@@ -30,6 +30,7 @@ set kinds [list \
   "repair after routing, slow edges" {^CORE sg13g2_buf_\d+ (\S+/)?slow_edge_buffer\d+$} \
   "repair after routing, fanout"     {^CORE sg13g2_buf_\d+ (\S+/)?fanout_split_buffer\d+$} \
   "repair after routing, antennas"   {^CORE sg13g2_buf_\d+ (\S+/)?antenna_cut_buffer\d+$} \
+  "repair after routing, clock pins" {^CORE sg13g2_buf_\d+ (\S+/)?slow_clock_buffer\d+$} \
   "clock tree, designed"             {^CORE sg13g2_buf_\d+ (clock_branch|clock_delay|cfg_clock_delay|partition_delay|tap_delay|sram_delay)\d+$} \
   "clock tree, synthesized"          {^CORE sg13g2_buf_\d+ clkbuf_\S+$} \
   "clock tree, dummy loads"          {^CORE sg13g2_(buf|inv)_\d+ clkload\d+$} \
