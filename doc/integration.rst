@@ -1,22 +1,24 @@
 Integration notes
 =================
 
-``rpk_top`` goes into the recorder chip as one hard block of 3364.32 x 2101.68 um. It holds sixteen 256x64
+``rpk_top`` goes into the recorder chip as one hard block of 3360.96 x 2101.68 um. It holds sixteen 256x64
 SRAMs and four copies of the channel partition ``rpk_channel``, runs at 140 MHz on ``clk`` and serves its
 AXI4-Lite port on ``cfg_clk``. Ports and registers are described in the interface description, and the
 behaviour in the specification.
 
-Release 1.2 comes from run R21, one ``make signoff`` from a clean clone of commit 2d83f25. It corrects the
-packer fault of release 1.1 in the RTL and rebuilds the top with the same floorplan, pins, macros, power grid
-and clock structure. The partition is unchanged and has the GDS of release 1.1. Both levels passed the sign-off
-command (SIGNOFF PASS), the partition with +0.371 ns of setup slack at the slow corner and +0.077 ns of hold
-slack at the fast corner, and the top with +0.141 ns and +0.073 ns. Flat timing across both levels passes with
-the same +0.141 ns and +0.073 ns. All 19 steps of ``make signoff`` passed and the sign-off's pending list is
-empty, so the block is signed off.
+Release 1.3 comes from run R25, one ``make signoff`` of commit 16666b9 (see the release notes for how its clone
+was moved on from 227738f during the run). It cuts the block's power on the sign-off workload from 176.5 to
+142.6 mW with clock gates at the top and smaller clock trees at both levels, and derives the partition's
+budgets again. Both levels passed the sign-off command (SIGNOFF PASS), the partition with +0.404 ns of setup
+slack at the slow corner and +0.056 ns of hold slack at the fast corner, and the top with +0.128 ns and
++0.082 ns. Flat timing across both levels passes with the same +0.128 ns and +0.082 ns. Of the 20 steps of ``make signoff`` 18 passed. The top misses the
+partition's budget for its register inputs by 0.244 ns on ``reg_wdata[0]`` of ``u_channel2``, so ``make
+handoff`` fails and the block is not signed off (see Partition budgets and Open misses).
 
-Figures marked R21 come from run R21, and the views and the figures marked *hand-off* were written by
-``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R19 or R12 come
-from the runs of releases 1.1 and 1.0 and were not measured again.
+Figures marked R25 come from run R25, and the views and the figures marked *hand-off* were written by
+``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R21, R19 or R12
+come from the runs of releases 1.2, 1.1 and 1.0. Run R25 ran the same checks again, and they passed, but these
+notes give their release 1.3 figures only where they say R25.
 
 Clocks
 ------
@@ -183,8 +185,8 @@ load.
      -
 
 The top meets every budget in its own sign-off, with the partitions timed by their Liberty views, and in flat
-timing. Its ``clk`` port registers sit within 148 ps of the register mean at the slow corner, 99 ps at typical
-and 68 ps at fast, and its ``cfg_clk`` port registers within 7 ps (R21), inside the 300 ps that the budgets allow
+timing. Its ``clk`` port registers sit within 166 ps of the register mean at the slow corner, 105 ps at typical
+and 82 ps at fast, and its ``cfg_clk`` port registers within 9 ps (R25), inside the 300 ps that the budgets allow
 for.
 
 Pin order
@@ -268,21 +270,78 @@ partition brings its supply up on TopMetal1 straps, which the top joins from Top
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% at the top.
 
-.. list-table:: Static IR drop (R21)
+.. list-table:: Static IR drop at the power of the workload run (R25)
    :header-rows: 1
 
    * - Level
      - ``VDD``
      - ``VSS``
    * - ``rpk_channel``
-     - 0.105%
-     - 0.116%
+     - 0.100%
+     - 0.094%
    * - ``rpk_top``
-     - 0.107%
-     - 0.116%
+     - 0.096%
+     - 0.080%
    * - Sum
-     - 0.212%
-     - 0.232%
+     - 0.196%
+     - 0.174%
+
+Power
+-----
+
+The power is the sign-off command's power check on the final netlists with extracted parasitics, on the
+activity of the testbench's sustained workload run (``+test=workload``: four bands in 4-bit mode at full rate,
+the record port drained, 444.4 us), in mode ``func`` at the typical corner ``typ_1p20V_25C`` (1.20 V, 25 C),
+at 140 MHz on ``clk`` and 70 MHz on ``cfg_clk``. Glitches are not counted. Each partition counts at the figure
+of its own run, which takes the activity of ``u_channel0`` in the same workload. No other corner or workload was
+measured.
+
+.. list-table:: Power on the workload run (mW, R25)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - ``rpk_top``, the whole block
+     - 142.58
+   * - each ``rpk_channel`` (four in the block)
+     - 27.44
+   * - the top's own cells, without the partitions and the SRAMs
+     - 31.45
+   * - the sixteen SRAMs
+     - 1.36
+
+.. list-table:: Power by kind (mW, R25)
+   :header-rows: 1
+
+   * - Kind
+     - ``rpk_top``
+     - ``rpk_channel``
+   * - internal
+     - 21.451
+     - 18.911
+   * - switching
+     - 11.346
+     - 8.530
+   * - leakage
+     - 0.008
+     - 0.003
+   * - clock
+     - 9.491
+     - 3.809
+   * - sequential
+     - 13.846
+     - 16.403
+   * - combinational
+     - 8.110
+     - 7.231
+   * - macro
+     - 111.132
+     - 0.000
+
+The macro kind of the top holds the four partitions and the sixteen SRAMs. The supply current follows from
+the power at 1.20 V: 118.8 mA flow in ``VDD`` and return in ``VSS``, of which each partition takes
+22.9 mA. At that power the static IR drop is as in the table under Supplies, 0.196% on ``VDD``
+and 0.174% on ``VSS`` over both levels, against the 3% limit. Current density was not judged.
 
 Scan
 ----
@@ -422,6 +481,13 @@ to 0.267 ns (``adc_data``), 0.488 ns (register inputs) and 0.640 ns (``rst_n``).
 budget files give each input its transition at the pin rather than a driving cell, since the wire sets it. The
 test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in ``shift`` mode.
 
+In release 1.3 the budgets count from the partition's reference register as the top's tree clocks it, and are
+derived from the top of run R21 (``constraints/rpk_channel_budgets.tcl``). On the top of run R25 every row of the
+table is positive but the register inputs' maximum delay, -0.244 ns on ``reg_wdata[0]`` of ``u_channel2`` (the
+top asks 3.676 ns from the reference register against the budget of 3.432 ns). The smallest positive margin is
++0.062 ns, on the minimum delay of ``rst_n`` at the fast corner. The table above and the rest of this paragraph
+are of run R21.
+
 Every margin is positive (R21). The smallest is +0.108 ns, on the minimum delay of ``reg_rdata`` at the fast
 corner, and the band outputs' maximum delay keeps +0.187 ns (+0.003 ns in run R19). The top's repair stage
 judges the maximum delay of every partition pin, inputs and outputs, against the partition's own budget at the
@@ -532,6 +598,9 @@ Flat timing
      - +28.664 / +0.219
      - +28.757 / +0.230
 
+In run R25 flat timing gives setup and hold of +0.128 / +0.231 ns at slow and +1.541 / +0.082 ns at fast in
+``func``, and +26.800 / +0.231 ns and +28.648 / +0.082 ns in ``shift``. The paragraph below is of run R21.
+
 Every mode and corner passes. The worst setup path is the top's own, from the packer's ``record_open`` register to
 the input registers of bank 2 (``u_packer/record_open`` to ``u_bank2/even_address[2]``), and flat timing gives it
 the same +0.141 ns as the top's sign-off. The worst path into a partition keeps +0.709 ns.
@@ -539,40 +608,18 @@ the same +0.141 ns as the top's sign-off. The worst path into a partition keeps 
 Open misses
 -----------
 
-The sign-off's pending list is empty. The packer fault that release 1.1 listed here is corrected in the RTL. A
-band whose enable bit was cleared inside a record and set again for the first cycle of the next record joined
-that record with about 2K + 11 instants that the channel marks invalid. The packer now holds ``band_enable`` high
-for one cycle after the last instant of a record that holds the band, and lets a band into a record only with
-``band_enable`` high in the evaluation cycle and the one before. ``make bench-boundary-return`` and
-``make packer-proof`` pass in run R21, and the bench fails as it must on the uncorrected packer
-(``make bench-boundary-return-bad``). The correction also holds ``band_enable`` high for one cycle after a record
-that is dropped by clearing ``REC_EN``.
+The sign-off's pending list holds one row, the register-input budget above. The top misses the partition's
+budget for ``reg_addr``, ``reg_wdata``, ``reg_write`` and ``reg_read`` by 0.244 ns on ``reg_wdata[0]`` of
+``u_channel2``, at the slow corner. The budgets were derived from the top of run R21 with 0.15 ns of margin for
+the top's variation, and in the builds of release 1.3 the worst register input came 0.1 to 0.4 ns later, moving
+from bit to bit over the repair stage's passes. The miss lies inside the block: the top's own sign-off, which
+times these paths through the partition's views, and flat timing, which times them through both netlists, pass.
+It closes when the budgets are derived again from run R25's top with a margin that covers that spread and both
+levels are rebuilt.
 
-These stay open, and no check of the sign-off command fails on them:
+These stay open as well:
 
-* The budget table counts from the partition's reference register as the partition's sign-off sees it, with
-  ``clk`` driven by the partition's own ``sg13g2_buf_4``. Behind the top's tree there is no such driver, and the
-  register's clock arrives earlier, as the partition's views of run R21 give it.
-
-  .. list-table:: Reference register arrival after the partition's ``clk`` pin (ns, R21)
-     :header-rows: 1
-
-     * - Corner
-       - Late, with the driver / without
-       - Early, with the driver / without
-     * - slow
-       - 1.543 / 1.400
-       - 1.396 / 1.267
-     * - fast
-       - 0.660 / 0.613
-       - 0.597 / 0.555
-
-  Counted from the earlier arrival, the maximum-delay margins of the inputs and the minimum-delay margins of the
-  outputs are smaller than the table gives, and the other margins larger. The smallest maximum-delay input margin
-  becomes +0.086 ns (``adc_data`` of ``u_channel1``, +0.229 ns less 0.143 ns at slow), and the smallest
-  minimum-delay output margin +0.066 ns (``reg_rdata`` of ``u_channel1``, +0.108 ns less 0.042 ns at fast). Both
-  stay positive. The repair stage counts inputs from the arrival without the driver, but the table and the check
-  of ``make handoff`` count from the arrival with it. The partition's budgets were derived from the top of run R12
-  in the same way and were not derived again.
+* Mutant 100 holds the partition's ``band_valid`` pin at its old value for the first cycle of a reset. No port of
+  the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
 * Density rules were not run on either level. The sign-off command leaves them out, and the block carries no
   metal fill beyond its filler cells, so the parent's fill and density run must cover the block's area.

@@ -1,10 +1,148 @@
 Releases
 ========
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is the commit whose README names this version. It corrects the packer fault of release 1.1 and
+Release 1.3 is the commit whose README names this version. It cuts the block's power on the sign-off
+workload from 176.5 mW to 142.6 mW at the top, by clock gates at the top and smaller clock trees at
+both levels, and derives the partition's budgets again, counted from its reference register as the top's tree
+clocks it. Its layouts and figures come from run R25: one ``make signoff`` started from a clean clone of commit
+227738f, with ``build/`` an empty folder under /var/cache, followed by ``signoff run --release`` on each level of
+the same build. During the top's detailed routing, before the stages that they change had run, the clone was
+moved on to commit 16666b9, which changes only the top's repair stage (``flow/rpk_top/eco_repair.tcl``) and the
+hand-off's run label. Every stage ran once, from the files of 16666b9. The commits after 16666b9 change
+documents and run records only.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* Power, as the sign-off command's power check gives it on the workload run in mode ``func`` at the typical
+  corner (the check's default, since the configuration sets no ``[power]`` corner): 142.58 mW at the top,
+  against 176.47 mW in run R21 and the target of 158.8 mW, and 27.44 mW in each partition, against 31.25 mW.
+  Run R22 breaks release 1.2's power down by kind and by unit, and run R25's breakdown is in its record.
+* The RTL was revised a second time after freeze, at the top only (4809432, dc89c19). Data-in and the byte masks
+  of every bank unit, and each of the read engine's eight output-queue entries, load behind a clock gate. The
+  data-in gate's enable is a register per bank unit in the crossbar, loaded a cycle ahead from the packer's
+  write announcement and the memory-window request. ``make gate-proof`` proves that this gate is open in every
+  cycle that writes its pair, and fails on a copy without the window term. No port changes, the reference model
+  is unchanged and ``make model-check`` passes.
+* The partition's clock tree has ``sg13g2_buf_2`` leaves and no dummy loads (7.43 to 3.80 mW), and the
+  top's tree no ``sg13g2_buf_16``. Each top gate drives a tree of its own, hung from a tap of its own beside its
+  unit's register tap and matched by delay.
+* The gating plan was reviewed before it was built (design review, rows DG1 to DG7), and the first release
+  build, run R24, found two more faults of it (DV2, DV3), which the build of this release mends.
+* The partition's budgets are derived again from the top of run R21 (``make channel-budgets``), counted from the
+  reference register as the top's tree clocks it, without the partition's own ``clk`` driver. The hand-off's
+  budget table and the top's repair stage count the same way. This closes the open item of release 1.2.
+* The repair stage buffers the clock pin of any register that sees more than 0.2 ns of slew at slow on the
+  extracted wires.
+* The corridor and spine may give 11% of their width to the east region, since the top's smaller synthesized
+  area made a smaller core. The top is now 3360.96 x 2101.68 um.
+* The top's ``clk`` scan chains hold 897 flops each. Scan stitching and the floorplan check follow a flop's
+  clock through clock gates.
+* Two statements of the records were corrected (run R22): the SRAM share of run R06's power, and the corner of
+  the power in the notes of releases 1.0 to 1.2.
+
+Verdict
+~~~~~~~
+
+Both levels pass the sign-off command and its release runs, and flat timing passes, but the block is not
+signed off. The top misses the partition's budget for its register inputs by 0.244 ns on one pin, so ``make
+handoff`` fails, and the miss stands in ``signoff/pending``. ``make signoff`` passed 18 of its 20 steps in
+2 h 27 min (8,803 s). The other failed step, ``cell-kinds-top``, failed on the three buffers that the repair
+stage's new step adds, which the script did not know; with their kind added (988f0a8) it passes on the same
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - ``make signoff`` (R25)
+     - ``signoff run --release`` (R25)
+   * - ``rpk_channel``
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
+     - SIGNOFF PASS, 29 checks passed (the record among them), 5 not applicable
+   * - ``rpk_top``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - SIGNOFF PASS, 31 checks passed (the record among them), 3 not applicable
+   * - Flat timing, ``func`` and ``shift``, slow and fast
+     - PASS
+     -
+   * - SRAM clock window, slow, typical and fast
+     - PASS
+     -
+   * - Scan shift, 2 partition chains and 12 top chains
+     - PASS
+     -
+   * - Four-state reset simulation
+     - PASS
+     -
+   * - Layout targets of both levels
+     - PASS
+     -
+   * - Cell kinds of the top
+     - FAIL in the run on the repair stage's three new buffers; PASS once the script knew their kind (988f0a8)
+     -
+   * - Mutant proofs (6, 9, 91, 99 and 100)
+     - PASS, 19 of 19 SBY runs as expected
+     -
+   * - Packer proof and gate-enable proof
+     - PASS, 5 of 5 and 2 of 2 SBY runs as expected
+     -
+   * - ``bench-boundary-return``, ``bench-boundary-return-bad``
+     - PASS, PASS (the run fails on the uncorrected copy)
+     -
+   * - Hand-off views written and read back, budget table on a spoiled copy
+     - FAIL (register inputs, -0.244 ns on ``reg_wdata[0]`` of ``u_channel2``; 68 of 69 rows positive), PASS, PASS (the spoiled budget fails)
+     -
+
+.. list-table:: Worst slack (ns), setup / hold, R25
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``rpk_channel``
+     - ``rpk_top`` (partitions by their views)
+     - Flat, both levels extracted
+   * - ``func``, slow
+     - +0.404 / +0.312
+     - +0.128 / +0.231
+     - +0.128 / +0.231
+   * - ``func``, fast
+     - +1.672 / +0.108
+     - +1.541 / +0.082
+     - +1.541 / +0.082
+   * - ``shift``, slow
+     - +24.958 / +0.308
+     - +27.002 / +0.231
+     - +26.800 / +0.231
+   * - ``shift``, fast
+     - +26.274 / +0.056
+     - +28.697 / +0.082
+     - +28.648 / +0.082
+
+Global routing ended with no overflow and detailed routing with no marker at either level. DRC, LVS and the
+antenna check of the sign-off command are clean at both levels. The stricter antenna deck, run by hand on the
+top's GDS, reports one gate at a cumulative ratio of 200.2 against 200, within the 220 that may stand. The
+static IR drop adds up to 0.196% on ``VDD`` and 0.174% on ``VSS`` over both levels, against 3%. The top draws
+142.58 mW and each partition 27.44 mW at the typical corner in the sustained four-band workload.
+
+Open items
+~~~~~~~~~~
+
+* The top misses the partition's budget for its register inputs by 0.244 ns on ``reg_wdata[0]`` of
+  ``u_channel2``, the maximum delay at slow. The budgets were derived from the top of run R21 with 0.15 ns of
+  margin, and the worst register input came 0.1 to 0.4 ns later in the builds of this release, moving from bit
+  to bit over the repair stage's passes. Every other row of the budget table is positive, the smallest +0.062 ns
+  (``rst_n``, minimum at fast). The next step is to derive the budgets again from run R25's top with a margin
+  that covers the spread and rebuild both levels.
+* Mutant 100 holds the partition's ``band_valid`` pin at its old value for the first cycle of a reset. No port of
+  the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
+* Density rules were not run on either level.
+
+
+
+Release 1.2 is commit eafaa5a, whose README names that version. It corrects the packer fault of release 1.1 and
 rebuilds the top from the corrected RTL. Its layouts and figures come from run R21: one ``make signoff`` from a
 clean clone of commit 2d83f25, with ``build/`` an empty folder under /var/cache, followed by ``signoff run
 --release`` on each level of the same build. The commits after 2d83f25 add the mutant 9 proofs, which ran by hand
@@ -159,7 +297,7 @@ rebuilt for this release.
 Release 1.1
 -----------
 
-Release 1.1 is the commit whose README names this version. Its layouts and figures come from run R19: one
+Release 1.1 is commit 3c7e26e, whose README names that version. Its layouts and figures come from run R19: one
 ``make signoff`` from a clean clone of commit 69d6391, with ``build/`` an empty folder under /var/cache,
 followed by ``signoff run --release`` on each level of the same build. The commits after 69d6391 change only
 documents and run records. A first build of this version from 73a7a6f (run R17) passed the sign-off command at

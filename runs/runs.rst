@@ -349,3 +349,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers; DRC not finished
      - not measured
+   * - R25, ``make signoff`` of release 1.3 (18 of 20: ``cell-kinds-top`` and the budget table failed) and ``--release`` on both levels
+     - 2026-12-27
+     - 227738f, moved on to 16666b9 before the repair stage
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS and release PASS at both levels, flat timing met; one partition budget missed by 0.244 ns
+     - +0.404, +0.128
+     - 0
+     - +0.056, +0.082
+     - 0
+     - 0 router markers, 0 DRC; stricter antenna deck: one gate at 200.2
+     - 262,045 and 333,576 (17,795 and 16,308 cells)

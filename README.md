@@ -8,57 +8,62 @@ crossbar until a storage DMA drains them through a 64-bit valid/ready port. Conf
 neighbour's 81-bit snapshot bus passes through in exactly two cycles. The channel is hardened once as the
 partition `rpk_channel` and placed four times in the top level `rpk_top`.
 
-| Routed (run R21) | Placed, cells by unit (run R21) |
+| Routed (run R25) | Placed, cells by unit (run R25) |
 |---|---|
 | ![rpk_top routed: the four channel partitions in the west, the corridor, the sixteen SRAM strips of the memory field, and Metal5 routes across the partitions](doc/images/rpk_top_routed.png) | ![rpk_top placed, standard cells coloured by unit, with the partition and SRAM outlines](doc/images/rpk_top_units.png) |
 
-**Version 1.2. Both levels pass the sign-off command, flat timing passes, and every step of `make signoff`
-passes: the block is signed off.** One `make signoff` from a clean checkout of commit 2d83f25, with `build/` an
-empty folder under /var/cache (run R21, 6,053 s), gave SIGNOFF PASS for `rpk_channel` and `rpk_top`, and
-`signoff run --release` then passed on both levels. `signoff/pending` is empty. Release 1.2 corrects the packer
-fault of release 1.1 in the RTL (commit 4961a05) and rebuilds the top. The partition is the one of release 1.1,
-with the same GDS. The figures below come from run R21 at 2d83f25 unless a row names another run. Release 1.2
-is the commit that names this version here; the commits after 2d83f25 add the proofs for mutant 9, which ran by
-hand on the same RTL, and change documents and run records only. Releases 1.1 (commit 3c7e26e) and 1.0 (commit
-4a67169) are built by `make signoff` at their own commits; neither was rebuilt for this release. What changed
-since them and what stays open is in `doc/release.rst`.
+**Version 1.3. Both levels pass the sign-off command and its release runs, and flat timing passes, but the block
+is not signed off: the top misses the partition's new budget for its register inputs by 0.244 ns on one pin,
+`reg_wdata[0]` of `u_channel2` (hand-off budget table of run R25), which stands in `signoff/pending`.** Release
+1.3 cuts the power on the sign-off workload from 176.47 to 142.58 mW at the top (19.2%, against the 10% asked)
+with clock gates at the top and smaller clock trees at both levels, and derives the partition's budgets again,
+counted from its reference register as the top's tree clocks it. Its figures come from run R25: one `make
+signoff` started from a clean clone of 227738f with `build/` an empty folder under /var/cache. During the top's
+detailed routing the clone was moved on to 16666b9, which changes only the top's repair stage and the hand-off's
+run label, before those stages ran, so every stage ran once from the files of 16666b9. `signoff run --release`
+then passed on both levels. Of the run's 20 steps 18 passed. `cell-kinds-top` failed on the repair stage's three
+new buffers, whose kind commit 988f0a8 adds, and it then passes on the same database. `handoff` failed on the
+budget miss. The commits after 988f0a8 change documents and run records only. Release 1.2 is commit eafaa5a,
+release 1.1 commit 3c7e26e and release 1.0 commit 4a67169, each built by `make signoff` at its own commit; none
+was rebuilt for this release. What changed and what stays open is in `doc/release.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R21 (top sign-off bench) |
-| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R21 |
-| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R21 |
-| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R21 |
-| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R21 |
-| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,347 placed (65 pin diodes among them), 17,930 final at HB_COEFFS 7 | R21 (`targets-channel`) |
-| Cells at the top (planned 14,000) | | 11,358 synthesized, 14,794 placed, 17,181 final | R21 (`cell-kinds-top`) |
-| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.27% placed (61.03% final, reported) | R21 (`targets-channel`) |
-| Top outline and utilization as placed | 1.6:1, 52% | 3364.32 x 2101.68 um (7,070,724 um2, 1.601:1), 52.35% placed (52.92% final, reported) | R21 (`targets-top`) |
-| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R21 (`targets-top`) |
-| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R21 |
-| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R21 |
-| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R21 |
-| Setup, slow corner with 5% OCV | met | partition +0.371 ns; top +0.141 ns; flat +0.141 ns | R21 |
-| Hold, slow and fast | met | partition +0.077 ns (fast), +0.250 ns (slow); top and flat +0.073 ns (fast), +0.219 ns (slow) | R21 |
-| Port registers from the register mean | within 300 ps | 0.148 ns slow, 0.099 ns typical, 0.068 ns fast (sign-off's `port_skew`) | R21 |
-| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.112 to 1.186 ns slow, 0.706 to 0.752 ns typical, 0.484 to 0.518 ns fast, inside the window | R21 (`sram-clock-offset`) |
-| Clock slew | at most 150 ps | 54.2 ps at typical, met at every corner and mode (sign-off's `clocks`) | R21 |
-| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.105% VDD, 0.116% VSS; top 0.107% VDD, 0.116% VSS; sums 0.212% and 0.232% | R21 (`targets-top`) |
-| Global route overflow, router markers | 0 | 0 and 0 at both levels | R21 |
-| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R21 |
-| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's GDS, finds no gate over 200 | R21 |
-| Partition budgets against what the top gives | no negative margin | every row positive, the smallest +0.081 ns (scan inputs, minimum, fast); band outputs +0.187 ns, maximum | R21 (hand-off budget table) |
-| Fanout after the repair stage | Liberty's limit of 8 | no net over it, diodes counted | R21 (repair stage report) |
-| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R21 |
-| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R21 (`targets-*`) |
-| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R21 (`scan-sim`, `scan-sim-top`) |
-| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 96.7%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; every survivor (9 and 99 at the top, 6, 91 and 100 in the partition) proved to change no port of the top; at the partition's own pins 91 changes only codes that `band_valid` marks invalid, and 100 holds `band_valid` for the first cycle of a reset | R21, `mutant-proofs` |
+| Sample throughput | at least 4.48 Gb/s | 4.48004 Gb/s (`FIGURE sample_gbps`) | R25 (top sign-off bench) |
+| Read latency, ready to data | at most 7 cycles | 1 cycle (`FIGURE read_latency`, prefetched word) | R25 |
+| Fetch latency, any bank | at most 7 cycles | 5 cycles at every one of the 16 banks (`FIGURE fetch_latency`) | R25 |
+| Band latency spread, ADC to bank write | 0 | 0, three and four bands | R25 |
+| Snapshot bus latency | exactly 2 cycles | 2 (min and max) | R25 |
+| Power on the sign-off workload (typical corner, `func`) | release 1.3: at most 158.8 mW, 10% below release 1.2 | 142.58 mW at the top (release 1.2: 176.47 mW), of which 27.44 mW in each partition (31.25 mW) | R25 (sign-off `power`) |
+| Cells per channel (planned 16,000) | HB_COEFFS 7 to 11 | 16,838 synthesized, 17,351 placed (65 pin diodes among them), 17,795 final at HB_COEFFS 7 | R25 (`targets-channel`) |
+| Cells at the top (planned 14,000) | | 10,310 synthesized, 13,714 placed, 16,308 final | R25 (`cell-kinds-top`) |
+| Partition outline and utilization as placed | near-square, 58% | 677.76 x 680.40 um (461,148 um2), 58.27% placed (59.46% final, reported) | R25 (`targets-channel`) |
+| Top outline and utilization as placed | 1.6:1, 52% | 3360.96 x 2101.68 um (7,063,662 um2, 1.599:1), 52.29% placed (52.83% final, reported) | R25 (`targets-top`) |
+| Plain channels between partitions | at most 25 um | 20.64 and 21.00 um | R25 (`targets-top`) |
+| Partition sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (28 checks); `--release` PASS (29) | R25 |
+| Top sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS (30 checks); `--release` PASS (31) | R25 |
+| Flat timing, both modes, slow and fast | met | PASS (`flat-timing`) | R25 |
+| Setup, slow corner with 5% OCV | met | partition +0.404 ns; top +0.128 ns; flat +0.128 ns (release 1.2: +0.371, +0.141, +0.141) | R25 |
+| Hold, slow and fast | met | partition +0.056 ns (fast, shift), +0.108 ns (fast, func), +0.308 ns (slow); top and flat +0.082 ns (fast), +0.231 ns (slow) | R25 |
+| Port registers from the register mean | within 300 ps | 0.166 ns slow, 0.105 ns typical, 0.082 ns fast (sign-off's `port_skew`) | R25 |
+| SRAM clock branch ahead of the register mean | at least 0.9 ns slow, 0.35 ns fast | 1.109 to 1.209 ns slow, 0.697 to 0.760 ns typical, 0.473 to 0.520 ns fast, inside the window | R25 (`sram-clock-offset`) |
+| Clock slew | at most 150 ps | 103.5 ps at typical at the top, 96.1 ps in the partition, met at every corner and mode (sign-off's `clocks`) | R25 |
+| Static IR drop, 1.5% per level, 3% in all | per rail | partition 0.100% VDD, 0.094% VSS; top 0.096% VDD, 0.080% VSS; sums 0.196% and 0.174% | R25 (`targets-top`) |
+| Global route overflow, router markers | 0 | 0 and 0 at both levels | R25 |
+| DRC, LVS | clean | clean at both levels by the sign-off command; density rules not run | R25 |
+| Antennas | clean | the sign-off command's check passes at both levels, the partition's pins judged at the top; the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's GDS, finds one gate at a cumulative ratio of 200.2 against 200 (24 markers, its six gate shapes in four layer categories), within the 220 that may stand | R25 |
+| Partition budgets against what the top gives | no negative margin | every row positive but one: the register inputs' maximum delay, -0.244 ns on `reg_wdata[0]` of `u_channel2` (open, see below); the smallest positive margin +0.062 ns (`rst_n`, minimum, fast) | R25 (hand-off budget table) |
+| Fanout after the repair stage | Liberty's limit of 8 | no net over it, diodes counted | R25 (repair stage report) |
+| Macro abstracts | as named in the sign-off configuration | the kit's SRAM LEF and the partition's abstract with its antenna figures (sign-off's `macros`) | R25 |
+| TopMetal2 spacing where wider than 5 um | 5 um | no TopMetal2 line wider than 5 um at either level | R25 (`targets-*`) |
+| Scan chains | shift intact | 2 partition chains and 12 top chains pass | R25 (`scan-sim`, `scan-sim-top`) |
+| Coverage and mutants | the sign-off's bars: 90% of lines and branches, 85% of mutants, 70% of control mutants | top: lines 100%, branches 98.97%, mutants 96.7%, control 95%; partition: lines 99.57%, branches 96.51%, mutants 96.7%, control 90%; the survivors are those of release 1.2 (9 and 99 at the top, 6, 91 and 100 in the partition), each proved to change no port of the top; at the partition's own pins 91 changes only codes that `band_valid` marks invalid, and 100 holds `band_valid` for the first cycle of a reset | R25, `mutant-proofs` |
 
 ## RTL freeze
 
-The RTL was frozen at commit 3155dd0 and revised once after freeze, at commit 4961a05, in the packer only. Run
+The RTL was frozen at commit 3155dd0. The first revision after freeze, at commit 4961a05, is in the packer only. Run
 R15 had found that the packer let `band_enable` fall for one cycle at a record boundary when a band was set
 again for the next record's first instant, so that the band was recorded with samples that the channel marks
 invalid (the bench run `bench-boundary-return` and the packer's proof for mutant 91 both failed on it). The
@@ -100,39 +105,46 @@ Closed:
   for the top's loads, a diode fixed behind every input pin before placement, antenna figures for every pin in
   its abstract, and its timing views written one corner a session at the sign-off's RC corners.
 - The partition's budgets taken from the top's timing (`make channel-budgets`, 0.15 ns of margin, 1 ns on the
-  shift mode's maximum delays), one budget for each group of pins; the partition is rebuilt and signed off under
-  them, and the top meets every one of them (smallest margin +0.081 ns, hand-off of run R21); `make handoff`
+  shift mode's maximum delays), one budget for each group of pins, counted from the partition's reference
+  register as the top's tree clocks it; the partition is rebuilt and signed off under them, and `make handoff`
   fails on a negative margin.
 - The top from RTL to GDS on the true abstracts, with designed trees for the crossbar's buses, a buffer at each
   partition pin, tie cells shared along each SRAM strip, designed clock taps, and a post-route repair stage on
   the extracted wires, signed off. The repair stage mends slow drivers on near-critical paths, sizes up the
   drivers on paths through partition pins near their budgets, inputs and outputs, cuts nets that the antenna
   rounds cannot mend, takes spare diodes off nets over their fanout limit and splits a net that stays over it;
-  it leaves no net over Liberty's fanout limit, diodes counted (run R21).
+  it leaves no net over Liberty's fanout limit, diodes counted, and buffers the clock pin of any register with a
+  slow edge (run R25).
 - Antennas: the sign-off command's check passes at both levels with the partition's pins judged at the top, and
   the kit's deck with a diode counted only where it is joined at the layer in question, run by hand on the top's
-  GDS, finds no gate over the limit (run R21; release 1.0 had seven, up to 1000.6).
+  GDS, finds one gate at a cumulative ratio of 200.2 against 200, within the 220 that may stand (run R25; release
+  1.0 had seven, up to 1000.6).
 - Flat timing across both levels in both modes at slow and fast.
 - Every survivor of the sign-off's mutant check proved to change no port of the top under the specification's
-  resets and stimulus (`make mutant-proofs`, runs R15 and R21): 6, 99 and 100 as before, 91 by a proof on the
+  resets and stimulus (`make mutant-proofs`, runs R15, R21 and R25): 6, 99 and 100 as before, 91 by a proof on the
   channel (codes equal wherever `band_valid` is 1) with the packer's, and 9, the packer's `band_enable` without
   reset.
 - The project's own checks, each seen to fail on a bad input (runs/R00, R14, R15 and the `-bad` targets): flat
   timing, the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout
   targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs, the packer proof,
   the boundary bench run, the budget table and the abstract's antenna figures.
+- Power on the sign-off workload cut from 176.47 to 142.58 mW at the top (run R25): clock gates on the bank
+  units' data-in and byte masks and on the read engine's queue entries, reviewed before the build and with the
+  data-in gate's enable proved (`make gate-proof`), and smaller clock trees at both levels. Runs R22 and R25
+  break the power down by kind and by unit, and the integration notes give the block's power, supply current
+  and IR drop.
 - Hand-off views by `make handoff`, read back by `make handoff-read`, and the integration notes.
-- Releases 1.0, 1.1 and 1.2 (`doc/release.rst`).
+- Releases 1.0, 1.1, 1.2 and 1.3 (`doc/release.rst`).
 
 Open:
 
-- The budget table counts the partition's budgets from its reference register's arrival with `clk` driven by
-  the partition's own `sg13g2_buf_4`, as sign-off does. Behind the top's tree that register arrives 0.143 ns
-  earlier at slow (late) and 0.042 ns earlier at fast (early), so the table reads the maximum input delays and
-  the minimum output delays better than the top's own timing gives. Counted behind the top's tree, the smallest
-  margins are +0.086 ns for a maximum input delay (`adc_data`) and +0.066 ns for a minimum output delay
-  (`reg_rdata`, fast), both still positive (hand-off of run R21). The repair stage takes the worse count for the
-  maximum delays. The budgets were derived with the same count and were not derived again (run R20).
+- The top misses the partition's budget for its register inputs (`reg_addr`, `reg_wdata`, `reg_write`,
+  `reg_read`) by 0.244 ns on `reg_wdata[0]` of `u_channel2`, the maximum delay at slow (hand-off budget table of
+  run R25), and `make handoff` fails on it. The budgets were derived from the top of run R21 with 0.15 ns of
+  margin. In the builds of this release the worst register input came 0.1 to 0.4 ns later than in run R21, and
+  the repair stage moved the miss from bit to bit over its three passes (runs R24 and R25). The next step is to
+  derive the budgets again from run R25's top with a margin that covers that spread, rebuild the partition under
+  them, and rebuild the top on it.
 - Mutant 100 holds the partition's `band_valid` pin at its old value for the first cycle of a reset. No port of
   the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
 - Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
@@ -151,8 +163,8 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed, 12 min 47 s in all, on a clean clone of 3f2570b with an empty HOME) |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (1 h 41 min from a clean checkout in run R21) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on a clean clone of 227738f with an empty HOME, 18 min 38 s in all beside a layout run) |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
@@ -164,6 +176,7 @@ of their inputs changes (`scripts/stage`).
 | `make xstate`, `make scan-sim`, `make scan-sim-top` | four-state reset simulation; scan shift through the partition's and the top's chains |
 | `make cell-kinds-top` | the top's cells by kind, as placed and final |
 | `make mutant-proofs`, `make mutant-proof-9-whole` | SBY proofs that the survivors of the mutant check (6, 9, 91, 99 and 100) change no port under the specification's stimulus, each with a run that must fail; mutant 9 once more on the whole unit of packer and channels (17 min) |
+| `make gate-proof` | SBY proof on the packer, record buffer and crossbar with free inputs that each bank unit's data-in gate is open in every cycle that writes the pair, with a run on a copy without the window term that must fail |
 | `make packer-proof` | SBY proof on the packer alone that `band_enable` covers every record that holds the band and that no invalid code is recorded, with runs on a copy with the correction undone that must fail |
 | `make bench-boundary-return`, `make bench-boundary-return-bad` | the testbench's `band_enable` run, with the band set again at every offset around a boundary; and the same run on a copy with the packer's correction undone, which must fail |
 | `make channel-budgets` | the partition's budgets from the top's timing in the hand-off (run after `make handoff-budgets`) |
@@ -181,7 +194,7 @@ of their inputs changes (`scripts/stage`).
 - `doc/integration.rst`: what the parent must provide: clock alignment, resets, budgets, pin order, scan.
 - `doc/flat_timing.rst`, `doc/targets.rst`, `doc/scan.rst`: the project's own checks beside `signoff`.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `doc/release.rst`: the contents, verdicts, changes and open items of releases 1.2, 1.1 and 1.0.
-- `signoff/pending`: every check that is not met yet, with its figure and cause (empty at release 1.2).
+- `doc/release.rst`: the contents, verdicts, changes and open items of releases 1.3, 1.2, 1.1 and 1.0.
+- `signoff/pending`: every check that is not met yet, with its figure and cause (one row at release 1.3, the register-input budget).
 - `doc/images/`: the placed and routed layouts of both levels, and the top's cells by unit
   (`rpk_top_units.png`).
