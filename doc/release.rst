@@ -11,8 +11,9 @@ clocks it. Its layouts and figures come from run R25: one ``make signoff`` start
 227738f, with ``build/`` an empty folder under /var/cache, followed by ``signoff run --release`` on each level of
 the same build. During the top's detailed routing, before the stages that they change had run, the clone was
 moved on to commit 16666b9, which changes only the top's repair stage (``flow/rpk_top/eco_repair.tcl``) and the
-hand-off's run label. Every stage ran once, from the files of 16666b9. The commits after 16666b9 change
-documents and run records only.
+hand-off's run label. Every stage ran once, from the files of 16666b9. The commits after 16666b9 add the cell
+kind of the repair stage's new buffers to the project's cell count (988f0a8) and change documents and run
+records.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
