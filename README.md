@@ -163,7 +163,7 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on a clean clone of 227738f with an empty HOME, 18 min 38 s in all beside a layout run) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 227738f and of 988f0a8 with an empty HOME, in 18 min 38 s and 17 min 11 s beside layout runs) |
 | `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
