@@ -202,7 +202,8 @@ Partition ports
      - the partition's two scan chains
 
 All outputs come straight from registers. A ``reg_write`` and a ``reg_read`` never come in the same cycle,
-because the bridge serves one access at a time.
+because the bridge serves one access at a time. They may come in consecutive cycles, and a read in the cycle
+after a write returns the new value.
 
 Record port
 -----------
@@ -210,7 +211,8 @@ Record port
 ``rec_valid``, ``rec_data`` and ``rec_last`` follow the usual valid/ready rules: a word is accepted in a cycle in
 which ``rec_valid`` and ``rec_ready`` are both high, and an offered word holds until it is accepted. The block
 never waits for ``rec_ready`` before raising ``rec_valid``, so a DMA may wait for ``rec_valid`` before it raises
-``rec_ready``. The only exception to holding is ``rst_n``, which drops ``rec_valid`` at once. Words come in
+``rec_ready``. The only exception to holding is ``rst_n``, which drops ``rec_valid``, without waiting for
+``rec_ready``, at the second ``clk`` edge that samples ``rst_n`` low. Words come in
 record order, and every record is delivered whole, from its header to the word with ``rec_last``.
 
 Address map
@@ -266,8 +268,9 @@ Top registers
      - ``STATUS``
      - RO
      - 0x00000001
-     - [0] ``IDLE``, [1] ``FLUSH_PENDING``, [2] ``RECORD_OPEN``, [3] ``READ_BUSY`` (the read engine holds a word
-       or part of a record), [14:8] ``COMMITTED`` (records committed and not yet started, 0 to 64),
+     - [0] ``IDLE``, [1] ``FLUSH_PENDING``, [2] ``RECORD_OPEN`` (a record is open, also while a record dropped
+       for lack of a slot takes its instants), [3] ``READ_BUSY`` (a read credit is held, or a started record has
+       words not yet issued), [14:8] ``COMMITTED`` (records committed and not yet started, 0 to 64),
        [22:16] ``SLOTS_USED`` (0 to 64), [31:24] ``NEXT_SEQUENCE``
    * - 0x8014
      - ``DROP_COUNT``
@@ -276,8 +279,9 @@ Top registers
      - [15:0] dropped records, saturating at 0xFFFF; any write clears it
 
 Writes to read-only registers have no effect and answer OKAY. Offsets 0x8018 and 0x801C are reserved: they read
-0, and writes have no effect and answer OKAY. ``STATUS`` and ``DROP_COUNT`` return the state as it was at the end of the cycle before the one in which the
-read was accepted.
+0, and writes have no effect and answer OKAY. For a read accepted at edge *a*, ``STATUS`` and ``DROP_COUNT``
+return the state as it was at the end of cycle *a* - 1. ``IDLE`` lags by one cycle and shows the idle state at
+the end of cycle *a* - 2.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -304,7 +308,7 @@ Channel registers
      - ``AGC_GAIN``
      - RW
      - 16
-     - [9:0] gain *G*; a write while ``band_enable`` is high has no effect, and a written 0 is taken as 1
+     - [9:0] gain *G*; a written 0 is taken as 1
    * - 3
      - ``AGC_LIMITS``
      - RW
@@ -314,8 +318,7 @@ Channel registers
      - ``AGC_T2``
      - RW
      - 0x00030AAB
-     - [13:0] ``AGC_T2_COUNT`` (2731), [19:16] ``K2``; ``K2`` is written only while ``band_enable`` is low, and
-       a written 0 is taken as 1
+     - [13:0] ``AGC_T2_COUNT`` (2731), [19:16] ``K2``; a written 0 is taken as 1
    * - 5
      - ``AGC_STATUS``
      - RO
@@ -332,7 +335,12 @@ Channel registers
      - 0
      - reserved; reads return 0 and writes have no effect
 
-Reads of ``AGC_GAIN`` and ``K2`` return the values in use.
+Reads of ``AGC_GAIN`` and ``K2`` return the values in use. The AGC owns both, so a write of ``AGC_GAIN``, or of
+``K2`` in ``AGC_T2``, with ``reg_write`` high in cycle *c* has no effect when ``band_enable`` is high in cycle
+*c* + 1. Through AXI that is cycle *a* + 2 for a write accepted at edge *a*. The other fields of ``AGC_T2`` are
+written in every case.
+
+Bits outside the listed fields of the top and channel registers read 0, and writes to them have no effect.
 
 Write strobes
 ~~~~~~~~~~~~~
@@ -352,7 +360,9 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI write and read offered in the same cycle, to any addresses
-     - The slave serves the write first. A read of the same register or bank word then returns the new value.
+     - A write counts as offered from the first cycle in which its ``AWVALID`` or ``WVALID`` is high. Accesses
+       are served in the order offered, the write first when both come in one cycle. A read of the same register
+       or bank word then returns the new value.
    * - AXI address handshake before the data handshake, or after it
      - Either order is accepted. The write is accepted when the later of the two completes.
    * - Two accesses to channel registers, of one channel or of two
@@ -380,15 +390,21 @@ Requests that meet
        that record's end
      - Given below for each offset. No sample that the channel marks invalid is recorded.
    * - ``AGC_GAIN`` or ``K2`` written while the band is enabled
-     - No effect; the AGC keeps its own values.
+     - No effect when ``band_enable`` is high in cycle *a* + 2, for a write accepted at edge *a*. The AGC keeps
+       its own values.
+   * - ``DROP_COUNT`` written while records are dropped
+     - The clear takes effect in cycle *a* + 1. A drop evaluated in cycle *a* or earlier is cleared, and one
+       evaluated in cycle *a* + 1 or later counts.
    * - Any access while ``rst_n`` is asserted
      - SLVERR and no effect. An access waiting on the core when the reset asserts also ends with SLVERR; a
        window write that ends so may or may not have reached the bank.
-   * - Access with an address decode or strobe error, or during ``rst_n``
+   * - Access with an address decode or strobe error, a memory-window access outside the idle state, or any
+       access during ``rst_n``
      - Answered at edge *a* + 2, with read data 0.
    * - Any access while ``cfg_rst_n`` is asserted
      - Not accepted: the ready outputs are low from the second ``cfg_clk`` edge after ``cfg_rst_n`` falls, through
-       the synchronizer, and rise again at the second edge after the synchronized release.
+       the synchronizer, and rise again at the first ``cfg_clk`` edge after the synchronized release, the third edge
+       that samples ``cfg_rst_n`` high.
 
 Band set again at a record boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -197,7 +197,8 @@ AGC
 ~~~
 
 The AGC counts valid instants of its band in windows of 4,096 and keeps a 16-bin histogram of both rails:
-bin ``|g| >> 5`` (0 to 15) of every *gI* and *gQ*, 8,192 values per window. At the end of each window, with the register values in force in that cycle:
+bin ``|g| >> 5`` (0 to 15) of every *gI* and *gQ*, 8,192 values per window. At the end of each window, with the
+register values in force in cycle *n* + 12, where *n* is the window's last instant:
 
 * ``above`` is the number of values in bins ``AGC_LEVEL`` to 15.
 * If the loop is enabled, *G* steps by ``s = max(1, G >> 4)``: ``G - s`` if ``above > AGC_HIGH``, else ``G + s``
@@ -209,8 +210,9 @@ The valid instants of a band are numbered 0, 1, 2 and so on from the first valid
 rises, and instant *m* belongs to window *m* div 4096. The new *G* and *k2* apply from instant 16 of the
 following window, so instants 0 to 15 of each window still use the values from before the update. When
 ``band_enable`` falls, the histogram, the instant count and any update not yet applied are cleared, while *G*
-and *k2* keep their values. Software can write *G* and *k2* only while ``band_enable`` is low; a write while it
-is high has no effect.
+and *k2* keep their values. Software can write *G* and *k2* only while the band is disabled. A write with
+``reg_write`` high in cycle *c* has no effect when ``band_enable`` is high in cycle *c* + 1, which at the top is
+cycle *a* + 2 for a write accepted at edge *a*.
 
 Validity and the channel depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +237,8 @@ Channel registers
 
 The channel registers are reached through the narrow synchronous register port in the ``clk`` domain, which
 stays on the free clock. A write with ``reg_write`` high in cycle *c* takes effect from cycle *c* + 2. A read
-with ``reg_read`` high in cycle *c* puts the register on ``reg_rdata`` from cycle *c* + 2 until the next read.
+with ``reg_read`` high in cycle *c* puts the value that the register holds in cycle *c* + 1 on ``reg_rdata`` from
+cycle *c* + 2 until the next read. Through AXI that is the value of cycle *a* + 2 for a read accepted at edge *a*.
 The register map is in the interface description.
 
 Packing and records
@@ -295,9 +298,9 @@ until it ends.
 
 ``band_enable[b]``, which the packer drives to channel *b*, is high in cycle *c* + 1 when the enable bit of band
 *b* is 1 in cycle *c*, or when an instant of a record that holds band *b* is evaluated in cycle *c* or *c* + 1. A
-dropped record counts until the cycle of its drop. So ``band_enable`` rises in cycle *a* + 2 after a write
-accepted at edge *a* sets the bit, and stays high for one cycle after the last instant of the last record that
-holds the band.
+record dropped because ``REC_EN`` was cleared counts until the cycle of its drop, and one dropped for lack of a
+slot until its last instant. So ``band_enable`` rises in cycle *a* + 2 after a write accepted at edge *a* sets
+the bit, and stays high for one cycle after the last instant of the last record that holds the band.
 
 The last condition of the eligible set matters only when ``band_enable`` has just fallen. The valid flag that
 the packer sees trails ``band_enable`` by two cycles, so the instants evaluated in the first cycle with
@@ -377,8 +380,9 @@ with ``REC_EN`` at 0.
 
 A dropped record still takes its sequence number. A record dropped for lack of a slot also takes its instants,
 so the next record follows it as if it had been written. A record dropped because ``REC_EN`` was cleared ends in
-the cycle of the drop, so the first instant evaluated with ``REC_EN`` at 1 again is a boundary. The saturating
-16-bit ``DROP_COUNT`` counts dropped records of the first two kinds.
+the cycle of the drop, so the first instant evaluated with ``REC_EN`` at 1 again is a boundary. A record dropped
+for lack of a slot also ends at the first of its instants evaluated with ``REC_EN`` at 0, and is not counted
+again. The saturating 16-bit ``DROP_COUNT`` counts dropped records of the first two kinds.
 
 Record buffer and bank crossbar
 -------------------------------
@@ -455,7 +459,8 @@ kept. One written at the edge that begins the flush cycle is already committed a
 The memory window, the lower 32 KiB of the AXI space, reaches the banks only in the idle state: ``REC_EN`` is 0,
 no slot is in use (so no record is open, being written, committed or being read) and the read engine holds no
 word.
-``STATUS.IDLE`` shows that state. Outside it every window access completes with SLVERR and no effect. Window
+``STATUS.IDLE`` shows that state one cycle late, and a window access accepted at edge *a* is served when
+``IDLE`` as read at that edge would be 1. Otherwise it completes with SLVERR and no effect. Window
 accesses use the crossbar's write and read sides, which nothing else uses in the idle state.
 
 Register bridge
@@ -488,8 +493,9 @@ A write is accepted at the ``cfg_clk`` edge *a* at which the later of its addres
      - edge *a* + 10 at the latest
 
 A read is accepted at the edge of its address handshake, and these numbers hold with *a* as that edge. Because
-the slave serves one transaction at a time and answers a write only after it has taken effect, a write of
-``REC_EN`` waits for every window access before it.
+the slave serves one transaction at a time and answers a top-register or window write only after it has taken
+effect, a write of ``REC_EN`` waits for every window access before it. A channel-register write is answered one
+cycle before its effect.
 
 Snapshot bus
 ------------

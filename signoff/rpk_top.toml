@@ -34,14 +34,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_clk_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the clk reset synchronizer"
+reason = "the core reset is synchronized on assertion and on release by the clk reset synchronizer, two stages without an asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the AXI reset is asserted asynchronously and released through the cfg_clk reset synchronizer"
+reason = "the AXI reset is synchronized on assertion and on release by the cfg_clk reset synchronizer, two stages without an asynchronous clear"
 
 [[crossing]]
 scheme = "static"
