@@ -226,7 +226,9 @@ if {$step eq "timing"} {
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
           -group_path_count 1]
         if {![llength $ends]} { error "read: no $check path from $from to $to" }
-        lappend figures [format "%s to %s %s %.3f ns" $from $to $check [sta::time_sta_ui [[lindex $ends 0] slack]]]
+        set end [lindex $ends 0]
+        lappend figures [format "%s to %s %s %.3f ns (%s to %s)" $from $to $check [sta::time_sta_ui [$end slack]] \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
       }
     }
     say "clocks $corner: [join $figures {, }]"
