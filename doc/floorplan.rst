@@ -354,7 +354,7 @@ columns, never across a strip. Inside a band the flops go in columns 20 um wide,
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
      - ``clk``
-     - 899, 900 and 900 (2,699 in all)
+     - 897 each (2,691 in all)
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - ``cfg_clk``

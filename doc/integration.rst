@@ -15,10 +15,11 @@ slack at the slow corner and +0.056 ns of hold slack at the fast corner, and the
 partition's budget for its register inputs by 0.244 ns on ``reg_wdata[0]`` of ``u_channel2``, so ``make
 handoff`` fails and the block is not signed off (see Partition budgets and Open misses).
 
-Figures marked R25 come from run R25, and the views and the figures marked *hand-off* were written by
-``make handoff`` and read back by ``make handoff-read`` on its final databases. Figures marked R21, R19 or R12
-come from the runs of releases 1.2, 1.1 and 1.0. Run R25 ran the same checks again, and they passed, but these
-notes give their release 1.3 figures only where they say R25.
+Figures marked R25 come from run R25. Its build was not kept, so the hand-off views and the figures marked
+R26 come from run R26, a clean ``make signoff`` of commit 1a4bc76, whose design and flow files are those of
+R25. R26 gave R25's sign-off figures, its repair stage's passes and its budget table to the last digit that R25
+recorded, so its views stand for release 1.3. They were written by ``make handoff`` and read back by ``make
+handoff-read`` on R26's final databases.
 
 Clocks
 ------
@@ -32,7 +33,7 @@ match the mean ``clk`` arrival at the top's registers.
 The margins on the paths between the two clocks set how far the pins may drift apart. They already include the
 constraints' uncertainty of 200 ps for setup and 50 ps for hold.
 
-.. list-table:: Worst slack between the clocks in ``func`` mode (ns, ``make handoff-read`` on the hand-off of run R21)
+.. list-table:: Worst slack between the clocks in ``func`` mode (ns, ``make handoff-read``, R26)
    :header-rows: 1
 
    * - Corner
@@ -41,67 +42,66 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
      - ``clk`` to ``cfg_clk``, setup
      - ``clk`` to ``cfg_clk``, hold
    * - slow
-     - 2.612
-     - 0.560
-     - 1.170
-     - 0.474
+     - 2.942
+     - 0.421
+     - 1.163
+     - 0.658
    * - typical
-     - 4.334
-     - 0.301
-     - 3.427
-     - 0.289
+     - 4.512
+     - 0.239
+     - 3.342
+     - 0.386
    * - fast
-     - 5.277
-     - 0.173
-     - 4.653
-     - 0.165
+     - 5.377
+     - 0.129
+     - 4.618
+     - 0.208
 
 A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
-setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 165 ps
-after and no more than 173 ps before the ``clk`` edge that it coincides with, at every corner (R21). Both bounds
-are set at the fast corner, by the same two hold checks as in release 1.1 (206 ps and 116 ps, R19). Release 1.0
-gave 166 ps and 157 ps. The read-back names no registers for these margins. In run R19, beyond the late bound
-the AXI slave's ready flops (``s_axi_arready``, with ``s_axi_wready`` beside it) took the bridge's answer in
-the wrong cycle, and beyond the early one the byte strobes of a window write on the bridge's ``clk`` side
-(``win_strb``). The divider must run whenever either reset is released. A stopped or skipped ``cfg_clk`` edge is
-covered neither by the timing nor by the testbench.
+setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 208 ps
+after and no more than 129 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
+set at the fast corner by hold checks. The late one is the path from the bridge's ``core_busy`` register to the
+AXI slave's ``s_axi_arready`` flop, and the early one the path from the slave's write data register
+(``request_wdata[26]``) to the bridge's window write data (``win_wdata[26]``). The divider must run whenever
+either reset is released. A stopped or skipped ``cfg_clk`` edge is covered neither by the timing nor by the
+testbench.
 
 The port budgets count from the clock arrival at the block's own registers, not from the pins. The parent's
 registers that meet the block's ports must therefore see their clock as late as the block's registers do. The
 Liberty views carry this insertion delay in their clock tree path arcs.
 
-.. list-table:: Clock arrival at the top's registers after the pin (ns)
+.. list-table:: Clock arrival at the top's registers after the pin (ns, R26)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean of the top's registers (R21)
-     - Register the budgets count from, late and early arrival (hand-off of R21)
+     - Mean of the top's registers (sign-off ``clocks`` check)
+     - Register the budgets count from, late and early arrival (hand-off SDC)
    * - ``clk``
      - slow
-     - 3.126
-     - ``u_packer/write_data[16]``, 3.283 and 2.970
+     - 3.118
+     - ``u_read_engine/rec_data[47]``, 3.274 and 2.962
    * - ``clk``
      - typical
-     - 1.946
-     - ``u_bank4/data_in[24]``, 2.044 and 1.849
+     - 1.934
+     - ``u_read_engine/rec_data[27]``, 2.030 and 1.837
    * - ``clk``
      - fast
-     - 1.296
-     - ``u_bank4/data_in[15]``, 1.361 and 1.231
+     - 1.279
+     - ``u_read_engine/entry_data[368]``, 1.343 and 1.215
    * - ``cfg_clk``
      - slow
-     - 3.261
-     - ``u_axil_regs/s_axi_rdata[13]``, 3.424 and 3.098
+     - 3.211
+     - ``u_axil_regs/s_axi_rdata[8]``, 3.372 and 3.051
    * - ``cfg_clk``
      - typical
-     - 2.024
-     - ``u_axil_regs/request_wdata[13]``, 2.125 and 1.923
+     - 1.990
+     - ``u_axil_regs/s_axi_rdata[13]``, 2.090 and 1.891
    * - ``cfg_clk``
      - fast
-     - 1.360
-     - ``u_axil_regs/s_axi_rdata[20]``, 1.428 and 1.292
+     - 1.333
+     - ``u_axil_regs/s_axi_rdata[13]``, 1.399 and 1.266
 
 In scan shift both pins run at 25 MHz, in phase.
 
@@ -197,7 +197,7 @@ Metal3. Offsets run from the block's south-west corner, along x on the north and
 west and east edges. The hand-off holds every position in ``pins/rpk_top_snapshot_pins.txt`` and, for the
 whole top, in the LEF abstract.
 
-.. list-table:: Top pins (hand-off of run R21, the same pin shapes as runs R19 and R12)
+.. list-table:: Top pins (hand-off, R26)
    :header-rows: 1
 
    * - Pins
@@ -223,15 +223,15 @@ whole top, in the LEF abstract.
      - 762.72 to 828.24
    * - ``s_axi_*``
      - north
-     - 1608.48 to 1836.96
+     - 1606.56 to 1835.04
    * - ``rec_data``, ``rec_valid``, ``rec_last``, ``rec_ready``
      - east
-     - 1958.46 to 2069.34
+     - 1968.12 to 2079.00
 
 The snapshot bus thus runs straight north through the block. The partition's pins matter only to a parent that
 places ``rpk_channel`` itself. ``pins/rpk_channel_pins.txt`` lists them in order along each edge.
 
-.. list-table:: Partition pins (hand-off of run R21, the same as runs R19 and R12)
+.. list-table:: Partition pins (hand-off, R26)
    :header-rows: 1
 
    * - Pins
@@ -263,7 +263,7 @@ Supplies
 --------
 
 The supply pins are the top's TopMetal2 straps, 28 for ``VDD`` and 28 for ``VSS``. Each is 4 um wide and runs
-east-west across the block from x = 10.08 um to 3354.24 um, at a pitch of 75.6 um, with ``VDD`` and ``VSS`` 6 um
+east-west across the block from x = 10.08 um to 3350.88 um (R26), at a pitch of 75.6 um, with ``VDD`` and ``VSS`` 6 um
 apart. TopMetal2 is the top layer of the kit and the abstract blocks it over the block, so the parent joins the
 straps at their ends on the west and east edges. The SRAM array supply is tied to ``VDD`` inside the block. The
 partition brings its supply up on TopMetal1 straps, which the top joins from TopMetal2.
@@ -367,7 +367,7 @@ held at 0.
      - ``clk``, chain 1 of ``u_channel``\ *i*
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
-     - 899, 900 and 900
+     - 897 each
      - ``clk``, the top's registers
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
@@ -382,18 +382,19 @@ Partition budgets
 
 We read the budgets that the top gives each partition pin off the top's final timing, with the partitions as
 their Liberty views (``make handoff-budgets``). Each pin gets the worst of the four copies. Delays count from
-the ``clk`` edge at the partition's ``clk`` pin. An input counts from the pin's early clock arrival for its
-maximum delay and from its late one for its minimum, an output the other way round, so the top's clock pessimism
-stays in. The hand-off holds the full table and one SDC file for each mode and corner.
+the clock arrival at the partition's reference register, the register nearest the mean arrival of its
+registers, as the top's tree clocks it. The reference at the slow corner is
+``u_halfband_q/centre_delay[0][9]``, 1.657 ns late and 1.500 ns early behind the partition's ``clk`` pin, and at
+the fast corner ``u_halfband_q/g_tap[1].folded[2]``, 0.687 ns and 0.622 ns (R26). An input counts from the early
+arrival for its maximum delay and from the late one for its minimum, an output the other way round, so the
+top's clock pessimism stays in. The hand-off holds the full table and one SDC file for each mode and corner.
 
-The partition's own constraints take these budgets. ``make channel-budgets`` moves each to the partition's mean
-register arrival by the partition's latency at that corner, gives every pin of a group the group's worst, and
-writes ``constraints/rpk_channel_budgets.tcl``, which ``constraints/rpk_channel.sdc`` reads. The margin for the
-top's variation is 0.15 ns on every functional delay and on the minimum delays of ``shift``, and 1 ns on the
-maximum delays of ``shift`` (``CHANNEL_BUDGET_MARGIN``, ``CHANNEL_BUDGET_SHIFT_MAX_MARGIN``). From run R12 to run
-R14 the worst of a group moved by up to 0.42 ns at the top (``band_enable``, since mended at the top) and single
-bits by up to 1.5 ns, which is why the pins of a group share its worst. Releases 1.1 and 1.2 take their budgets
-from the top of run R12.
+The partition's own constraints take these budgets. ``make channel-budgets`` gives every pin of a group the
+group's worst, takes off the margin for the top's variation and writes ``constraints/rpk_channel_budgets.tcl``,
+which ``constraints/rpk_channel.sdc`` reads. The margin is 0.15 ns on every functional delay and on the minimum
+delays of ``shift``, and 1 ns on the maximum delays of ``shift`` (``CHANNEL_BUDGET_MARGIN``,
+``CHANNEL_BUDGET_SHIFT_MAX_MARGIN``). Single bits move by much more than a group's worst between builds of the
+top, which is why the pins of a group share it. Release 1.3 takes its budgets from the top of run R21.
 
 After a change at the top, the budgets are derived again in this order: ``make handoff-budgets`` on the new top,
 ``make channel-budgets`` to write the file, the bounds in ``signoff/rpk_channel.toml`` set to the groups' new
@@ -402,7 +403,7 @@ values, the partition rebuilt and signed off under them, then the top rebuilt on
 fails on one. A group that the top cannot meet is mended at the top, where its pin buffers and the units that face
 the pin stand, and its budget is not loosened.
 
-.. list-table:: Partition budgets in ``func`` mode (ns from the partition's ``clk`` pin, hand-off of run R21)
+.. list-table:: Partition budgets in ``func`` mode (ns from the reference register, hand-off, R26)
    :header-rows: 1
 
    * - Pins
@@ -412,89 +413,86 @@ the pin stand, and its budget is not loosened.
      - Margin
    * - ``adc_data``
      - max, slow
-     - 5.712 (``u_channel1``)
-     - 5.941
-     - +0.229
+     - 4.271 (``u_channel1``)
+     - 4.462
+     - +0.191
    * - ``adc_data``
      - min, slow / fast
-     - 1.269 / 0.530
-     - 1.091 / 0.292
-     - +0.178 / +0.238
+     - -0.056 / -0.035
+     - -0.176 / -0.176
+     - +0.120 / +0.141
    * - band outputs
      - max, slow
-     - 0.024 (``u_channel2``)
-     - 0.211
-     - +0.187
+     - 1.401 (``u_channel0``)
+     - 1.575
+     - +0.174
    * - band outputs
      - min, slow / fast
-     - -1.133 / -0.514
-     - -1.441 / -0.642
-     - +0.308 / +0.128
+     - 0.232 / 0.088
+     - -0.110 / -0.110
+     - +0.342 / +0.198
    * - ``band_enable``
      - max, slow
-     - 3.116 (``u_channel3``)
-     - 3.480
-     - +0.364
+     - 1.722 (``u_channel1``)
+     - 1.866
+     - +0.144
    * - ``band_enable``
      - min, slow / fast
-     - 2.111 / 0.884
-     - 1.489 / 0.690
-     - +0.622 / +0.194
+     - 0.889 / 0.318
+     - 0.179 / 0.179
+     - +0.710 / +0.139
    * - ``rst_n``
      - max, slow
-     - 4.459 (``u_channel0``)
-     - 4.982
-     - +0.523
+     - 2.667 (``u_channel0``)
+     - 3.209
+     - +0.542
    * - ``rst_n``
      - min, slow / fast
-     - 2.343 / 0.951
-     - 1.629 / 0.830
-     - +0.715 / +0.121
+     - 0.808 / 0.308
+     - 0.246 / 0.246
+     - +0.562 / +0.062
    * - register inputs
      - max, slow
-     - 4.682 (``u_channel2``)
-     - 5.299
-     - +0.617
+     - 3.676 (``u_channel2``)
+     - 3.432
+     - -0.244
    * - register inputs
      - min, slow / fast
-     - 2.189 / 0.900
-     - 1.433 / 0.634
-     - +0.756 / +0.266
+     - 0.828 / 0.299
+     - 0.194 / 0.194
+     - +0.634 / +0.105
    * - ``reg_rdata``
      - max, slow
-     - 2.290 (``u_channel2``)
-     - 2.641
-     - +0.351
+     - 3.687 (``u_channel0``)
+     - 3.841
+     - +0.154
    * - ``reg_rdata``
      - min, slow / fast
-     - -0.222 / -0.186
-     - -1.093 / -0.294
-     - +0.871 / +0.108
+     - 1.247 / 0.450
+     - 0.218 / 0.218
+     - +1.029 / +0.232
+
+Every margin is positive but one. The register inputs' maximum delay misses by 0.244 ns on ``reg_wdata[0]`` of
+``u_channel2`` (see Open misses). The smallest positive margin is +0.062 ns, on the minimum delay of ``rst_n`` at
+the fast corner.
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
-every partition signal pin has an ``sg13g2_buf_4`` of its own, or an ``sg13g2_buf_8`` where the repair stage
-sized it up for a budget, except ``rst_n``, which a reset tree buffer drives. The buffer stands just outside the
-pin, or, where the pin faces the plain channel inside the cluster, beyond the neighbouring partition on the pin's
-own track. The inputs reach the partitions with transitions of up
-to 0.267 ns (``adc_data``), 0.488 ns (register inputs) and 0.640 ns (``rst_n``). The band outputs drive up to
-0.273 pF and ``reg_rdata`` up to 0.270 pF, inside the 0.5 pF that the partition was signed off with (R21). The
-budget files give each input its transition at the pin rather than a driving cell, since the wire sets it. The
-test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in ``shift`` mode.
+every partition signal pin has a buffer of its own, an ``sg13g2_buf_4`` or, where the repair stage sized it up
+for a budget, an ``sg13g2_buf_8`` or ``sg13g2_buf_16``, except ``rst_n``, which a reset tree buffer drives. The
+buffer stands just outside the pin, or, where the pin faces the plain channel inside the cluster, beyond the
+neighbouring partition on the pin's own track. The inputs reach the partitions with transitions of up to
+0.253 ns (``adc_data``), 0.328 ns (``band_enable``), 0.497 ns (register inputs) and 0.723 ns (``rst_n``). The
+band outputs drive up to 0.300 pF and ``reg_rdata`` up to 0.318 pF, inside the 0.5 pF that the partition was
+signed off with (R26). The budget files give each input its transition at the pin rather than a driving cell,
+since the wire sets it. The test inputs and ``scan_out`` are untimed in ``func`` mode, and ``rst_n`` in
+``shift`` mode.
 
-In release 1.3 the budgets count from the partition's reference register as the top's tree clocks it, and are
-derived from the top of run R21 (``constraints/rpk_channel_budgets.tcl``). On the top of run R25 every row of the
-table is positive but the register inputs' maximum delay, -0.244 ns on ``reg_wdata[0]`` of ``u_channel2`` (the
-top asks 3.676 ns from the reference register against the budget of 3.432 ns). The smallest positive margin is
-+0.062 ns, on the minimum delay of ``rst_n`` at the fast corner. The table above and the rest of this paragraph
-are of run R21.
-
-Every margin is positive (R21). The smallest is +0.108 ns, on the minimum delay of ``reg_rdata`` at the fast
-corner, and the band outputs' maximum delay keeps +0.187 ns (+0.003 ns in run R19). The top's repair stage
-judges the maximum delay of every partition pin, inputs and outputs, against the partition's own budget at the
-slow corner, and sizes up the drivers on the worst path through any pin within 0.1 ns of it. In run R21 it found
-5 such pins and sized 10 more drivers. ``make handoff-budgets-bad`` cuts the maximum delay of ``band_valid`` by
-0.5 ns in a copy of the partition's constraints, and the table fails on it as it must (R21: -0.313 ns on
-``band_valid`` of ``u_channel2``).
+The top's repair stage judges the maximum delay of every partition pin, inputs and outputs, against the
+partition's own budget at the slow corner, and sizes up the drivers on the worst path through any pin within
+0.1 ns of it. In run R26 its three passes found 14, 6 and 3 such pins and sized 23, 17 and 6 more drivers. ``make
+handoff-budgets-bad`` cuts the maximum delay of ``band_valid`` by 0.5 ns in a copy of the partition's
+constraints, and the table fails on it as it must (R26: -0.137 ns on ``band_valid`` of ``u_channel0``, beside
+the real miss).
 
 Views
 -----
@@ -558,18 +556,15 @@ instance name, and both use ``|`` as the divider, because the flat netlists have
 The read-back of the hand-off gave every port slack of each SDC on the netlist and SPEF exactly as on the
 database, the ports of each netlist and Liberty view equal to the pins of its abstract, every supply pin
 connected in the netlists with supplies, and both GDS files with their outline and macros drawn. On the views of
-run R21 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
+run R26 it read 459 signal pins at the top and 112 at the partition, 920 port slacks of the top and 226 of the
 partition in each mode and corner, all within 0.0001 ns of the database. The read-back was seen to fail on a
 spoiled copy of the views with six faults (``make handoff-read-bad``), each in the read that it concerns. That
-check is not a step of ``make signoff`` and did not run in run R21.
-
-The abstracts of run R21 are byte for byte those of run R19, and so are the partition's GDS, netlist and Liberty
-views. The pin order files differ from run R19's only in their first line, which names the run.
+check is not a step of ``make signoff``.
 
 Flat timing
 -----------
 
-.. list-table:: Flat timing with both levels' SPEF (ns, hand-off of run R21)
+.. list-table:: Flat timing with both levels' SPEF (ns, hand-off, R26)
    :header-rows: 1
 
    * - Mode, corner
@@ -578,32 +573,30 @@ Flat timing
      - Into the partitions, setup / hold
      - Out of the partitions, setup / hold
    * - ``func``, slow
-     - +0.141
-     - +0.219
-     - +0.709 / +1.193
-     - +2.235 / +0.722
+     - +0.128
+     - +0.231
+     - +0.829 / +0.986
+     - +2.121 / +0.875
    * - ``func``, fast
-     - +1.555
-     - +0.073
-     - +2.267 / +0.435
-     - +5.221 / +0.230
+     - +1.541
+     - +0.082
+     - +2.334 / +0.329
+     - +5.104 / +0.295
    * - ``shift``, slow
-     - +26.443
-     - +0.219
-     - +26.443 / +0.874
-     - +27.026 / +0.722
+     - +26.800
+     - +0.231
+     - +26.800 / +0.986
+     - +26.995 / +0.875
    * - ``shift``, fast
-     - +28.664
-     - +0.073
-     - +28.664 / +0.219
-     - +28.757 / +0.230
+     - +28.648
+     - +0.082
+     - +28.648 / +0.284
+     - +28.753 / +0.295
 
-In run R25 flat timing gives setup and hold of +0.128 / +0.231 ns at slow and +1.541 / +0.082 ns at fast in
-``func``, and +26.800 / +0.231 ns and +28.648 / +0.082 ns in ``shift``. The paragraph below is of run R21.
-
-Every mode and corner passes. The worst setup path is the top's own, from the packer's ``record_open`` register to
-the input registers of bank 2 (``u_packer/record_open`` to ``u_bank2/even_address[2]``), and flat timing gives it
-the same +0.141 ns as the top's sign-off. The worst path into a partition keeps +0.709 ns.
+Every mode and corner passes. The worst setup path is the top's own, within the packer (``u_packer/record_open``
+to ``u_packer/write_data[61]``), and flat timing gives it the same +0.128 ns as the top's sign-off. The worst path
+into a partition keeps +0.829 ns, from the core reset synchronizer to the histogram clock gate of
+``u_channel0``.
 
 Open misses
 -----------

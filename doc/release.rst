@@ -12,8 +12,8 @@ clocks it. Its layouts and figures come from run R25: one ``make signoff`` start
 the same build. During the top's detailed routing, before the stages that they change had run, the clone was
 moved on to commit 16666b9, which changes only the top's repair stage (``flow/rpk_top/eco_repair.tcl``) and the
 hand-off's run label. Every stage ran once, from the files of 16666b9. The commits after 16666b9 add the cell
-kind of the repair stage's new buffers to the project's cell count (988f0a8) and change documents and run
-records.
+kind of the repair stage's new buffers to the project's cell count (988f0a8), let the hand-off read-back name
+the worst paths between the clocks, and change documents and run records.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -128,6 +128,30 @@ top's GDS, reports one gate at a cumulative ratio of 200.2 against 200, within t
 static IR drop adds up to 0.196% on ``VDD`` and 0.174% on ``VSS`` over both levels, against 3%. The top draws
 142.58 mW and each partition 27.44 mW at the typical corner in the sustained four-band workload.
 
+Corrections to the documents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is unchanged, but these statements of release 1.3's documents were wrong or missing and are now
+corrected:
+
+* The integration notes gave run R21's margins between ``clk`` and ``cfg_clk``, and from them a bound of
+  165 ps late and 173 ps early for the ``cfg_clk`` pin. Release 1.3's own margins, read back from run R26, a
+  rebuild of release 1.3 that gave every sign-off figure of R25 again, allow 208 ps late and only 129 ps early.
+  A parent that held the divider to the old early bound must hold it to 129 ps.
+* The notes also gave R21's offsets for the AXI4-Lite pins and the record port, which moved with the narrower
+  die (now 1606.56 to 1835.04 um and 1968.12 to 2079.00 um), the end of the supply straps (3350.88 um), the
+  top's ``clk`` chain lengths (897 flops each) and R21's budget table and flat timing. All now come from R26.
+* ``STATUS.IDLE`` lags the other ``STATUS`` fields by one cycle, and the memory window follows it. The interface
+  description now states which cycle a read samples.
+* ``rec_valid`` falls at the second ``clk`` edge that samples ``rst_n`` low, not at once, and the AXI readies
+  rise at the third ``cfg_clk`` edge that samples ``cfg_rst_n`` high. The top's two reset crossing reasons no
+  longer say that the resets assert asynchronously.
+* A channel-register write is answered one cycle before it takes effect, and a record dropped for lack of a slot
+  keeps its bands enabled to its last instant. The documents now state the outcome of further cases: the status
+  fields' meanings, the end of a record dropped for lack of a slot, ``DROP_COUNT`` cleared while records drop,
+  the order of a write and a read offered together, window errors, unused bits, the AGC's register sampling and
+  the cycles of the channel register port.
+
 Open items
 ~~~~~~~~~~
 
@@ -141,7 +165,8 @@ Open items
   the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
 * Density rules were not run on either level.
 
-
+Release 1.2
+-----------
 
 Release 1.2 is commit eafaa5a, whose README names that version. It corrects the packer fault of release 1.1 and
 rebuilds the top from the corrected RTL. Its layouts and figures come from run R21: one ``make signoff`` from a

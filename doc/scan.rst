@@ -34,7 +34,7 @@ Chains
      - chain 1 of ``u_channel``\ *i*
    * - 8, 9, 10
      - ``scan_in[8]`` to ``scan_in[10]``, ``scan_out[8]`` to ``scan_out[10]``
-     - 899, 900 and 900
+     - 897 each
      - ``clk``
      - the top's ``clk`` registers, stitched by location
    * - 11

@@ -360,3 +360,14 @@ standard-cell areas as placed, without SRAMs and partitions.
      - 0
      - 0 router markers, 0 DRC; stricter antenna deck: one gate at 200.2
      - 262,045 and 333,576 (17,795 and 16,308 cells)
+   * - R26, clean ``make signoff`` of release 1.3 rebuilt on a new machine for its hand-off figures (19 of 20: the budget table failed)
+     - 2026-12-27
+     - 1a4bc76
+     - rpk_channel, rpk_top
+     - GDS, sign-off PASS at both levels, flat timing met, every figure of ``runs/signoff.csv`` as in R25; the same partition budget missed by 0.244 ns
+     - +0.404, +0.128
+     - 0
+     - +0.056, +0.082
+     - 0
+     - 0 router markers, 0 DRC
+     - 262,045 and 333,576 (17,795 and 16,308 cells)

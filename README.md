@@ -23,7 +23,10 @@ detailed routing the clone was moved on to 16666b9, which changes only the top's
 run label, before those stages ran, so every stage ran once from the files of 16666b9. `signoff run --release`
 then passed on both levels. Of the run's 20 steps 18 passed. `cell-kinds-top` failed on the repair stage's three
 new buffers, whose kind commit 988f0a8 adds, and it then passes on the same database. `handoff` failed on the
-budget miss. The commits after 988f0a8 change documents and run records only. Release 1.2 is commit eafaa5a,
+budget miss. Run R26, a clean `make signoff` of 1a4bc76 on a new machine, gave every sign-off figure of R25
+again and the same budget miss, and the integration notes take their hand-off figures (clock margins and the
+`cfg_clk` alignment bound, pins, budgets, flat timing) from it. The commits after 988f0a8 change documents, run
+records and the hand-off read-back's report only. Release 1.2 is commit eafaa5a,
 release 1.1 commit 3c7e26e and release 1.0 commit 4a67169, each built by `make signoff` at its own commit; none
 was rebuilt for this release. What changed and what stays open is in `doc/release.rst`.
 
@@ -164,7 +167,7 @@ of their inputs changes (`scripts/stage`).
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 227738f and of 988f0a8 with an empty HOME, in 18 min 38 s and 17 min 11 s beside layout runs) |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25) |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25, 2 h 55 min in run R26 beside other work) |
 | `make bench` | the testbench at both levels through `signoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
@@ -181,7 +184,7 @@ of their inputs changes (`scripts/stage`).
 | `make bench-boundary-return`, `make bench-boundary-return-bad` | the testbench's `band_enable` run, with the band set again at every offset around a boundary; and the same run on a copy with the packer's correction undone, which must fail |
 | `make channel-budgets` | the partition's budgets from the top's timing in the hand-off (run after `make handoff-budgets`) |
 | `make top-unit-image` | the placed picture of the top with its cells coloured by unit |
-| `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once |
+| `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once, with the worst paths between `clk` and `cfg_clk` named |
 | `make flat-timing-bad`, `make sram-clock-offset-bad`, `make targets-bad`, `make scan-sim-top-bad`, `make fetch-latency-bad`, `make handoff-read-bad`, `make handoff-budgets-bad` | each own check on spoiled inputs, which must fail |
 
 ## Documents
