@@ -11,9 +11,9 @@ was moved on from 227738f during the run). It cuts the block's power on the sign
 142.6 mW with clock gates at the top and smaller clock trees at both levels, and derives the partition's
 budgets again. Both levels passed the sign-off command (SIGNOFF PASS), the partition with +0.404 ns of setup
 slack at the slow corner and +0.056 ns of hold slack at the fast corner, and the top with +0.128 ns and
-+0.082 ns. Flat timing across both levels passes with the same +0.128 ns and +0.082 ns. Of the 20 steps of ``make signoff`` 18 passed. The top misses the
-partition's budget for its register inputs by 0.244 ns on ``reg_wdata[0]`` of ``u_channel2``, so ``make
-handoff`` fails and the block is not signed off (see Partition budgets and Open misses).
++0.082 ns. Flat timing across both levels passes. Of the 20 steps of ``make signoff`` 18 passed. The top misses
+one of the partition's budgets, so ``make handoff`` fails and the block is not signed off (see Partition budgets
+and Open misses).
 
 Figures marked R25 come from run R25. Its build was not kept, so the hand-off views and the figures marked
 R26 come from run R26, a clean ``make signoff`` of commit 1a4bc76, whose design and flow files are those of
@@ -60,7 +60,7 @@ constraints' uncertainty of 200 ps for setup and 50 ps for hold.
 A ``cfg_clk`` edge that arrives late uses up the setup margin from ``cfg_clk`` to ``clk`` and the hold margin
 from ``clk`` to ``cfg_clk``. One that arrives early uses up the hold margin from ``cfg_clk`` to ``clk`` and the
 setup margin from ``clk`` to ``cfg_clk``. The ``cfg_clk`` edge must therefore reach its pin no more than 208 ps
-after and no more than 129 ps before the ``clk`` edge that it coincides with, at every corner. Both bounds are
+after and no more than 129 ps before the ``clk`` edge that it coincides with, at every corner (R26). Both bounds are
 set at the fast corner by hold checks. The late one is the path from the bridge's ``core_busy`` register to the
 AXI slave's ``s_axi_arready`` flop, and the early one the path from the slave's write data register
 (``request_wdata[26]``) to the bridge's window write data (``win_wdata[26]``). The divider must run whenever
@@ -472,9 +472,8 @@ the pin stand, and its budget is not loosened.
      - 0.218 / 0.218
      - +1.029 / +0.232
 
-Every margin is positive but one. The register inputs' maximum delay misses by 0.244 ns on ``reg_wdata[0]`` of
-``u_channel2`` (see Open misses). The smallest positive margin is +0.062 ns, on the minimum delay of ``rst_n`` at
-the fast corner.
+Every margin is positive but the register inputs' maximum delay (see Open misses). The smallest positive margin
+is +0.062 ns, on the minimum delay of ``rst_n`` at the fast corner.
 
 The partition was signed off with an ``sg13g2_buf_4`` driving each input and 0.5 pF on each output. At the top
 every partition signal pin has a buffer of its own, an ``sg13g2_buf_4`` or, where the repair stage sized it up
