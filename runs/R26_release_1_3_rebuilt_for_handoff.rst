@@ -14,7 +14,7 @@ R25 ran from (16666b9), and the commits after it change the cell kinds script an
 top's layout, the hand-off was also written into a folder of its own from R26's final databases, by ``make -k
 handoff``, ``make handoff-read``, ``make handoff-budgets-bad`` and ``make handoff-read-bad`` with
 ``HANDOFF_RUN=R26``, from the project's checkout at ee3d0a1 with one change to the read-back: it now names the
-start and end point of each worst path between the clocks (commit with this record).
+start and end point of each worst path between the clocks (04a55d3).
 
 Reproduction
 ------------
