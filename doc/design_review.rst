@@ -135,7 +135,8 @@ Minor findings
    * - DM9
      - AXI write and read meeting on one register, bank word or the single channel port, and ``WSTRB``, had no
        stated outcome.
-     - One transaction at a time, the write first. The strobe rules are in the interface description.
+     - One transaction at a time. The interface description states the order of a read and the writes around
+       it, and the strobe rules.
      - ``axi``
    * - DM10
      - Reset minimum lengths were not given in cycles.

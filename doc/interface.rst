@@ -359,10 +359,13 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - AXI write and read offered in the same cycle, to any addresses
-     - A write counts as offered from the first cycle in which its ``AWVALID`` or ``WVALID`` is high. Accesses
-       are served in the order offered, the write first when both come in one cycle. A read of the same register
-       or bank word then returns the new value.
+   * - AXI writes and a read waiting at the same time, to any addresses
+     - A write counts as offered from the first cycle in which its ``AWVALID`` or ``WVALID`` is high, and as
+       begun once its AW or W has been taken. A waiting read is served after any write already begun, and
+       before every other write once a ``cfg_clk`` cycle of its wait has passed in which no write that has not
+       begun was offered. Until then the writes offered go first, so the write wins when both come in one
+       cycle, and writes offered back to back go ahead of a waiting read. A read of the same register or bank
+       word returns the value that the writes served before it left.
    * - AXI address handshake before the data handshake, or after it
      - Either order is accepted. The write is accepted when the later of the two completes.
    * - Two accesses to channel registers, of one channel or of two

@@ -151,6 +151,9 @@ corrected:
   fields' meanings, the end of a record dropped for lack of a slot, ``DROP_COUNT`` cleared while records drop,
   the order of a write and a read offered together, window errors, unused bits, the AGC's register sampling and
   the cycles of the channel register port.
+* The order of a read and the writes around it was given as the order in which they are offered. The slave lets
+  writes offered back to back go ahead of a read that waits, even one offered before the second write. The
+  interface description now states the rule that the slave follows.
 
 Open items
 ~~~~~~~~~~
@@ -163,6 +166,9 @@ Open items
   that covers the spread and rebuild both levels.
 * Mutant 100 holds the partition's ``band_valid`` pin at its old value for the first cycle of a reset. No port of
   the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
+* The testbench's AXI4-Lite master keeps one write in flight at a time, so no run of the testbench offers writes
+  back to back while a read waits. The order that the interface description states for that case was seen only
+  in a simulation outside the testbench.
 * Density rules were not run on either level.
 
 Release 1.2

@@ -150,6 +150,9 @@ Open:
   them, and rebuild the top on it.
 - Mutant 100 holds the partition's `band_valid` pin at its old value for the first cycle of a reset. No port of
   the top shows it, and the top's testbench, which is the partition's too, cannot see the partition's pins.
+- The testbench's AXI4-Lite master keeps one write in flight at a time, so no committed run offers a second
+  write while a read waits behind the first. The order of such writes and the read, as the interface
+  description states it, was seen only in a separate simulation that the repository does not keep.
 - Density rules were not run: the sign-off command leaves them out (its `drc` note says so), and the kit's
   density deck was not run on either GDS. The block carries no metal fill beyond its filler cells.
 
