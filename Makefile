@@ -28,7 +28,7 @@ all: channel-place top-place
 # SIGN-OFF
 bench:
 	signoff run signoff/rpk_top.toml --only lock,design,bench --out build/signoff/bench-rpk_top
-	signoff run signoff/rpk_channel.toml --only lock,design,bench --out build/signoff/bench-rpk_channel
+	signoff run signoff/rpk_channel.toml --only lock,design,bench,coverage --out build/signoff/bench-rpk_channel
 
 mutants:
 	signoff run signoff/rpk_top.toml --only mutants --out build/signoff/mutants-rpk_top

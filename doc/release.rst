@@ -155,6 +155,15 @@ corrected:
   writes offered back to back go ahead of a read that waits, even one offered before the second write. The
   interface description now states the rule that the slave follows.
 
+Tests after the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is unchanged. The partition has a bench of its own, ``rpk_channel_tb``, with one run,
+``gain_ceiling``, which steps gains 964, 963, 1000 and 1023 up through one AGC window each at the partition's
+pins and expects ``AGC_GAIN`` to read 1023 after every step. The sign-off command runs it in the partition's
+coverage and mutant checks, CI runs the partition's coverage check, and ``make bench-gain-ceiling-bad`` shows the
+run failing on a copy of the RTL whose clamp gives 1022.
+
 Open items
 ~~~~~~~~~~
 

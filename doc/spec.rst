@@ -589,3 +589,10 @@ word may be read from the latest of these cycles:
 By the read pipeline above, the fetch latency is exactly 5 cycles for every bank, against a limit of 7. The
 testbench measures it on words 0 to 63 of one record, four words for each bank, after which no record is
 written, and fails on any count other than 5.
+
+The partition has a bench of its own (``rpk_channel_tb``), which drives its pins without the top. Its run
+``gain_ceiling`` loads gains 964, 963, 1000 and 1023 with the band disabled and sets ``AGC_LOW`` and
+``AGC_HIGH`` to 16383, so that every window steps the gain up. ``AGC_GAIN`` must keep the loaded gain until the
+first window ends and read 1023 once the update applies: from 963 the step lands on 1023, and from the others the
+sum passes 1023 and is clamped. The sign-off command runs this bench in the partition's coverage and mutant
+checks.

@@ -39,7 +39,7 @@ signoff_step() {
 
 step lock signoff lock
 step bench-top signoff_step bench-top.log signoff/rpk_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
-step bench-channel signoff_step bench-channel.log signoff/rpk_channel.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-channel
+step bench-channel signoff_step bench-channel.log signoff/rpk_channel.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci-channel
 step xstate make xstate
 step channel-flow make channel-ci
 step early-channel signoff_step early-channel.log signoff/rpk_channel.toml --early build/rpk_channel/3_4_scan_stitch.odb -j "$jobs" --out build/signoff/ci-early-channel

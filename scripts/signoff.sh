@@ -55,6 +55,7 @@ step packer-proof make -j3 packer-proof
 step gate-proof make -j2 gate-proof
 step bench-boundary-return make bench-boundary-return
 step bench-boundary-return-bad make bench-boundary-return-bad
+step bench-gain-ceiling-bad make bench-gain-ceiling-bad
 
 # HAND-OFF VIEWS
 step handoff make handoff

@@ -20,6 +20,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode only bypasses the reset synchronizers, which are at the top; the partition has none but keeps the port so that its test ports are those of the specification"
 
+# The top's bench reaches the partition only through the register bridge and the packer; this one drives the
+# partition's own pins.
+[[extra_bench]]
+top = "rpk_channel_tb"
+files = ["tb/rpk_channel_tb.sv"]
+plusargs = ["+test=gain_ceiling"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpk_channel.sdc"]

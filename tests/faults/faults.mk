@@ -58,3 +58,41 @@ bench-boundary-return-bad:
 		echo "$@: PASS, the run fails on the uncorrected packer"; \
 	else \
 		echo "$@: FAIL, the run did not end on BENCH FAIL (status $$(cat $(FAULTS_BUILD)/uncorrected/run.status))"; exit 1; fi
+
+# AGC GAIN CEILING
+# The partition's own bench, run gain_ceiling, on the partition's RTL as it stands, which must end on BENCH PASS,
+# and on a copy with agc_clamp_1022.patch applied, which clamps a step up past 1023 to 1022 and must fail on the
+# AGC_GAIN read after the step.
+CEILING_BUILD = $(FAULTS_BUILD)/gain_ceiling
+CEILING_PATCH = tests/faults/agc_clamp_1022.patch
+CEILING_RTL = $(shell $(FAULTS_PYTHON) -c 'import json; print(*json.load(open("designs/rpk_channel.json"))["files"])')
+
+# $(1) target, $(2) folder, $(3) RTL files
+define ceiling_bench
+	@test -n "$(CEILING_RTL)" -a -n "$(FAULTS_PERIOD)" \
+		|| { echo "$(1): the partition's design file gives no sources, or design.json no clock period"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--x-initial unique --x-assign unique -j $(or $(THREADS),4) --top-module rpk_channel_tb -o bench \
+		--Mdir $(2)/obj tests/model_check/sim_cells.sv $(3) tb/rpk_channel_tb.sv > $(2)/build.log 2>&1 \
+		|| { tail -n 30 $(2)/build.log; echo "$(1): the bench did not build"; exit 1; }
+	@timeout $(FAULTS_TIMEOUT) $(2)/obj/bench +verilator+seed+1 +test=gain_ceiling +period_ns=$(FAULTS_PERIOD) \
+		> $(2)/run.log 2>&1; echo $$? > $(2)/run.status; grep -E '^BENCH|stepped' $(2)/run.log
+endef
+
+.PHONY: bench-gain-ceiling-bad
+
+bench-gain-ceiling-bad:
+	rm -rf $(CEILING_BUILD)
+	mkdir -p $(CEILING_BUILD)/clean $(CEILING_BUILD)/clamp/root
+	$(call ceiling_bench,$@,$(CEILING_BUILD)/clean,$(CEILING_RTL))
+	@if [ "$$(cat $(CEILING_BUILD)/clean/run.status)" != 0 ] || grep -q '^BENCH FAIL' $(CEILING_BUILD)/clean/run.log \
+		|| ! grep -q '^BENCH PASS' $(CEILING_BUILD)/clean/run.log; then \
+		echo "$@: FAIL, the run does not pass on the RTL as it stands"; exit 1; fi
+	cp -r rtl $(CEILING_BUILD)/clamp/root/
+	patch -p1 --no-backup-if-mismatch -d $(CEILING_BUILD)/clamp/root < $(CEILING_PATCH) \
+		|| { echo "$@: the patch does not apply"; exit 1; }
+	$(call ceiling_bench,$@,$(CEILING_BUILD)/clamp,$(addprefix $(CEILING_BUILD)/clamp/root/,$(CEILING_RTL)))
+	@if grep -q '^BENCH FAIL .*AGC_GAIN after a step up' $(CEILING_BUILD)/clamp/run.log; then \
+		echo "$@: PASS, the run fails on the clamp to 1022"; \
+	else \
+		echo "$@: FAIL, the run did not fail on AGC_GAIN after the step (status $$(cat $(CEILING_BUILD)/clamp/run.status))"; exit 1; fi

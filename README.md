@@ -127,6 +127,9 @@ Closed:
   resets and stimulus (`make mutant-proofs`, runs R15, R21 and R25): 6, 99 and 100 as before, 91 by a proof on the
   channel (codes equal wherever `band_valid` is 1) with the packer's, and 9, the packer's `band_enable` without
   reset.
+- A bench of the partition's own (`tb/rpk_channel_tb.sv`), run in its coverage and mutant checks and in CI, which
+  steps gains 964, 963, 1000 and 1023 up through one AGC window each and reads `AGC_GAIN` 1023 after every step;
+  `make bench-gain-ceiling-bad` runs it on a copy whose clamp gives 1022, which must fail.
 - The project's own checks, each seen to fail on a bad input (runs/R00, R14, R15 and the `-bad` targets): flat
   timing, the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout
   targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs, the packer proof,
@@ -169,9 +172,9 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 988f0a8, 6b336c4 and 3d89c8f with an empty HOME, in 17 min 11 s and 19 min 4 s beside other runs, and 14 min 11 s alone) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, the partition's bench with its own coverage, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 988f0a8, 6b336c4 and 3d89c8f with an empty HOME, in 17 min 11 s and 19 min 4 s beside other runs, and 14 min 11 s alone) |
 | `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25, 2 h 55 min in run R26 beside other work) |
-| `make bench` | the testbench at both levels through `signoff` |
+| `make bench` | the testbench at both levels through `signoff`, and the partition's own bench in its coverage check |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | RTL against the reference model, cycle by cycle |
 | `make channel-route` | the partition through routing, GDS and its timing views (one session a corner) |
@@ -185,6 +188,7 @@ of their inputs changes (`scripts/stage`).
 | `make gate-proof` | SBY proof on the packer, record buffer and crossbar with free inputs that each bank unit's data-in gate is open in every cycle that writes the pair, with a run on a copy without the window term that must fail |
 | `make packer-proof` | SBY proof on the packer alone that `band_enable` covers every record that holds the band and that no invalid code is recorded, with runs on a copy with the correction undone that must fail |
 | `make bench-boundary-return`, `make bench-boundary-return-bad` | the testbench's `band_enable` run, with the band set again at every offset around a boundary; and the same run on a copy with the packer's correction undone, which must fail |
+| `make bench-gain-ceiling-bad` | the partition's own bench on the RTL, which must pass, and on a copy whose AGC clamps a step up past 1023 to 1022, which must fail |
 | `make channel-budgets` | the partition's budgets from the top's timing in the hand-off (run after `make handoff-budgets`) |
 | `make top-unit-image` | the placed picture of the top with its cells coloured by unit |
 | `make handoff`, `make handoff-read` | the hand-off views in `build/handoff/`, and each view read back once, with the worst paths between `clk` and `cfg_clk` named |
