@@ -172,7 +172,7 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, the partition's bench with its own coverage, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 988f0a8, 6b336c4 and 3d89c8f with an empty HOME, in 17 min 11 s and 19 min 4 s beside other runs, and 14 min 11 s alone) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, the partition's bench with its own coverage, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 3d89c8f and bbdb499 with an empty HOME, in 14 min 11 s and, with the partition's own bench, 15 min 6 s) |
 | `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25, 2 h 55 min in run R26 beside other work) |
 | `make bench` | the testbench at both levels through `signoff`, and the partition's own bench in its coverage check |
 | `make model` | the Murphi models (outside CI) |
