@@ -127,9 +127,10 @@ Closed:
   resets and stimulus (`make mutant-proofs`, runs R15, R21 and R25): 6, 99 and 100 as before, 91 by a proof on the
   channel (codes equal wherever `band_valid` is 1) with the packer's, and 9, the packer's `band_enable` without
   reset.
-- A bench of the partition's own (`tb/rpk_channel_tb.sv`), run in its coverage and mutant checks and in CI, which
-  steps gains 964, 963, 1000 and 1023 up through one AGC window each and reads `AGC_GAIN` 1023 after every step;
-  `make bench-gain-ceiling-bad` runs it on a copy whose clamp gives 1022, which must fail.
+- The partition's own bench (`tb/rpk_channel_tb.sv`), which the partition's coverage and mutant checks run, CI
+  among them. It steps gains 964, 963, 1000 and 1023 up through one AGC window each at the partition's pins and
+  reads `AGC_GAIN` 1023 after every step. `make bench-gain-ceiling-bad` runs it on a copy whose clamp gives 1022,
+  which must fail.
 - The project's own checks, each seen to fail on a bad input (runs/R00, R14, R15 and the `-bad` targets): flat
   timing, the SRAM clock window, scan shift at both levels, the four-state reset simulation, the layout
   targets, the cell kinds, the fetch latency against a slower read pipeline, the mutant proofs, the packer proof,
@@ -172,7 +173,7 @@ of their inputs changes (`scripts/stage`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, testbench with coverage and mutants, the partition's bench with its own coverage, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 3d89c8f and bbdb499 with an empty HOME, in 14 min 11 s and, with the partition's own bench, 15 min 6 s) |
+| `make ci` | the landing checks: lock, testbench with coverage and mutants, the partition's testbench runs and coverage check, which runs its own bench too, four-state simulation, partition flow to scan stitching with the floorplan check, early sign-off of both levels, the top's synthesis first building the routed partition's views (the test command that CI runs; 8 of 8 steps passed on clean clones of 3d89c8f and bbdb499 with an empty HOME, in 14 min 11 s and, with the partition's own bench, 15 min 6 s) |
 | `make signoff` | both levels from RTL to GDS, `signoff` on each, and the project's own checks below; the verdict lists every failed step (2 h 27 min (8,803 s) in run R25, 2 h 55 min in run R26 beside other work) |
 | `make bench` | the testbench at both levels through `signoff`, and the partition's own bench in its coverage check |
 | `make model` | the Murphi models (outside CI) |
